@@ -471,8 +471,9 @@ interpolated value is
 
 where >>> is an arithmetic shift (a floor of the signed product). Each table
 stores its entries minus an offset, so that every entry fits in 24 bits. The
-tables are produced from the formulas below by the generator that is committed
-with the reference model, rounding each entry to the nearest integer.
+table modules of the RTL are generated from the formulas below by a script that
+is committed beside them, rounding each entry to the nearest integer (halves
+away from zero).
 
 8.2 Special cases
 -----------------
