@@ -1,0 +1,164 @@
+.. ==============================================================================
+.. design_review.rst: review findings of the plan and their tests
+.. ==============================================================================
+
+=========================
+Chongqing-VSU plan review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row below gives the failing case that was found,
+its severity, the fix now in the specification (or the reason for none), and the
+test or run that covers it. Testbench runs are named by their ``+test``
+argument. A second reading of the plan added rows 13 to 17.
+
+1 Findings
+==========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The DP tree started at edge 5, the edge at which the lanes register
+       ``prod``, so a DP4 could only be written at edge 9 or 10 and met the
+       ``src2`` read or the write of another slot.
+     - serious
+     - Two registered tree stages at edges 6 and 7. Every class has its result
+       registered at edge 7 and writes at edge 8.
+     - Testbench run ``latency`` (hazard case: a DP4 followed four slots later
+       by a MAD of another thread, and a DP4 with a MUL to a temporary in the
+       next slot). Placed timing of both tree stages and of the edge 7 to 8
+       write path.
+   * - 2
+     - With six threads and one-attribute vertices, the fetch unit's rotation
+       named thread 0 again while it was still loading, and ``in_ready`` let
+       the new vertex overwrite the running one.
+     - serious
+     - ``in_ready`` is a flop that means only room in the input buffer. The
+       head attribute waits while its thread is LOADED or RUNNING.
+     - Testbench run ``threads`` (one-attribute vertices from reset, every
+       output checked), at ``THREADS`` = 8 in sign-off and 6 in the project's
+       own run.
+   * - 3
+     - ``slot_cycles`` counted cycles per slot and was 2.0 by definition.
+     - serious
+     - ``slot_cycles`` divides the cycles of a steady-state window by the
+       slots actually used, and the transform run reports ``vertex_cycles``.
+     - Testbench runs ``workload`` (goal ``bench_slot_cycles`` at most 2.0) and
+       ``transform`` (10). Eight threads fill every slot with either a five- or
+       a six-slot spacing, so a six-slot sequencer is caught by the exact
+       latencies of run ``latency`` (four DP4 of one thread 10 cycles apart).
+   * - 4
+     - A thread ID at or above ``THREADS`` addressed past the register map and
+       wrapped onto the constants.
+     - serious
+     - Such an attribute is dropped with no write, STATUS.BAD_THREAD records it,
+       and ``THREADS`` is readable over AHB.
+     - Testbench run ``threads`` (every ID from ``THREADS`` to 15, then a
+       program that reads every constant).
+   * - 5
+     - Transfers were lost in the first cycles after a reset ended, and an
+       attribute offered during the core reset was handshaken and lost.
+     - serious
+     - The AHB slave takes ``hresetn`` directly. ``in_ready`` and ``out_valid``
+       are flops held at 0 by the synchronized core reset.
+     - Testbench runs ``reset_core``, ``reset_fabric`` and ``reset_both``.
+   * - 6
+     - No macro orientation turns every register read bus toward the spine.
+     - minor
+     - Lower row N, upper row FS, channels sized from the pin counts, a buffer
+       at every ``dout`` pin.
+     - Congestion map at global route of the first placed top. Placed timing of
+       the read paths.
+   * - 7
+     - The half-cycle read budget was given as 4.5 ns.
+     - minor
+     - The budget is 3.8 ns after macro delay, derate, uncertainty, setup, skew
+       and OCV.
+     - Placed and routed timing of every read path at the slow corner.
+   * - 8
+     - ``THREADS`` moves the cell count by about 0.5%.
+     - minor
+     - ``THREADS`` is set from the first synthesis, and the planned size is
+       corrected in the documents where needed.
+     - First synthesis at ``THREADS`` = 6, 7 and 8.
+   * - 9
+     - AHB constant accesses take issue slots during rendering.
+     - minor
+     - None. About one access in ten core cycles costs a few slots, and the
+       specification states it.
+     - Testbench run ``ahb`` (constant writes and reads during rendering, a
+       read after a write of one address).
+   * - 10
+     - The SRAM address, mask and select pins carry a 0.04 ns slew limit that
+       no cell meets, and the macros have typical views only.
+     - minor
+     - A dedicated driver at each such pin, held to the SDC's limit and listed
+       with its reason. Macro figures are marked as estimates.
+     - Electrical check of the first routed top.
+   * - 11
+     - The write mask was applied only at the top.
+     - minor
+     - The lane takes ``op_wmask``, gates its result stages with it and returns
+       ``res_wmask``.
+     - Testbench runs ``random`` and ``ops`` (random write masks against the
+       model).
+   * - 12
+     - Nothing checked the fixed latencies.
+     - minor
+     - The testbench asserts the exact port latency of every class.
+     - Testbench run ``latency``.
+   * - 13
+     - ``rst_n`` asserted asynchronously just before a write edge could clear
+       the macro's address and write enable inside its setup window, and an
+       attribute could be counted as accepted by the fetch unit while the
+       buffer was already in reset.
+     - serious
+     - The core reset is synchronized on assertion as well as release, so
+       every reset path is a timed clock path. The memories keep their
+       contents over a core reset.
+     - Testbench run ``reset_core`` (``in_valid`` held high through the reset,
+       program reused without reload). Placed timing of the paths from the
+       reset synchronizer to the macro pins and to ``in_ready``.
+   * - 14
+     - The host had no way to see that vertices had drained before changing
+       the program, its bounds or the constants.
+     - serious
+     - STATUS.IDLE, and the rule that such changes are defined only while it
+       is 1.
+     - Testbench runs ``random`` and ``ahb`` (reload between cases after
+       waiting for IDLE).
+   * - 15
+     - A fabric reset cleared the crossing's address and data while the core
+       was sampling them, so a mixed word could be written to an address that
+       the host never named.
+     - serious
+     - The crossing's payload flops have no reset and change only when a new
+       request starts. The core copies them when it accepts the request.
+     - Testbench run ``reset_both`` (the resets swept over every cycle of a
+       transfer, with the memory contents checked after).
+   * - 16
+     - No minimum reset length was given, so a read abandoned by a short
+       fabric reset could answer the next read.
+     - serious
+     - Minimum lengths of 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk``
+       cycles for ``hresetn``. The core discards a read result that returns
+       after a fabric reset.
+     - Testbench run ``reset_fabric`` (abandoned read followed by a read of
+       another constant).
+   * - 17
+     - ``op_wmask`` gated the lane stages that form ``prod``, so a DP4 writing
+       one component added three stale products.
+     - serious
+     - The stages up to ``prod`` are gated by ``op_valid`` alone, and only the
+       result stages by ``op_wmask``.
+     - Testbench run ``workload`` (transform DP4 writing one component each)
+       and ``random``.
