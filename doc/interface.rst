@@ -522,17 +522,19 @@ rounded to nearest even, or +0 if V = 0.
 8.4 Accuracy
 ------------
 
-The largest errors against the exact functions, found by the reference model
-over every fraction, are listed below.
+The largest errors of the table functions against the exact functions, found
+by the reference model's accuracy scan over every fraction (both exponent
+parities for RSQ), are listed below. The final rounding of the LG2 result and
+the truncation of the EX2 operand to 23 fraction bits come on top.
 
-=====  ========================================================================
-Op     Largest error
-=====  ========================================================================
-RCP    relative error below 2^-12
-RSQ    relative error below 2^-12
-EX2    relative error below 2^-14
-LG2    absolute error below 2^-14
-=====  ========================================================================
+=====  =========================  =================
+Op     Largest error              Bound
+=====  =========================  =================
+RCP    relative, 6.01e-5          below 2^-14
+RSQ    relative, 8.88e-5          below 2^-13
+EX2    relative, 1.47e-5          below 2^-16
+LG2    absolute, 4.35e-5          below 2^-14
+=====  =========================  =================
 
 9 Threads and issue
 ===================
