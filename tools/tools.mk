@@ -1,0 +1,99 @@
+# ==============================================================================
+# tools.mk: tool commands and recipes for the VSU build
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+SYNTH_EXE    ?= gatesyn
+PNR_EXE      ?= laypnr
+SIM_EXE      ?= poppy
+EQUIV_EXE    ?= eqcheck
+
+TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,LOG): the SYNTH_* variables are exported by the caller.
+define synthesize
+$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG): one stage in a session of its own.
+define layout
+$(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+    || { tail -30 $(2); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call simulate,FILELIST,TOP,SEED,LOG)
+define simulate
+$(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one folder below.
+# Scan is held off and the scan output leaves both designs, because the chain
+# is stitched after synthesis.
+EQUIV_BUDGET ?= 1800
+
+# $(call equivalence,DIR,TOP,NETLIST,STAGES,LIBERTY,RTL,CLOCKS,SCAN_OUTPUTS)
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+$(SYNTH_EXE) ref --top $(2) $(foreach lib,$(5),--lib $(lib)) \
+    $(foreach port,$(8),--remove-port $(port)) \
+    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1 \
+    || { tail -20 $(1)/ref.log; exit 1; }
+python3 $(TOOLS_DIR)/remove_ports.py $(3) $(1)/in/net.v $(8)
+cp -r $(4) $(1)/in/stages
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(2)'" \
+    "verilog_design2_top: '$(2)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(space),$(comma) ,$(7))]" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" \
+    "report_json: 'report.json'" \
+    "log_file: 'equivalence.log'" \
+    "budget_wall_s: $(EQUIV_BUDGET)" \
+    > $(1)/job.yaml
+cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+    || { tail -30 run.log; exit 1; }
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ------------------------------------------------------------------------------
+# Versions
+# ------------------------------------------------------------------------------
+
+tool-versions:
+	@$(SYNTH_EXE) --version | head -1
+	@$(PNR_EXE) -version | head -1
+	@$(SIM_EXE) --version | head -1
+	@$(EQUIV_EXE) --version | head -1
+
+.PHONY: tool-versions
