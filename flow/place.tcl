@@ -1,0 +1,275 @@
+# ==============================================================================
+# place.tcl: placement, scan stitch by location and repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $place(layers) -clock $place(clock_layers)
+
+# Tie cells beside some cells break the poly rule npc.2
+set_placement_padding -masters $kit(tie_master) -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place(density)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Net of a pin, made if the pin has none
+proc pin_net {block iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net  [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_scan"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# A net that nothing reads goes, with the cells that only drive it
+proc remove_unread {net} {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        set driving 0
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set driving 1
+            }
+            lappend inputs $other
+        }
+        if {!$driving} {
+            odb::dbInst_destroy $inst
+            foreach other $inputs {
+                remove_unread $other
+            }
+        }
+    }
+}
+
+# Flip-flops in rows of one band each, west to east and back
+proc snake_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 2}]
+}
+
+set band [expr {int($scan(band) * $dbu)}]
+
+# Scan flip-flops by clock, through the clock gates
+set flops_of {}
+foreach {index clock} $scan(chains) {
+    if {[dict exists $flops_of $clock]} {
+        continue
+    }
+    set insts {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    dict set flops_of $clock [snake_order $insts $band]
+}
+
+# Hardened partitions join chains 0, 1 and so on, in the order of their names
+set partitions {}
+if {[info exists scan(partition_master)]} {
+    set partitions [instances_of $scan(partition_master)]
+}
+set partition_length 0
+if {[info exists ::env(FLOW_PARTITION_SCAN)] && $::env(FLOW_PARTITION_SCAN) ne ""} {
+    set partition_length [lindex [exec cat $::env(FLOW_PARTITION_SCAN)] end]
+}
+
+# Split each clock's flip-flops into runs of the snake order, so that every
+# chain of that clock, its partition included, is about as long.
+set chain_flops {}
+dict for {clock flops} $flops_of {
+    set chains {}
+    foreach {index chain_clock} $scan(chains) {
+        if {$chain_clock eq $clock} {
+            lappend chains $index
+        }
+    }
+    set inner 0
+    foreach index $chains {
+        if {$index < [llength $partitions]} {
+            incr inner $partition_length
+        }
+    }
+    set target [expr {double([llength $flops] + $inner) / [llength $chains]}]
+    set start 0
+    foreach index $chains {
+        set own $target
+        if {$index < [llength $partitions]} {
+            set own [expr {max(0.0, $target - $partition_length)}]
+        }
+        set count [expr {$index == [lindex $chains end] ? [llength $flops] - $start : int(round($own))}]
+        dict set chain_flops $index [lrange $flops $start [expr {$start + $count - 1}]]
+        incr start $count
+    }
+}
+
+set enable_net [port_net $block $scan(enable)]
+set report [open $reports/scan_chains.rpt w]
+
+foreach {index clock} $scan(chains) {
+    set flops [dict get $chain_flops $index]
+
+    # A chain never ends on the first stage of a synchronizer
+    if {[llength $flops] > 1 && $index >= [llength $partitions]} {
+        set last [lindex $flops end]
+        foreach pattern $scan(no_last) {
+            if {[string match $pattern [$last getName]]} {
+                set flops [linsert [lrange $flops 0 end-1] 0 $last]
+                break
+            }
+        }
+    }
+
+    set net [port_net $block [lindex $scan(inputs) $index]]
+    foreach inst $flops {
+        [$inst findITerm SCD] connect $net
+        [$inst findITerm SCE] connect $enable_net
+        set net [pin_net $block [$inst findITerm Q]]
+    }
+    set length [llength $flops]
+
+    if {$index < [llength $partitions]} {
+        set partition [lindex $partitions $index]
+        set scan_in [$partition findITerm $scan(partition_input)]
+        $scan_in disconnect
+        $scan_in connect $net
+        set net [pin_net $block [$partition findITerm $scan(partition_output)]]
+        incr length $partition_length
+    }
+
+    # The scan output port takes the last net, and the RTL's constant that
+    # drove it goes.
+    set bterm [$block findBTerm [lindex $scan(outputs) $index]]
+    set old   [$bterm getNet]
+    if {$old ne $net} {
+        $bterm disconnect
+        $bterm connect $net
+        if {$old ne "NULL"} {
+            remove_unread $old
+        }
+    }
+    puts $report "chain $index $clock [lindex $scan(inputs) $index] [lindex $scan(outputs) $index] $length"
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Drivers at macro outputs
+# ------------------------------------------------------------------------------
+
+# A memory's read data pin allows only 27.6 fF, so each one drives a buffer
+# placed just outside the macro halo, at the pin.
+set pin_buffers 0
+if {[info exists place(pin_buffer_masters)]} {
+    set reach [expr {$floorplan(macro_halo) + 2.0}]
+    foreach master $place(pin_buffer_masters) {
+        foreach inst [instances_of $master] {
+            set box [$inst getBBox]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+                    continue
+                }
+                set pin  [$iterm getBBox]
+                set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+                set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+                set gaps [list \
+                    [expr {$y - [$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) - $y}] \
+                    [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu) - $x}]]
+                set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+                switch $edge {
+                    0 { set y [expr {[$box yMin] / double($dbu) - $reach}] }
+                    1 { set y [expr {[$box yMax] / double($dbu) + $reach}] }
+                    2 { set x [expr {[$box xMin] / double($dbu) - $reach}] }
+                    3 { set x [expr {[$box xMax] / double($dbu) + $reach}] }
+                }
+                insert_buffer -buffer_cell $place(pin_buffer) -net [$net getName] \
+                    -location [list $x $y] -buffer_name pin_drive -net_name pin_drive
+                incr pin_buffers
+            }
+        }
+    }
+}
+puts "place: $pin_buffers buffers at macro outputs"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The scan enable gets its buffer tree here, with every net over its limits.
+estimate_parasitics -placement
+buffer_ports -inputs -buffer_cell $kit(port_buffer)
+buffer_ports -outputs -buffer_cell $place(output_buffer)
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_design_area                                             > $reports/place_area.rpt
+report_cell_usage                                              > $reports/place_cells.rpt
+report_worst_slack -max -digits 3                              > $reports/place_timing.rpt
+report_tns -digits 3                                          >> $reports/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                              >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3             > $reports/place_paths.rpt
+report_checks -path_delay max -format end -group_path_count 200 -sort_by_slack \
+                                                               > $reports/place_ends.rpt
+
+write_db      $::env(FLOW_OUT)
+write_def     [file rootname $::env(FLOW_OUT)].def
+write_verilog -remove_cells [list $kit(tap_master)] [file rootname $::env(FLOW_OUT)].v

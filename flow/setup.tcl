@@ -1,0 +1,52 @@
+# ==============================================================================
+# setup.tcl: kit views, level settings and the last saved stage
+# ==============================================================================
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
+    read_db $::env(FLOW_IN)
+} else {
+    read_lef $::env(KIT_TECH_LEF)
+    read_lef $::env(KIT_CELL_LEF)
+    foreach lef $::env(FLOW_MACRO_LEF) {
+        read_lef $lef
+    }
+}
+
+read_liberty $::env(KIT_LIBERTY)
+foreach liberty $::env(FLOW_MACRO_LIBERTY) {
+    read_liberty $liberty
+}
+
+if {![info exists ::env(FLOW_IN)] || $::env(FLOW_IN) eq ""} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $::env(FLOW_LEVEL)
+}
+
+read_sdc $::env(FLOW_SDC)
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# Instances of a master, in the order of their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+source [file join [file dirname [info script]] kit.tcl]
+source $::env(FLOW_SETTINGS)
+
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports

@@ -1,0 +1,85 @@
+# ==============================================================================
+# vsu_lane.cfg.tcl: layout settings of the lane partition
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Four lanes and three channels share the top's south band with the southwest
+# column: (2,680 um core - 180 um column - 3 x 37 um channels) / 4 = 597 um,
+# a whole number of sites. The height follows from the area at 48%.
+set floorplan(width)            597.08
+set floorplan(utilization)      0.48
+set floorplan(core_margin)      {2.76 2.72}
+set floorplan(macro_halo)       0
+set floorplan(row_min_width)    14
+
+# Ports on met2, west to east. The clock comes first, at the west end, where
+# the top's trunk arrives. Each operand is ordered by bit and then component,
+# as the lane's select multiplexer takes one bit from each component.
+set floorplan(pin_layer)        met2
+set floorplan(pin_size)         {0.28 1.0}
+set floorplan(pin_end_space)    4.0
+
+proc operand_pins {name} {
+    set pins {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        for {set component 0} {$component < 4} {incr component} {
+            lappend pins "$name\[[expr {32 * $component + $bit}]\]"
+        }
+    }
+    return $pins
+}
+
+set floorplan(pin_order) [list \
+    {clk} \
+    {rst_n scan_en test_mode scan_in} \
+    {op_valid op_wmask op_code* op_sat op_sel_a* op_sel_b* op_sel_c* op_neg* op_abs*} \
+    [operand_pins op_a] \
+    [operand_pins op_b] \
+    [operand_pins op_c] \
+    {prod*} \
+    {res_wmask res*} \
+    {scan_out}]
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The met4 straps are the lane's own supply pins, which the top's met5 straps
+# cross and join.
+set pdn(power_net)              VDD
+set pdn(ground_net)             VSS
+set pdn(rail_layer)             met1
+set pdn(rail_width)             0.48
+set pdn(strap_layer)            met4
+set pdn(strap_width)            1.6
+set pdn(strap_pitch)            50.0
+set pdn(strap_offset)           10.0
+set pdn(pin_layers)             {met4}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# One chain from scan_in to scan_out on clk, ordered by rows of this height
+set scan(chains)                {0 clk}
+set scan(band)                  20.0
+set scan(enable)                scan_en
+set scan(inputs)                {scan_in}
+set scan(outputs)               {scan_out}
+set scan(partitions)            {}
+set scan(no_last)               {*stage1*}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place(layers)               met1-met4
+set place(clock_layers)         met3-met4
+set place(density)              0.56
+
+# Outputs drive the top's spine wires (about 50 fF), not the SDC's 10 fF, so
+# their port buffers are strong ones.
+set place(output_buffer)        sky130_fd_sc_hd__buf_4
