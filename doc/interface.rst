@@ -261,8 +261,9 @@ temporary that a vertex reads before it writes it is undefined.
 -------
 
 The AHB-Lite slave decodes ``ahb_haddr[15:0]`` and ignores bits 31:16. Only
-word transfers (``ahb_hsize`` = 2) to the ranges below are served. Any other
-size or address gets an ERROR response with no effect. Bursts are served as
+aligned word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) to the ranges
+below are served. Any other size or address gets an ERROR response with no
+effect. Bursts are served as
 single transfers, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 
 =================  ======  ====================================================
@@ -316,8 +317,11 @@ cycle.
 
 Accesses to the instruction store and to the control registers take no issue
 slot. A constant access takes one issue slot, like an instruction, and its data
-passes the lanes unchanged. A transfer therefore takes about 6 to 12 ``hclk``
-cycles, and the crossing carries at most about one access in ten core cycles.
+passes the lanes unchanged. An access to the instruction store or a control
+register takes about 7 to 12 ``hclk`` cycles and a constant access about 13 or
+more, depending on the wait for a slot, so the crossing carries at most about
+one access in ten core cycles. When an acknowledge and a core reset are seen in
+the same cycle, the transfer ends with OKAY, because the access was done.
 
 4.4 Crossing
 ------------
