@@ -33,17 +33,17 @@ SRAM_MACROS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 # has a plain scan twin.
 DONT_USE     := *probe* *lpflow* *sdf* *sedf* *edf*
 
-# Run-time copies of the memory views. The Liberty loses the 0.04 ns slew limit
-# of the address, mask and select pins, which no cell meets at the slow corner
-# (the SDC holds those pins to its own limit). The LEF gets a gate area on
-# every input, so that antenna repair protects the nets into the macro.
+# Run-time copies of the memory views. The Liberty's 0.04 ns slew limit on the
+# address and mask pins, which no cell meets at the slow corner, becomes
+# 0.10 ns, which a dedicated driver beside the pin meets. The LEF gets a gate
+# area on every input, so that antenna repair protects the nets into the macro.
 KIT_COPY     := $(BUILD)/kit
 SRAM_LIBERTY := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro)_TT_1p8V_25C.lib)
 SRAM_LEF     := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lef)
 
 $(KIT_COPY)/%.lib: $(SRAMS)/lib/%.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.10 ;/' $< > $@
 
 $(KIT_COPY)/%.lef: $(SRAMS)/lef/%.lef
 	@mkdir -p $(@D)
