@@ -1,0 +1,45 @@
+# ==============================================================================
+# vsu.toml: sign-off configuration of the top level
+# ==============================================================================
+
+include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml"]
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/vsu/synth/netlist.v"
+def   = "build/vsu/final.def"
+gds   = "build/vsu/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "vsu_lane"
+lef  = "build/vsu_lane/abstract/vsu_lane.lef"
+gds  = "build/vsu_lane/final.gds"
+lib  = { slow = "build/vsu_lane/abstract/vsu_lane_ss_100C_1v60.lib", typical = "build/vsu_lane/abstract/vsu_lane_tt_025C_1v80.lib", fast = "build/vsu_lane/abstract/vsu_lane_ff_n40C_1v95.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's chains are stitched by location after the first global placement and joined to the lanes' chains"

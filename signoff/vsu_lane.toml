@@ -1,0 +1,34 @@
+# ==============================================================================
+# vsu_lane.toml: sign-off configuration of the lane partition
+# ==============================================================================
+
+include = ["signoff/vsu_lane.limits.toml", "signoff/vsu_lane.timing.toml"]
+design  = "designs/vsu_lane.json"
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/vsu_lane/synth/netlist.v"
+def   = "build/vsu_lane/final.def"
+gds   = "build/vsu_lane/final.gds"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the lane's chain is stitched by location after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no reset synchronizer or test logic of its own; the port keeps the lane's pin list the same as the top's test signals"
