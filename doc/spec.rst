@@ -220,34 +220,205 @@ amount. The register macros' clock pins are on the register tree.
 7 Timing budgets
 ================
 
-7.1 Lane ports
+Both levels are timed at the slow corner (ss, 1.60 V, 100 C) with 5% derates
+early and late on cells and nets, and hold also at the fast corner. The
+memories have a typical view only, so their delays take 10% each way and every
+figure at a memory pin is an estimate. Port delays count from the mean clock
+arrival at the registers of their clock. The estimates below come from a
+repeater chain timed at the slow corner with the maximum wire RC and from the
+first placement of both levels, with ideal clocks and placement parasitics.
+
+7.1 Constraint sets
+-------------------
+
+Each level has one constraint set per mode, and the flow reads a third set that
+leaves ``scan_en`` and ``test_mode`` free, so that placement and repair also see
+the shift paths. The sets are listed below.
+
+=================  =================================  ==============================
+Level and mode     Read by                            Files
+=================  =================================  ==============================
+top, ``func``      sign-off                           ``vsu_func.sdc``
+top, ``shift``     sign-off                           ``vsu_shift.sdc``
+top                synthesis and layout               ``vsu.sdc``
+lane, ``func``     sign-off                           ``vsu_lane_func.sdc``
+lane, ``shift``    sign-off                           ``vsu_lane_shift.sdc``
+lane               synthesis and layout               ``vsu_lane.sdc``
+=================  =================================  ==============================
+
+The clocks of each mode and their uncertainties are listed below. ``clk`` and
+``hclk`` are asynchronous in both modes, and neither is cut from the other.
+
+=========  ==========  ===========  ==============  =============
+Clock      ``func``    ``shift``    Setup           Hold
+=========  ==========  ===========  ==============  =============
+``clk``    12.0 ns     50.0 ns      0.36 ns         0.05 ns
+``hclk``   20.0 ns     50.0 ns      0.60 ns         0.05 ns
+=========  ==========  ===========  ==============  =============
+
+7.2 Lane ports
 --------------
 
-The lane's budgets are one constraint set for all four placed contexts. The
-broadcast registers sit at the west end of the spine, up to about 2.4 mm from
-the far lane's port edge, and the products return to the DP tree at the centre
-and the results to the register macros to the north. The first budgets are
-listed below.
+The broadcast registers sit at the west end of the spine. Lane 3 spans 2,082 to
+2,679 um, so its farthest operand pin lies about 2.4 mm from them. A met3 route
+with a ``buf_8`` every 400 um takes 0.41 ns a stage at the slow corner, about
+1.0 ns/mm, so the broadcast needs 0.5 ns of clock to output, 2.4 ns of route
+and 0.2 ns for the taps into lanes 0 to 2, about 3.3 ns with OCV. The first
+placement, before timing repair, needed 5.0 ns. The clock trunk runs east
+along the spine, which clocks lane 3 after the west end, so skew helps this
+path and costs only hold. The products return about 1.2 mm
+from lane 3 to the DP tree at the centre, and here the skew counts against the
+path, because lane 3 is clocked after the centre. The results go north to the
+register macros and east to the output buffer.
 
-==========================  ====================  ============================
-Lane port                   Budget                Top's share of the cycle
-==========================  ====================  ============================
-``op_*``                    input delay 5.5 ns    broadcast register, spine
-                                                  route and repeaters
-``prod``                    output delay 9.0 ns   route to the DP tree, stage A
-``res``, ``res_wmask``      output delay 9.0 ns   route to the north band,
-                                                  result select, macro setup
-==========================  ====================  ============================
+The budgets and the times that the first placement needed are listed below.
+The lane's share is the period less the budget and the setup uncertainty.
 
-7.2 Half-cycle register read
+================================  ==========  =================  ============  ==================
+Lane port                         Budget      Top at placement   Lane share    Lane at placement
+================================  ==========  =================  ============  ==================
+``op_*`` (input)                  5.5 ns      5.0 ns (lane 3)    6.14 ns       5.7 ns
+``prod`` (output)                 9.5 ns      8.7 ns and skew    2.14 ns       2.0 ns
+``res``, ``res_wmask`` (output)   9.0 ns      4.8 ns             2.64 ns       1.5 ns
+``rst_n`` (input)                 6.0 ns      4.4 ns (lane 3)    5.64 ns       0.9 ns
+``scan_in`` (input)               5.5 ns      as ``op_*``        6.14 ns
+``scan_out`` (output)             9.0 ns      as ``res``         2.64 ns
+================================  ==========  =================  ============  ==================
+
+The first budgets were 5.5 ns on the operands and 9.0 ns on every output. The
+operand budget stands, with about 0.5 ns left on each side, most of the lane's
+share going to the operation decode and the component select. The products
+move to 9.5 ns, because the path from lane 3's product pin through DP tree
+stage A (largest exponent, alignment and compression) took 8.7 ns, and the
+lane needs only its register and pin buffer. Note that this path had 0.4 ns of
+slack in total at the first placement, before skew, so stage A is where the
+cycle must be won back. The results keep 9.0 ns, with ample time on both sides.
+The scan pins reach the lane over the same spine as the operands and results,
+so they take the same budgets. The minimum delay of every lane input is 0, and
+the lane repairs its own hold against it.
+
+In ``shift`` every lane port takes 20 ns, two fifths of the period, because the
+top's own route lies between a lane pin and the tester's fifth at the top pins.
+
+7.3 Half-cycle register read
 ----------------------------
 
-Register read data leaves the macro after the falling edge at 6.0 ns. The
-macro's 0.529 ns (0.58 ns with the 10% derate), 0.36 ns of uncertainty, about
-0.3 ns of setup, up to 0.7 ns of skew and about 0.2 ns of OCV leave about
-3.8 ns. The read data is therefore captured directly into the broadcast
-registers with no logic in between, and each read route stays under about
-3 mm.
+Register read data leaves the macro after the falling edge and is captured at
+the next rising edge. The timer follows the macro's falling-edge arc, so the
+path needs no exception. The budget for the route and the source select is
+derived below (plan review, finding 7).
+
+======================================================  ==========
+Item                                                    Time
+======================================================  ==========
+half period after the falling edge                      6.00 ns
+macro read delay, 0.529 ns with the 10% derate          -0.58 ns
+setup uncertainty                                       -0.36 ns
+setup of the operand register                           -0.30 ns
+skew                                                    -0.70 ns
+OCV on the route                                        -0.20 ns
+left for the route and the source select                3.86 ns
+======================================================  ==========
+
+The budget is 3.8 ns, which keeps each read route under about 3 mm. At the
+first placement the worst read took 2.4 ns after the macro's output, an
+estimate on the typical view.
+
+7.4 Top ports
+-------------
+
+The budgets of the top's ports are listed below. Those marked as chosen are
+left open by the specification.
+
+=====================================  =======  ==================  =================  ========
+Ports                                  Clock    ``func`` max / min  ``shift`` max/min  Basis
+=====================================  =======  ==================  =================  ========
+``in_*`` inputs                        clk      4.8 / 0 ns          10 / 0 ns          spec
+``in_ready``                           clk      6.0 / 0 ns          10 / 0 ns          chosen
+``out_*`` outputs                      clk      6.0 / 0 ns          10 / 0 ns          spec
+``out_ready``                          clk      4.8 / 0 ns          10 / 0 ns          chosen
+``ahb_*`` inputs and outputs           hclk     11 / 0 ns           10 / 0 ns          spec
+``hresetn``                            hclk     11 / 0 ns           10 / 0 ns          chosen
+``rst_n``                              clk      asynchronous        10 / 0 ns          chosen
+``scan_in[6:0]``, ``scan_out[6:0]``    clk      2.4 / 0 ns          10 / 0 ns          chosen
+``scan_in[7]``, ``scan_out[7]``        hclk     4.0 / 0 ns          10 / 0 ns          chosen
+=====================================  =======  ==================  =================  ========
+
+``in_ready`` is a flop output that the fetch unit folds into its own next
+state before its edge, as the clipper does with ``out_valid``, so it takes the
+east edge's output budget. The input buffer then has 5.6 ns from a flop beside
+the west pins. ``out_ready`` comes from the clipper's flops as the fetch unit's
+signals do, so it takes the west edge's input budget, which leaves the output
+buffer 6.8 ns for its pop.
+
+The fabric releases ``hresetn`` on ``hclk`` from the same logic that drives the
+bus, so it takes the AHB-Lite budget. Its recovery path to the slave's flops
+then has 8.4 ns.
+
+``rst_n`` is asynchronous and enters the two-stage synchronizer beside its pin.
+A zero input delay on ``clk`` starts its paths, and a maximum delay bounds them
+(section 7.5). In ``shift`` the test mode takes it past the synchronizer to
+the clear pins, so it is timed as a tester input like every other port.
+
+The scan ports take a fifth of their clock's period in both modes. In ``func``
+the chains carry no data, but the timer still sees the paths into the first
+scan input and out of the last flop, so these keep a budget and a hold check.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``. In ``shift`` every data
+port of the top takes 10 ns, a fifth of the period, for the tester. For the
+flow, where ``scan_en`` and ``test_mode`` are free, both take a fifth of each
+clock's period at the top and 6.0 ns at the lane, as ``rst_n`` does.
+
+Every port is driven by ``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF at
+both levels.
+
+7.5 Exceptions
+--------------
+
+The exceptions and their reasons are listed below. There are no clock groups
+and no false paths that cut setup between the clocks.
+
+==============================================  ==================  =======================================
+Exception                                       Modes               Reason
+==============================================  ==================  =======================================
+``scan_en`` and ``test_mode`` held at 0         ``func``, both      functional operation
+                                                levels
+``scan_en`` and ``test_mode`` held at 1         ``shift``, both     every flop shifts and every clock
+                                                levels              gate is open
+maximum delay 12.0 ns, ``hclk`` to ``clk``,     all                 request and ``hresetn`` enter
+clock latency ignored, hold cut                                     synchronizers, and the address,
+                                                                    direction and write data are held
+                                                                    until the acknowledge falls
+maximum delay 12.0 ns, ``clk`` to ``hclk``,     all                 acknowledge and synchronized core reset
+clock latency ignored, hold cut                                     enter synchronizers, and the read data
+                                                                    is held while the acknowledge is high
+maximum delay 23.0 ns, ``hresetn`` to ``clk``   ``func``, flow      the fabric's 11 ns and one core period
+maximum delay 22.0 ns, ``hresetn`` to ``clk``   ``shift``           the tester's 10 ns and one core period
+and ``rst_n`` to ``hclk``
+maximum delay 12.0 ns from ``rst_n``, hold cut  ``func``, flow      asynchronous pin into its synchronizer
+==============================================  ==================  =======================================
+
+One core period bounds every crossing. The address, direction and write data
+leave the fabric at the edge that raises the request, and the core copies them
+no earlier than two ``clk`` edges after the request reaches its first stage,
+24 ns at least. The read data stands for two ``hclk`` edges, 40 ns, before the
+fabric copies it. A 12 ns bound keeps both stable for a full period before the
+copy. The sign-off configuration lists every crossing with its scheme. The
+request, the acknowledge, ``hresetn``, the synchronized core reset and
+``rst_n`` enter synchronizers, the address, direction, write data and read data
+are qualified by them, and ``rst_n`` in ``shift`` is a reset bypass.
+
+7.6 Memory pins
+---------------
+
+The memory views give the 128 address and mask pins (``addr0``, ``addr1`` and
+``wmask0`` of the six macros) a limit of 0.04 ns, the edge of their own tables,
+which no cell meets at the slow corner. The select pins carry only the view's
+default of 0.5 ns. The timer takes a slew limit on the design, its ports and
+clocks only, so the SDC sets 1.5 ns, the cell library's own limit, on the
+design, and sign-off holds the listed pins to it. The flow's run-time copy of
+the view must give the pins 0.10 ns, which the dedicated driver beside each pin
+meets. A ``buf_8`` gives 0.04 to 0.05 ns into 7 to 18 fF at the slow corner,
+which leaves room for a stub of about 100 um.
 
 8 Power
 =======
