@@ -313,7 +313,8 @@ phase until the core has done it, and then ends with OKAY. Writes are not
 posted: a write's OKAY means that it has taken effect. An ERROR response takes
 two cycles, the first with ``ahb_hreadyout`` 0 and the second with 1, both with
 ``ahb_hresp`` 1. A read of ``THREADS`` ends with OKAY in its first data-phase
-cycle.
+cycle. ``ahb_hrdata`` is 0 after a fabric reset and then holds the data of the
+last read that ended with OKAY until the next such read ends.
 
 Accesses to the instruction store and to the control registers take no issue
 slot. A constant access takes one issue slot, like an instruction, and its data
