@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl: LEF abstract and one corner's timing view
+# abstract.tcl: one corner's timing view and the LEF abstract
 # ==============================================================================
 
 # The SDC leaves out its driving cells for the views, as the top times its own
@@ -12,8 +12,11 @@ set abstract $::env(FLOW_ABSTRACT)
 set corner   $::env(FLOW_CORNER)
 set level    $::env(FLOW_LEVEL)
 
-# One corner is loaded in this session, so the view takes only its delays.
+# Only this corner's cells are loaded, so the view takes its delays alone and
+# no other corner's clock-to-output.
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_${corner} $abstract/${level}_${corner}.lib
 
-write_abstract_lef -bloat_occupied_layers $abstract/$level.lef
+if {$::env(FLOW_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+}

@@ -135,7 +135,7 @@ if {[info exists floorplan(register_macro)]} {
     set registers [instances_of $floorplan(register_macro)]
     lassign [master_size $floorplan(register_macro)] rf_width rf_height
     set top [expr {$core_ury - $floorplan(sram_north_channel)}]
-    set x $core_llx
+    set x [expr {$core_llx + $floorplan(sram_west_channel)}]
     foreach {lower upper} $registers {
         place_pair_column [list $lower $upper] $x $top
         set x [expr {$x + $rf_width + $floorplan(sram_column_channel)}]
@@ -223,5 +223,6 @@ if {[info exists floorplan(pin_order)]} {
 # Results
 # ------------------------------------------------------------------------------
 
+check_macros
 report_design_area
 write_db $::env(FLOW_OUT)

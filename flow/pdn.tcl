@@ -53,7 +53,5 @@ pdngen
 # Results
 # ------------------------------------------------------------------------------
 
-foreach net [list $pdn(power_net) $pdn(ground_net)] {
-    check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.rpt
-}
+check_supplies [list $pdn(power_net) $pdn(ground_net)] -floorplanning
 write_db $::env(FLOW_OUT)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# place.tcl: placement, scan stitch by location and repair
+# place.tcl: placement, scan stitch, repair and stage checks
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -201,43 +201,79 @@ foreach {index clock} $scan(chains) {
 close $report
 
 # ------------------------------------------------------------------------------
-# Drivers at macro outputs
+# Buffers at memory pins
 # ------------------------------------------------------------------------------
 
-# A memory's read data pin allows only 27.6 fF, so each one drives a buffer
-# placed just outside the macro halo, at the pin.
-set pin_buffers 0
+# Place just outside the macro halo, in front of the pin's edge
+proc beside_pin {inst iterm reach} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set box  [$inst getBBox]
+    set pin  [$iterm getBBox]
+    set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set gaps [list \
+        [expr {$y - [$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) - $y}] \
+        [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu) - $x}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set y [expr {[$box yMin] / double($dbu) - $reach}] }
+        1 { set y [expr {[$box yMax] / double($dbu) + $reach}] }
+        2 { set x [expr {[$box xMin] / double($dbu) - $reach}] }
+        3 { set x [expr {[$box xMax] / double($dbu) + $reach}] }
+    }
+    return [list $x $y]
+}
+
+# Net driven by a tie cell
+proc tied {net} {
+    global kit
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $kit(tie_master)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A memory's read data pin allows only 27.6 fF, so each one drives a buffer at
+# the pin. Each address and mask pin has a limit of 0.10 ns in the run-time
+# view, which only a strong driver beside it meets. Repair keeps these buffers
+# and the short nets to the pins, because it would otherwise shrink or move
+# them and leave long routes to the memory's own drive, which has a typical
+# view only, or put slower cells in front of the pins. Tied mask pins never
+# switch and get no driver.
+set read_buffers 0
+set pin_drivers  0
 if {[info exists place(pin_buffer_masters)]} {
     set reach [expr {$floorplan(macro_halo) + 2.0}]
     foreach master $place(pin_buffer_masters) {
         foreach inst [instances_of $master] {
-            set box [$inst getBBox]
             foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+                set net  [$iterm getNet]
+                set name [[$iterm getMTerm] getName]
+                if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
                     continue
                 }
-                set pin  [$iterm getBBox]
-                set x    [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
-                set y    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-                set gaps [list \
-                    [expr {$y - [$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) - $y}] \
-                    [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu) - $x}]]
-                set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-                switch $edge {
-                    0 { set y [expr {[$box yMin] / double($dbu) - $reach}] }
-                    1 { set y [expr {[$box yMax] / double($dbu) + $reach}] }
-                    2 { set x [expr {[$box xMin] / double($dbu) - $reach}] }
-                    3 { set x [expr {[$box xMax] / double($dbu) + $reach}] }
+                if {[$iterm isOutputSignal]} {
+                    set buffer [insert_buffer -buffer_cell $place(pin_buffer) -net [$net getName] \
+                                    -location [beside_pin $inst $iterm $reach] \
+                                    -buffer_name pin_drive -net_name pin_drive]
+                    incr read_buffers
+                } elseif {[regexp $place(driven_pins) $name] && ![tied $net]} {
+                    set buffer [insert_buffer -buffer_cell $place(pin_driver) \
+                                    -load_pins [get_pins [$inst getName]/$name] \
+                                    -location [beside_pin $inst $iterm $reach] \
+                                    -buffer_name pin_feed -net_name pin_feed]
+                    incr pin_drivers
+                } else {
+                    continue
                 }
-                insert_buffer -buffer_cell $place(pin_buffer) -net [$net getName] \
-                    -location [list $x $y] -buffer_name pin_drive -net_name pin_drive
-                incr pin_buffers
+                [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+                [$iterm getNet] setDoNotTouch 1
             }
         }
     }
 }
-puts "place: $pin_buffers buffers at macro outputs"
+puts "place: $read_buffers buffers at memory outputs, $pin_drivers drivers at address and mask pins"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -247,8 +283,27 @@ puts "place: $pin_buffers buffers at macro outputs"
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $kit(port_buffer)
 buffer_ports -outputs -buffer_cell $place(output_buffer)
-repair_design
 
+# Output buffers sized for a load that the SDC does not show stay as chosen
+if {$place(keep_output_buffers)} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $place(output_buffer)} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
+}
+
+repair_design
+detailed_placement
+
+# Setup repair against the SDC, hold being left to the clock tree stage
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
@@ -269,6 +324,14 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
     -fields {slew cap input_pins fanout} -digits 3             > $reports/place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 -sort_by_slack \
                                                                > $reports/place_ends.rpt
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_macros
+check_supplies [list $pdn(power_net) $pdn(ground_net)]
+check_timing_setup
 
 write_db      $::env(FLOW_OUT)
 write_def     [file rootname $::env(FLOW_OUT)].def

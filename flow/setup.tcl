@@ -28,7 +28,8 @@ if {![info exists ::env(FLOW_IN)] || $::env(FLOW_IN) eq ""} {
     link_design $::env(FLOW_LEVEL)
 }
 
-read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] checks.tcl]
+read_constraints $::env(FLOW_SDC)
 
 # ------------------------------------------------------------------------------
 # Settings

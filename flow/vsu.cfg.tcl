@@ -20,12 +20,14 @@ set floorplan(row_min_width)        14.0
 set floorplan(lane_master)          vsu_lane
 set floorplan(lane_west_column)     180.0
 
-# North band: the register macros as a 2 x 2 block against the west core
-# edge, the instruction macros in a column east of it. Rows are 60 to 67 um
-# apart, as both rows' 32-bit port 1 buses leave through that channel. The
-# upper row is flipped, so its port 0 (68 pins) faces north and gets a channel
-# of the same width under the core edge. Every top edge lies 0.8 um above a
-# multiple of 6.9 um.
+# North band: the register macros as a 2 x 2 block near the west core edge,
+# the instruction macros in a column east of it. Rows are 60 to 67 um apart,
+# as both rows' 32-bit port 1 buses leave through that channel. The upper row
+# is flipped, so its port 0 (68 pins) faces north and gets a channel of the
+# same width under the core edge. Every top edge lies 0.8 um above a multiple
+# of 6.9 um. The west column's addr0 pins face the core edge, so a channel of
+# rows wide enough for taps (14 um inside the halo) is left there for their
+# drivers.
 set floorplan(register_macro)       sky130_sram_2kbyte_1rw1r_32x512_8
 set floorplan(instruction_macro)    sky130_sram_1kbyte_1rw1r_32x256_8
 set floorplan(sram_grid)            6.9
@@ -33,6 +35,7 @@ set floorplan(sram_grid_offset)     0.8
 set floorplan(sram_row_channel)     60.0
 set floorplan(sram_north_channel)   60.0
 set floorplan(sram_column_channel)  64.0
+set floorplan(sram_west_channel)    24.0
 set floorplan(instruction_channel)  64.0
 
 # Pins by edge. The spine lies between the lanes (about 190 um) and the lower
@@ -99,5 +102,51 @@ set place(layers)                   met1-met5
 set place(clock_layers)             met3-met5
 set place(density)                  0.55
 set place(output_buffer)            sky130_fd_sc_hd__buf_1
+set place(keep_output_buffers)      0
 set place(pin_buffer_masters)       {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set place(pin_buffer)               sky130_fd_sc_hd__buf_4
+set place(driven_pins)              {^(addr0|addr1|wmask0)\[}
+set place(pin_driver)               sky130_fd_sc_hd__buf_8
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The lanes' clock pins are reached earlier by the lane's own insertion, which
+# the tree builder reads from the routed lane's view. The memories' clock pins
+# stay on the register tree, each on a leaf of its own, which the builder
+# balances with the flip-flops. Routing adds about 0.2 ns of skew to the
+# tree's limit.
+set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer)            sky130_fd_sc_hd__clkbuf_16
+set cts(cluster_size)           24
+set cts(cluster_diameter)       80
+set cts(max_skew)               0.25
+set cts(ndr)                    none
+set cts(setup_margin)           0.1
+set cts(hold_margin)            0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# About 205 nets cross each 64 um column channel, against about 200 met2 and
+# met4 tracks. A reserve on any layer left one to ten gcell edges over, which
+# detailed routing closed anyway, so global routing takes the whole capacity
+# but a little on met1, where the cell pins are. Memory inputs stay under
+# met5, where a via4 breaks their small gate area's ratio.
+set route(layers)               met1-met5
+set route(clock_layers)         met4-met5
+set route(adjustments)          {met1 0.1 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
+set route(region_adjustments)   {}
+set route(soft_blockages)       {}
+set route(congestion_iterations) 100
+set route(memory_masters)       {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set route(memory_input_layers)  met1-met4
+set route(setup_margin)         0.05
+set route(hold_margin)          0.05
+set route(diode)                sky130_fd_sc_hd__diode_2
+set route(antenna_margin)       30
+set route(antenna_rounds)       3
+set route(iterations)           64
+set route(fillers)              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

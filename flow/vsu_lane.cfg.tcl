@@ -81,5 +81,39 @@ set place(clock_layers)         met3-met4
 set place(density)              0.56
 
 # Outputs drive the top's spine wires (about 50 fF), not the SDC's 10 fF, so
-# their port buffers are strong ones.
+# their port buffers are strong ones, which repair must not shrink.
 set place(output_buffer)        sky130_fd_sc_hd__buf_4
+set place(keep_output_buffers)  1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The clock pin sits at the west end of the port edge, so the tree spans the
+# whole 597 um. Its skew stays well inside the 0.7 ns that top and lanes share.
+set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer)            sky130_fd_sc_hd__clkbuf_16
+set cts(cluster_size)           24
+set cts(cluster_diameter)       60
+set cts(max_skew)               0.15
+set cts(ndr)                    none
+set cts(setup_margin)           0.1
+set cts(hold_margin)            0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route(layers)               met1-met4
+set route(clock_layers)         met3-met4
+set route(adjustments)          {met1 0.3 met2 0.3 met3 0.15 met4 0.15}
+set route(region_adjustments)   {}
+set route(soft_blockages)       {}
+set route(congestion_iterations) 100
+set route(setup_margin)         0.05
+set route(hold_margin)          0.05
+set route(diode)                sky130_fd_sc_hd__diode_2
+set route(antenna_margin)       30
+set route(antenna_rounds)       3
+set route(iterations)           64
+set route(fillers)              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -330,19 +330,21 @@ if {[llength $bad_macros] > 0} {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-set buffer_pattern {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)}
+set buffer_pattern   {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)}
+set inverter_pattern {^sky130_fd_sc_hd__(inv|clkinv)_}
 
-# The scan pins and ports that a net reaches, through buffers
+# The scan pins and ports that a net reaches, through buffers and pairs of
+# inverters. One reached through an odd number of inverters is marked.
 proc scan_loads {net} {
-    global buffer_pattern scan
+    global buffer_pattern inverter_pattern scan
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue] > 0} {
-        set net   [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
             }
         }
         foreach iterm [$net getITerms] {
@@ -352,15 +354,16 @@ proc scan_loads {net} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
+            set flip   [regexp $inverter_pattern $master]
             if {$pin eq "SCD"} {
-                lappend found [list flop $inst]
+                lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
             } elseif {[info exists scan(partition_master)] && $master eq $scan(partition_master) \
                           && $pin eq $scan(partition_input)} {
-                lappend found [list partition $inst]
-            } elseif {[regexp $buffer_pattern $master]} {
+                lappend found [list [expr {$inverted ? "inverted" : "partition"}] $inst]
+            } elseif {$flip || [regexp $buffer_pattern $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
+                        lappend queue [list [$out getNet] [expr {$inverted ^ $flip}]]
                     }
                 }
             }
@@ -402,6 +405,10 @@ foreach {index clock} $scan(chains) {
             break
         }
         lassign [lindex $steps 0] kind inst
+        if {$kind eq "inverted"} {
+            lappend chain_faults "chain $index is inverted after $length"
+            break
+        }
         if {$kind eq "flop"} {
             incr length
             set last [$inst getName]
@@ -451,7 +458,6 @@ if {$unstitched > 0} {
 
 # Every scan enable pin reaches the port through buffers and pairs of
 # inverters only
-set inverter_pattern {^sky130_fd_sc_hd__(inv|clkinv)_}
 set enable_port [[$block findBTerm $scan(enable)] getNet]
 set reached {}
 set queue [list [list $enable_port 0]]

@@ -18,6 +18,11 @@ gds   = "build/vsu/final.gds"
 # Macros
 # ------------------------------------------------------------------------------
 
+# The lane is timed by its routed views. The early run in CI, which has no
+# routed lane, takes the placed lane's views (-D lane_views=...).
+[vars]
+lane_views = "build/vsu_lane/routed"
+
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -32,7 +37,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = "vsu_lane"
 lef  = "build/vsu_lane/abstract/vsu_lane.lef"
 gds  = "build/vsu_lane/final.gds"
-lib  = { slow = "build/vsu_lane/abstract/vsu_lane_ss_100C_1v60.lib", typical = "build/vsu_lane/abstract/vsu_lane_tt_025C_1v80.lib", fast = "build/vsu_lane/abstract/vsu_lane_ff_n40C_1v95.lib" }
+lib  = { slow = "$lane_views/vsu_lane_ss_100C_1v60.lib", typical = "$lane_views/vsu_lane_tt_025C_1v80.lib", fast = "$lane_views/vsu_lane_ff_n40C_1v95.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
