@@ -1,0 +1,54 @@
+# ==============================================================================
+# flat_timing.tcl: setup and hold of top and lanes together
+# ==============================================================================
+
+set check      flat_timing
+set corner     $::env(FLAT_CORNER)
+set mode       $::env(FLAT_MODE)
+set parasitics $::env(FLAT_PARASITICS)
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Clocks are propagated once a tree exists and ideal before, as in the flow's
+# own placement reports.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCK_TREE) eq "built"}]
+read_sdc $::env(FLAT_SDC)
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+puts "$check: $mode at $corner, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks, $parasitics parasitics"
+puts "$check: netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_LANE_NETLIST), lanes [join $lanes {, }] flat"
+if {$parasitics ne "extracted"} {
+    puts "$check: placement estimate, not a sign-off figure"
+}
+
+set failures 0
+set missing [missing_parasitics]
+if {[llength $missing] > 0} {
+    puts "$check: FAIL [llength $missing] loaded nets without parasitics, first [lrange $missing 0 9]"
+    incr failures
+}
+
+foreach {side name} {max setup min hold} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    puts [format "%s: %-5s WNS %8.3f ns  TNS %10.3f ns" $check $name $worst $total]
+    if {$worst < 0} {
+        incr failures
+    }
+}
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+if {$failures > 0} {
+    puts "$check: FAIL $mode $corner"
+    exit 1
+}
+puts "$check: pass $mode $corner"
