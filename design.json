@@ -82,7 +82,8 @@
       "+test=latency",
       "+test=reset_core +seed=5",
       "+test=reset_fabric +seed=6",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7",
+      "+test=race +seed=8"
     ]
   },
   "spec": "doc/interface.rst",
