@@ -32,6 +32,10 @@ $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/n
     || { tail -30 $(2); exit 1; }
 endef
 
+# Settings that only this layout tool takes, which the flow sources where the
+# folder has a script of the stage's name
+LAYOUT_HOOKS := $(TOOLS_DIR)/hooks
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -39,6 +43,19 @@ endef
 # $(call simulate,FILELIST,TOP,SEED,LOG)
 define simulate
 $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
+# $(call simulate_cells,FILELIST,TOP,SEED,LOG): the kit's cell models without
+# their specify blocks, so that a netlist runs from X in zero delay.
+define simulate_cells
+$(SIM_EXE) sim -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
+# $(call simulate_random_start,FILELIST,TOP,SEED,LOG,MODULE): every instance of
+# MODULE starts from a random two-state value that SEED draws.
+define simulate_random_start
+$(SIM_EXE) sim -nospecify --two-state=random:$(3) --two-state-module $(5) -f $(1) --top $(2) --seed $(3) \
+    > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
