@@ -15,17 +15,18 @@ BUILD        ?= build
 # Kit
 # ------------------------------------------------------------------------------
 
-PDK_ROOT     ?= /opt/pdk
-PDK          ?= sky130A
-KIT          := $(PDK_ROOT)/$(PDK)/libs.ref
-CELLS        := $(KIT)/sky130_fd_sc_hd
-SRAMS        := $(KIT)/sky130_sram_macros
+PDK_ROOT       ?= /opt/pdk
+PDK            ?= sky130A
+KIT            := $(PDK_ROOT)/$(PDK)/libs.ref
+CELLS          := $(KIT)/sky130_fd_sc_hd
+SRAMS          := $(KIT)/sky130_sram_macros
 
-KIT_TECH_LEF := $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
-KIT_CELL_LEF := $(CELLS)/lef/sky130_fd_sc_hd.lef
-SLOW_CORNER  := ss_100C_1v60
-FAST_CORNER  := ff_n40C_1v95
-KIT_LIBERTY  := $(CELLS)/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+KIT_TECH_LEF   := $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
+KIT_CELL_LEF   := $(CELLS)/lef/sky130_fd_sc_hd.lef
+SLOW_CORNER    := ss_100C_1v60
+TYPICAL_CORNER := tt_025C_1v80
+FAST_CORNER    := ff_n40C_1v95
+KIT_LIBERTY    := $(CELLS)/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib
 
 SRAM_MACROS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -37,15 +38,17 @@ DONT_USE     := *probe* *lpflow* *sdf* *sedf* *edf*
 # address and mask pins, which no cell meets at the slow corner, becomes
 # 0.10 ns, which a dedicated driver beside the pin meets. The LEF gets a gate
 # area on every input, so that antenna repair protects the nets into the macro.
+# The copies are made again whenever this file changes, as their edits are
+# written here.
 KIT_COPY     := $(BUILD)/kit
 SRAM_LIBERTY := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro)_TT_1p8V_25C.lib)
 SRAM_LEF     := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lef)
 
-$(KIT_COPY)/%.lib: $(SRAMS)/lib/%.lib
+$(KIT_COPY)/%.lib: $(SRAMS)/lib/%.lib Makefile
 	@mkdir -p $(@D)
 	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.10 ;/' $< > $@
 
-$(KIT_COPY)/%.lef: $(SRAMS)/lef/%.lef
+$(KIT_COPY)/%.lef: $(SRAMS)/lef/%.lef Makefile
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
@@ -71,9 +74,10 @@ LANE_RTL     := $(sort $(wildcard rtl/vsu_lane*.v)) rtl/vsu_clock_gate.v
 TOP_RTL      := $(sort $(wildcard rtl/*.v))
 
 # The lane is hardened once, so the top sees it as its abstract and the timing
-# view of the placed lane.
+# view of the placed lane. The typical and fast views serve sign-off.
 LANE_LEF     := $(LANE_DIR)/abstract/$(LANE).lef
 LANE_LIBERTY := $(LANE_DIR)/abstract/$(LANE)_$(SLOW_CORNER).lib
+LANE_VIEWS   := $(foreach corner,$(TYPICAL_CORNER) $(FAST_CORNER),$(LANE_DIR)/abstract/$(LANE)_$(corner).lib)
 
 $(LANE)_RTL            := $(LANE_RTL)
 $(LANE)_SDC            := $(LANE_SDC)
@@ -111,7 +115,7 @@ FORCE:
 # Stages of one level
 # ------------------------------------------------------------------------------
 
-FLOW_SCRIPTS := flow/setup.tcl flow/kit.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/kit.tcl flow/checks.tcl
 
 # $(call level_rules,LEVEL)
 define level_rules
@@ -180,16 +184,25 @@ $(eval $(call level_rules,$(TOP)))
 # ------------------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, without the
-# SDC's driving cells, which the top times itself.
+# SDC's driving cells, which the top times itself. The slow session also
+# writes the LEF.
 $(LANE_DIR)/hash/abstract.sha: $(LANE_DIR)/4_place.odb flow/abstract.tcl $(LANE_SDC) $(SDC_FILES) \
         $(FLOW_SCRIPTS) FORCE
 	$(call content_hash,$(LANE))
 
+# $(call lane_view,CORNER,LEF)
+define lane_view
+@mkdir -p $(LANE_DIR)/abstract
+$(vsu_lane_FLOW_ENV) FLOW_IN=$(LANE_DIR)/4_place.odb FLOW_ABSTRACT=$(LANE_DIR)/abstract \
+KIT_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$(1).lib FLOW_CORNER=$(1) FLOW_LEF=$(2) \
+$(call layout,flow/abstract.tcl,$(LANE_DIR)/logs/5_abstract_$(1).log)
+endef
+
 $(LANE_LEF) $(LANE_LIBERTY) &: $(LANE_DIR)/hash/abstract.sha
-	@mkdir -p $(LANE_DIR)/abstract
-	$(vsu_lane_FLOW_ENV) FLOW_IN=$(LANE_DIR)/4_place.odb FLOW_ABSTRACT=$(LANE_DIR)/abstract \
-	FLOW_CORNER=$(SLOW_CORNER) \
-	$(call layout,flow/abstract.tcl,$(LANE_DIR)/logs/5_abstract_$(SLOW_CORNER).log)
+	$(call lane_view,$(SLOW_CORNER),$(LANE_LEF))
+
+$(LANE_VIEWS): $(LANE_DIR)/abstract/$(LANE)_%.lib: $(LANE_DIR)/hash/abstract.sha
+	$(call lane_view,$*,)
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -247,9 +260,49 @@ picture: $(LANE_DIR)/$(LANE)_placed.png $(TOP_DIR)/$(TOP)_placed.png
 # CI
 # ------------------------------------------------------------------------------
 
-# The lane through placement, its equivalence with the RTL, and the check of
-# its floorplan and scan chain
-ci: lane-place lane-equivalence lane-check
+# Every stage of the flow stops on a constraint that matches nothing, an
+# unconstrained endpoint or unclocked register, an illegal macro or an
+# unconnected supply. The steps run in this order, each into its own log, and
+# the run fails if any of them failed.
+CI_STEPS := lane-place lane-equivalence lane-check lane-abstract top-place top-check \
+            lane-early top-early
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@failed=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    step_start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        printf 'ci: %-17s passed  %4d s\n' $$step $$(( $$(date +%s) - step_start )); \
+	    else \
+	        printf 'ci: %-17s FAILED  %4d s, see %s\n' $$step $$(( $$(date +%s) - step_start )) $(BUILD)/ci/$$step.log; \
+	        tail -8 $(BUILD)/ci/$$step.log | sed 's/^/    /'; \
+	        failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+# Constraints and taps of each placed level against its limits. The top's
+# paths into the lanes are judged by the placed lane's views at every corner.
+# $(call early_signoff,LEVEL,OPTIONS)
+define early_signoff
+signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/ci/early_$(1) $(2) \
+    > $(BUILD)/$(1)/logs/early_signoff.log 2>&1 || { cat $(BUILD)/$(1)/logs/early_signoff.log; exit 1; }
+cat $(BUILD)/$(1)/logs/early_signoff.log
+grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early_signoff.log
+endef
+
+lane-early: $(LANE_DIR)/4_place.odb
+	$(call early_signoff,$(LANE))
+
+top-early: $(TOP_DIR)/4_place.odb $(LANE_VIEWS)
+	$(call early_signoff,$(TOP),-D lane_views=$(LANE_DIR)/abstract)
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -260,7 +313,7 @@ lane-floorplan:  $(LANE_DIR)/1_floorplan.odb
 lane-pdn:        $(LANE_DIR)/2_pdn.odb
 lane-scan:       $(LANE_DIR)/3_scan.odb
 lane-place:      $(LANE_DIR)/4_place.odb
-lane-abstract:   $(LANE_LEF) $(LANE_LIBERTY)
+lane-abstract:   $(LANE_LEF) $(LANE_LIBERTY) $(LANE_VIEWS)
 lane-equivalence: $(LANE_DIR)/equivalence/passed
 
 top-synth:       $(TOP_DIR)/synth/netlist.v
@@ -269,7 +322,431 @@ top-pdn:         $(TOP_DIR)/2_pdn.odb
 top-scan:        $(TOP_DIR)/3_scan.odb
 top-place:       $(TOP_DIR)/4_place.odb
 
-all: lane-place top-place picture
+all: lane-place lane-abstract top-place picture
 
-.PHONY: all ci picture lane-check top-check lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-equivalence \
+.PHONY: all ci picture lane-check top-check lane-early top-early lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-equivalence \
         top-synth top-floorplan top-pdn top-scan top-place
+
+# ------------------------------------------------------------------------------
+# Test
+# ------------------------------------------------------------------------------
+
+# The README's test command. Each step is a make target; the summary line
+# counts them.
+TEST_STEPS ?= function-check ci
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "test: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "test: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "test: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of the function: lock, design, testbench, coverage and mutants at
+# the top, where the lanes are tested in place
+function-check:
+	signoff run signoff/vsu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+.PHONY: test function-check
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# The checks read each level's final layout. CHECK_STAGE=place runs them on the
+# placed netlists instead, with placement parasitics and no clock tree, which
+# tries them out but signs nothing off. They build none of their inputs, and a
+# missing input fails the check. CHECK_BUILD can name a copy of the build
+# folder, so that a run of the flow can't change the files under a check.
+CHECK_STAGE  ?= final
+CHECK_BUILD  ?= $(BUILD)
+CHECK_DIR    := $(BUILD)/checks
+CHECK_LOGS   := $(CHECK_DIR)/logs
+STA_EXE      ?= sta
+
+KIT_VERILOG  := $(CELLS)/verilog/primitives.v $(CELLS)/verilog/sky130_fd_sc_hd.v
+MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
+
+ifeq ($(CHECK_STAGE),place)
+check_netlist     = $(CHECK_BUILD)/$(1)/4_place.v
+check_def         = $(CHECK_BUILD)/$(1)/4_place.def
+check_spef        = $(CHECK_DIR)/spef/$(1)_place.spef
+CHECK_PARASITICS := estimated
+CHECK_CLOCK_TREE := none
+else ifeq ($(CHECK_STAGE),final)
+check_netlist     = $(CHECK_BUILD)/$(1)/final.v
+check_def         = $(CHECK_BUILD)/$(1)/final.def
+check_spef        = $(CHECK_BUILD)/$(1)/spef/$(1)_$(2).spef
+CHECK_PARASITICS := extracted
+CHECK_CLOCK_TREE := built
+else
+$(error CHECK_STAGE is final or place, not $(CHECK_STAGE))
+endif
+
+# Placement parasitics of each level, one file for both corners
+$(CHECK_DIR)/spef/%_place.spef: $(CHECK_BUILD)/%/4_place.def scripts/estimate_spef.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ ESTIMATE_MACRO_LEF="$($*_MACRO_LEF)" \
+	ESTIMATE_MACRO_LIBERTY="$($*_MACRO_LIBERTY)" \
+	$(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/estimate_spef.tcl \
+	    > $(CHECK_LOGS)/estimate_$*.log 2>&1 || { tail -20 $(CHECK_LOGS)/estimate_$*.log; exit 1; }
+
+CHECK_SPEF := $(if $(filter place,$(CHECK_STAGE)),$(call check_spef,$(LANE)) $(call check_spef,$(TOP)))
+
+# ------------------------------------------------------------------------------
+# Reset simulation
+# ------------------------------------------------------------------------------
+
+# Both resets from X on the RTL and the netlists, then each reset alone from
+# random start states. The testbench prints PASS only when it reached its end.
+RESET_SEEDS ?= 1 2 3
+
+# $(call reset_files,NAME,SOURCES)
+define reset_files
+@mkdir -p $(CHECK_DIR)/reset $(CHECK_LOGS)
+@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG) $(MACRO_MODELS) $(2) tb/vsu_reset_tb.sv \
+    > $(CHECK_DIR)/reset/$(1).f
+endef
+
+# $(call reset_run,NAME,FILES,RESET,SEED,RECIPE)
+define reset_run
+@printf '%s\n' "-f $(CHECK_DIR)/reset/$(2).f" "+reset=$(3)" > $(CHECK_DIR)/reset/$(1).f
+$(call $(5),$(CHECK_DIR)/reset/$(1).f,vsu_reset_tb,$(4),$(CHECK_LOGS)/reset_$(1).log,vsu)
+@grep -q '^RESET PASS' $(CHECK_LOGS)/reset_$(1).log \
+    || { tail -5 $(CHECK_LOGS)/reset_$(1).log; echo "check-reset: FAIL $(1)"; exit 1; }
+@echo "check-reset: $(1): $$(grep '^RESET PASS' $(CHECK_LOGS)/reset_$(1).log)"
+
+endef
+
+check-reset: tb/vsu_reset_tb.sv $(MACRO_MODELS)
+	$(call reset_files,rtl,$(TOP_RTL))
+	$(call reset_run,rtl_both,rtl,both,1,simulate_cells)
+	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_core_$(seed),rtl,core,$(seed),simulate_random_start))
+	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_fabric_$(seed),rtl,fabric,$(seed),simulate_random_start))
+	@for file in $(call check_netlist,$(LANE)) $(call check_netlist,$(TOP)); do \
+	    [ -f $$file ] || { echo "check-reset: FAIL $$file: no such file"; exit 1; }; done
+	$(call reset_files,netlist,$(call check_netlist,$(LANE)) $(call check_netlist,$(TOP)))
+	$(call reset_run,netlist_both,netlist,both,1,simulate_cells)
+	$(call reset_run,netlist_core_1,netlist,core,1,simulate_random_start)
+	$(call reset_run,netlist_fabric_1,netlist,fabric,1,simulate_random_start)
+	@echo "check-reset: passed on $(CHECK_STAGE) netlists"
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# Chain lengths come from the scan report of the placement, which the later
+# stages keep.
+# $(call scan_run,LEVEL,SOURCES,DEFINES)
+define scan_run
+@mkdir -p $(CHECK_DIR)/scan $(CHECK_LOGS)
+@for file in $(2) $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt; do \
+    [ -f $$file ] || { echo "check-scan: FAIL $$file: no such file"; exit 1; }; done
+@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(3) $(KIT_VERILOG) $(2) tb/vsu_scan_tb.sv \
+    > $(CHECK_DIR)/scan/$(1).f
+tclsh scripts/scan_plusargs.tcl $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt >> $(CHECK_DIR)/scan/$(1).f
+$(call simulate_cells,$(CHECK_DIR)/scan/$(1).f,vsu_scan_tb,1,$(CHECK_LOGS)/scan_$(1).log)
+@grep -E '^SCAN (chain|PASS)' $(CHECK_LOGS)/scan_$(1).log
+@grep -q '^SCAN PASS' $(CHECK_LOGS)/scan_$(1).log \
+    || { tail -5 $(CHECK_LOGS)/scan_$(1).log; echo "check-scan: FAIL $(1)"; exit 1; }
+endef
+
+check-scan-lane: tb/vsu_scan_tb.sv scripts/scan_plusargs.tcl
+	$(call scan_run,$(LANE),$(call check_netlist,$(LANE)),-DSCAN_LANE)
+
+check-scan-top: tb/vsu_scan_tb.sv scripts/scan_plusargs.tcl $(MACRO_MODELS)
+	$(call scan_run,$(TOP),$(MACRO_MODELS) $(call check_netlist,$(LANE)) $(call check_netlist,$(TOP)),)
+
+check-scan: check-scan-lane check-scan-top
+
+# ------------------------------------------------------------------------------
+# Clock tree and flat timing
+# ------------------------------------------------------------------------------
+
+# Limits of the specification's clock tree section
+CLOCK_MAX_INSERTION ?= 6.0
+CLOCK_MAX_SKEW      ?= 0.7
+
+CHECK_SDC_DIR ?= constraints
+
+# $(call flat_env,CORNER,MODE)
+flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/$(TOP)_$(2).sdc \
+    FLAT_LIBERTY="$(CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBERTY)" \
+    FLAT_TOP_NETLIST=$(call check_netlist,$(TOP)) FLAT_LANE_NETLIST=$(call check_netlist,$(LANE)) \
+    FLAT_TOP_SPEF=$(call check_spef,$(TOP),$(1)) FLAT_LANE_SPEF=$(call check_spef,$(LANE),$(1)) \
+    FLAT_PARASITICS=$(CHECK_PARASITICS) FLAT_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW)
+
+# Every corner and mode runs in a session of its own, and the target fails
+# after all of them if any failed.
+# $(call flat_sessions,NAME,SCRIPT)
+define flat_sessions
+@mkdir -p $(CHECK_LOGS)
+@failed=0; \
+for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+    for mode in func shift; do \
+        log=$(CHECK_LOGS)/$(1)_$${corner}_$$mode.log; \
+        $(call flat_env,$$corner,$$mode) $(STA_EXE) -no_init -no_splash -exit $(2) > $$log 2>&1; \
+        status=$$?; \
+        grep -E '^$(1): ' $$log; \
+        if [ $$status -ne 0 ] || ! grep -q '^$(1): pass' $$log; then \
+            grep -m 3 -E '^(Error|\[ERROR)' $$log; \
+            echo "$(1): FAIL $$corner $$mode, see $$log"; failed=1; \
+        fi; \
+    done; \
+done; \
+exit $$failed
+endef
+
+check-clock-tree: scripts/check_clock_tree.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
+	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl)
+
+check-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
+	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl)
+
+# ------------------------------------------------------------------------------
+# Lane utilization
+# ------------------------------------------------------------------------------
+
+# Routing adds the tree and repair buffers to the placed 48%, so the final
+# lane is allowed two points either way.
+UTILIZATION_TOLERANCE ?= 0.02
+
+check-utilization: scripts/check_utilization.tcl
+	@mkdir -p $(CHECK_LOGS)
+	UTILIZATION_DEF=$(call check_def,$(LANE)) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	UTILIZATION_SETTINGS=flow/$(LANE).cfg.tcl \
+	$(OPENROAD_EXE) -exit -no_init -no_splash scripts/check_utilization.tcl \
+	    > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
+	grep '^check_utilization:' $(CHECK_LOGS)/utilization.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Six threads
+# ------------------------------------------------------------------------------
+
+# The testbench reads THREADS over AHB and adapts, so only the top's default
+# changes, in a copy.
+THREADS6_DIR := $(CHECK_DIR)/threads6
+
+# $(call threads6_run,TEST,SEED)
+define threads6_run
+@printf '%s\n' "-f $(THREADS6_DIR)/files.f" "+test=$(1)" "+seed=$(2)" > $(THREADS6_DIR)/$(1).f
+$(call simulate,$(THREADS6_DIR)/$(1).f,vsu_tb,$(2),$(CHECK_LOGS)/threads6_$(1).log)
+@grep -q '^BENCH PASS' $(CHECK_LOGS)/threads6_$(1).log \
+    || { grep -m 5 '^BENCH FAIL' $(CHECK_LOGS)/threads6_$(1).log; echo "check-threads6: FAIL $(1)"; exit 1; }
+@echo "check-threads6: $(1) $$(grep -E '^(run .*cycles|FIGURE slot_cycles)' $(CHECK_LOGS)/threads6_$(1).log | tr '\n' ' ')"
+
+endef
+
+check-threads6: rtl/vsu.v $(TOP_RTL) tb/vsu_tb.sv $(MACRO_MODELS)
+	@mkdir -p $(THREADS6_DIR) $(CHECK_LOGS)
+	sed -E 's/^(\s*parameter\s+THREADS\s*=\s*)8\b/\16/' rtl/vsu.v > $(THREADS6_DIR)/vsu.v
+	@grep -Eq '^\s*parameter\s+THREADS\s*=\s*6\b' $(THREADS6_DIR)/vsu.v \
+	    || { echo "check-threads6: FAIL no THREADS default of 8 in rtl/vsu.v"; exit 1; }
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb $(KIT_VERILOG) $(MACRO_MODELS) \
+	    $(filter-out rtl/vsu.v,$(TOP_RTL)) $(THREADS6_DIR)/vsu.v tb/vsu_tb.sv > $(THREADS6_DIR)/files.f
+	$(call threads6_run,threads,3)
+	$(call threads6_run,workload,1)
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+checks: check-reset check-scan check-clock-tree check-flat-timing check-utilization check-threads6
+
+.PHONY: checks check-reset check-scan check-scan-lane check-scan-top check-clock-tree check-flat-timing check-utilization check-threads6
+
+# ==============================================================================
+# Clock tree, routing and hand-off
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners and views of the later stages
+# ------------------------------------------------------------------------------
+
+KIT_FAST_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__$(FAST_CORNER).lib
+RC_RULES         := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK)
+KIT_GDS          := $(CELLS)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS         := $(foreach macro,$(SRAM_MACROS),$(SRAMS)/gds/$(macro).gds)
+LAYER_MAP        := $(PDK_ROOT)/$(PDK)/libs.tech/klayout/tech/$(PDK).map
+# met1 to met5 in the kit's GDS numbering
+PIN_LAYERS       := 68 69 70 71 72
+PYTHON_EXE       ?= python3
+
+export KIT_FAST_LIBERTY RC_RULES SLOW_CORNER TYPICAL_CORNER FAST_CORNER
+
+# The top's tree and repairs time the lanes by the routed lane's views, whose
+# clock pin carries the lane's own insertion delay.
+ROUTED_DIR       := $(LANE_DIR)/routed
+ROUTED_LANE_LEF  := $(ROUTED_DIR)/$(LANE).lef
+routed_lane_lib   = $(ROUTED_DIR)/$(LANE)_$(1).lib
+
+$(LANE)_SLOW_LIBERTY  :=
+$(LANE)_FAST_LIBERTY  :=
+$(LANE)_LATE_LEF      :=
+$(LANE)_INSERTION     :=
+$(LANE)_PARTITION_LEF :=
+$(LANE)_GDS           := $(KIT_GDS)
+
+$(TOP)_SLOW_LIBERTY   := $(SRAM_LIBERTY) $(call routed_lane_lib,$(SLOW_CORNER))
+$(TOP)_FAST_LIBERTY   := $(SRAM_LIBERTY) $(call routed_lane_lib,$(FAST_CORNER))
+$(TOP)_LATE_LEF       := $(SRAM_LEF) $(ROUTED_LANE_LEF)
+$(TOP)_INSERTION      := $(LANE_DIR)/reports/final_insertion.rpt
+$(TOP)_PARTITION_LEF  := $(ROUTED_LANE_LEF)
+$(TOP)_GDS            := $(LANE_DIR)/final.gds $(KIT_GDS) $(SRAM_GDS)
+
+# Set to 1 to route in detail despite global overflow, for a first layout
+ALLOW_OVERFLOW ?= 0
+
+LATE_SCRIPTS := flow/setup_corners.tcl flow/kit.tcl
+
+# ------------------------------------------------------------------------------
+# Stages 5 to 7 of one level
+# ------------------------------------------------------------------------------
+
+# $(call late_rules,LEVEL)
+define late_rules
+
+$(1)_LATE_ENV = FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$$($(1)_SDC) \
+	FLOW_SETTINGS=flow/$(1).cfg.tcl FLOW_REPORTS=$$($(1)_DIR)/reports \
+	FLOW_MACRO_LIBERTY="$$($(1)_SLOW_LIBERTY)" FLOW_MACRO_FAST_LIBERTY="$$($(1)_FAST_LIBERTY)" \
+	FLOW_PARTITION_INSERTION="$$($(1)_INSERTION)" FLOW_PARTITION_LEF="$$($(1)_PARTITION_LEF)" \
+	FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	FLOW_SPEF=$$($(1)_DIR)/spef FLOW_ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)
+
+$$($(1)_DIR)/hash/cts.sha: $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) \
+        $$($(1)_PARTITION_LEF) FORCE
+	$$(call content_hash,$(1))
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/hash/cts.sha
+	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/4_place.odb FLOW_OUT=$$@ \
+	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/logs/5_cts.log)
+
+$$($(1)_DIR)/hash/route.sha: $$($(1)_DIR)/5_cts.odb flow/route.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
+	$$(call content_hash,$(1) $(ALLOW_OVERFLOW))
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
+	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/5_cts.odb FLOW_OUT=$$@ \
+	$$(call layout,flow/route.tcl,$$($(1)_DIR)/logs/6_route.log)
+
+$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_route.odb flow/finish.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) FORCE
+	$$(call content_hash,$(1))
+
+# The final database and DEF, the routed netlist, the SPEF of each corner and
+# the final timing reports
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/hash/finish.sha
+	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_OUT=$$@ \
+	$$(call layout,flow/finish.tcl,$$($(1)_DIR)/logs/7_finish.log)
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb
+
+# Rules that read the DEF name the database, which is written with it, as make
+# does not look at the DEF's date again after it remakes the database.
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb scripts/stream_gds.py $$($(1)_GDS) $$($(1)_LATE_LEF)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $$($(1)_DIR)/final.def --map $(LAYER_MAP) \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_LATE_LEF) --gds $$($(1)_GDS) \
+	    --pin-layers $(PIN_LAYERS) --out $$@ > $$($(1)_DIR)/logs/8_gds.log 2>&1 \
+	    || { tail -20 $$($(1)_DIR)/logs/8_gds.log; exit 1; }
+
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/final.odb scripts/picture_routed.tcl
+	PICTURE_DEF=$$($(1)_DIR)/final.def PICTURE_PNG=$$@ PICTURE_MACRO_LEF="$$($(1)_LATE_LEF)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_init -no_splash scripts/picture_routed.tcl \
+	    > $$($(1)_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/picture_routed.log; exit 1; }
+
+endef
+
+$(eval $(call late_rules,$(LANE)))
+$(eval $(call late_rules,$(TOP)))
+
+$(LANE_DIR)/reports/final_insertion.rpt: $(LANE_DIR)/final.odb
+
+# ------------------------------------------------------------------------------
+# Routed views
+# ------------------------------------------------------------------------------
+
+# Macro views of one corner at each level
+$(LANE)_corner_liberty  =
+$(TOP)_corner_liberty   = $(SRAM_LIBERTY) $(call routed_lane_lib,$(1))
+
+VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+VIEW_MODES   := func shift
+
+# One session for each corner, each with its own cells and extraction. The
+# slow one also writes the LEF abstract. Each mode's SDC is then written flat.
+# $(call view_rules,LEVEL)
+define view_rules
+
+$(1)_VIEWS := $$($(1)_DIR)/routed/$(1).lef $(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/routed/$(1)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$$($(1)_DIR)/routed/$(1)_$(mode).sdc)
+
+$$($(1)_DIR)/hash/routed_views.sha: $$($(1)_DIR)/final.odb flow/views.tcl flow/sdc_view.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $(foreach corner,$(VIEW_CORNERS),$$(call $(1)_corner_liberty,$(corner))) FORCE
+	$$(call content_hash,$(1))
+
+$$($(1)_VIEWS) &: $$($(1)_DIR)/hash/routed_views.sha
+	@mkdir -p $$($(1)_DIR)/routed
+	$(foreach corner,$(VIEW_CORNERS),\
+	    $$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/final.odb FLOW_ABSTRACT=$$($(1)_DIR)/routed \
+	    FLOW_SPEF=$$($(1)_DIR)/spef KIT_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$(corner).lib \
+	    FLOW_MACRO_LIBERTY="$$(call $(1)_corner_liberty,$(corner))" FLOW_CORNER=$(corner) \
+	    $$(call layout,flow/views.tcl,$$($(1)_DIR)/logs/8_views_$(corner).log) &&) true
+	$(foreach mode,$(VIEW_MODES),\
+	    $$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/final.odb FLOW_SPEF=$$($(1)_DIR)/spef \
+	    FLOW_MACRO_LIBERTY="$$(call $(1)_corner_liberty,$(SLOW_CORNER))" \
+	    FLOW_MODE_SDC=constraints/$(1)_$(mode).sdc FLOW_MODE_OUT=$$($(1)_DIR)/routed/$(1)_$(mode).sdc \
+	    $$(call layout,flow/sdc_view.tcl,$$($(1)_DIR)/logs/8_sdc_$(mode).log) &&) true
+
+endef
+
+$(eval $(call view_rules,$(LANE)))
+$(eval $(call view_rules,$(TOP)))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := $(BUILD)/views
+
+# $(call hand_off,LEVEL,VIEWS)
+define hand_off
+@rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)
+cp $(BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+cp $(BUILD)/$(1)/final.v   $(VIEWS_DIR)/$(1)/$(1).v
+cp $(BUILD)/$(1)/spef/*.spef $(VIEWS_DIR)/$(1)/
+cp $(2) $(VIEWS_DIR)/$(1)/
+endef
+
+views: $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds $($(LANE)_VIEWS) $($(TOP)_VIEWS)
+	$(call hand_off,$(LANE),$($(LANE)_VIEWS))
+	$(call hand_off,$(TOP),$($(TOP)_VIEWS))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+lane-cts:        $(LANE_DIR)/5_cts.odb
+lane-route:      $(LANE_DIR)/6_route.odb
+lane-finish:     $(LANE_DIR)/final.odb
+lane-gds:        $(LANE_DIR)/final.gds
+lane-views:      $($(LANE)_VIEWS)
+top-views:       $($(TOP)_VIEWS)
+
+top-cts:         $(TOP_DIR)/5_cts.odb
+top-route:       $(TOP_DIR)/6_route.odb
+top-finish:      $(TOP_DIR)/final.odb
+top-gds:         $(TOP_DIR)/final.gds
+
+gds:             lane-gds top-gds
+routed-picture:  $(LANE_DIR)/$(LANE)_routed.png $(TOP_DIR)/$(TOP)_routed.png
+
+.PHONY: lane-cts lane-route lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
+        gds views routed-picture

@@ -115,12 +115,15 @@ set place(pin_driver)               sky130_fd_sc_hd__buf_8
 # The lanes' clock pins are reached earlier by the lane's own insertion, which
 # the tree builder reads from the routed lane's view. The memories' clock pins
 # stay on the register tree, each on a leaf of its own, which the builder
-# balances with the flip-flops. Routing adds about 0.2 ns of skew to the
-# tree's limit.
+# balances with the flip-flops. Routing adds about 0.15 ns of skew to the
+# tree's own. Leaf clusters of 24 sinks over 80 um gave a tree of 16 levels
+# and 5.8 ns once routed, near the 6.0 ns cap with derates. Clusters of 40 over
+# 120 um take 13 levels and about 0.5 ns less, at 200 ps of slew at the
+# registers at the slow corner.
 set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer)            sky130_fd_sc_hd__clkbuf_16
-set cts(cluster_size)           24
-set cts(cluster_diameter)       80
+set cts(cluster_size)           40
+set cts(cluster_diameter)       120
 set cts(max_skew)               0.25
 set cts(ndr)                    none
 set cts(setup_margin)           0.1
@@ -138,11 +141,12 @@ set cts(hold_margin)            0.1
 set route(layers)               met1-met5
 set route(clock_layers)         met4-met5
 set route(adjustments)          {met1 0.1 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
-set route(region_adjustments)   {}
-set route(soft_blockages)       {}
-set route(congestion_iterations) 100
+set route(congestion_rounds)    100
 set route(memory_masters)       {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set route(memory_input_layers)  met1-met4
+set route(slew_margin)          20
+set route(cap_margin)           20
+set route(routed_slew_margin)   10
 set route(setup_margin)         0.05
 set route(hold_margin)          0.05
 set route(diode)                sky130_fd_sc_hd__diode_2
@@ -150,3 +154,11 @@ set route(antenna_margin)       30
 set route(antenna_rounds)       3
 set route(iterations)           64
 set route(fillers)              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+# Scan shift checks hold from rst_n at its synchronizer, which the flow SDC
+# cuts as in function.
+set timing(shift_hold_inputs)   {rst_n}

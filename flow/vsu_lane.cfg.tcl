@@ -91,10 +91,12 @@ set place(keep_output_buffers)  1
 
 # The clock pin sits at the west end of the port edge, so the tree spans the
 # whole 597 um. Its skew stays well inside the 0.7 ns that top and lanes share.
+# Leaf clusters of 32 take 62 buffers where 24 took 90, which keeps the lane
+# within two points of its 48% utilization.
 set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer)            sky130_fd_sc_hd__clkbuf_16
-set cts(cluster_size)           24
-set cts(cluster_diameter)       60
+set cts(cluster_size)           32
+set cts(cluster_diameter)       80
 set cts(max_skew)               0.15
 set cts(ndr)                    none
 set cts(setup_margin)           0.1
@@ -107,9 +109,10 @@ set cts(hold_margin)            0.1
 set route(layers)               met1-met4
 set route(clock_layers)         met3-met4
 set route(adjustments)          {met1 0.3 met2 0.3 met3 0.15 met4 0.15}
-set route(region_adjustments)   {}
-set route(soft_blockages)       {}
-set route(congestion_iterations) 100
+set route(congestion_rounds)    100
+set route(slew_margin)          20
+set route(cap_margin)           20
+set route(routed_slew_margin)   10
 set route(setup_margin)         0.05
 set route(hold_margin)          0.05
 set route(diode)                sky130_fd_sc_hd__diode_2

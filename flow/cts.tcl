@@ -1,0 +1,125 @@
+# ==============================================================================
+# cts.tcl: clock tree, port budgets and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup_corners.tcl]
+
+
+set_routing_layers -signal $place(layers) -clock $place(clock_layers)
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Antenna values of hardened blocks
+# ------------------------------------------------------------------------------
+
+# The lanes were placed from the placed lane's abstract, which has no antenna
+# values. Those of the routed lane's abstract go onto the lane's pins here, so
+# that antenna repair protects the gates behind them. Without them ten nets
+# into the lanes broke the ratios on met4 and via4.
+proc copy_antenna_data {lef} {
+    set db   [ord::get_db]
+    set tech [ord::get_db_tech]
+    set in [open $lef]
+    set lines [split [read $in] "\n"]
+    close $in
+    set master "NULL"
+    set mterm  "NULL"
+    set model  "NULL"
+    set count  0
+    foreach line $lines {
+        set words [string map {";" ""} [string trim $line]]
+        set key   [lindex $words 0]
+        if {$key eq "MACRO"} {
+            set master [$db findMaster [lindex $words 1]]
+            continue
+        }
+        if {$master eq "NULL"} {
+            continue
+        }
+        if {$key eq "PIN"} {
+            set mterm [$master findMTerm [lindex $words 1]]
+            set model "NULL"
+            continue
+        }
+        if {$mterm eq "NULL" || ![string match ANTENNA* $key]} {
+            continue
+        }
+        set value [lindex $words 1]
+        set layer [expr {[lindex $words 2] eq "LAYER" ? [$tech findLayer [lindex $words 3]] : "NULL"}]
+        switch $key {
+            ANTENNAMODEL                { set model [$mterm createDefaultAntennaModel] }
+            ANTENNAPARTIALMETALAREA     { $mterm addPartialMetalAreaEntry $value $layer }
+            ANTENNAPARTIALMETALSIDEAREA { $mterm addPartialMetalSideAreaEntry $value $layer }
+            ANTENNAPARTIALCUTAREA       { $mterm addPartialCutAreaEntry $value $layer }
+            ANTENNADIFFAREA             { $mterm addDiffAreaEntry $value $layer }
+            ANTENNAGATEAREA             { $model addGateAreaEntry $value $layer; incr count }
+            ANTENNAMAXAREACAR           { $model addMaxAreaCAREntry $value $layer }
+            ANTENNAMAXSIDEAREACAR       { $model addMaxSideAreaCAREntry $value $layer }
+            ANTENNAMAXCUTCAR            { $model addMaxCutCAREntry $value $layer }
+        }
+    }
+    return $count
+}
+
+if {$::env(FLOW_PARTITION_LEF) ne ""} {
+    set pins [copy_antenna_data $::env(FLOW_PARTITION_LEF)]
+    puts "cts: antenna values on $pins block pins"
+}
+
+# The kit's LEF gives the antenna diode a gate area beside its diffusion, so
+# every diode counted as a gate and repair stopped short of what sign-off's
+# check asks. The diode keeps its diffusion alone.
+set diode [[[ord::get_db] findMaster $route(diode)] findMTerm DIODE]
+$diode createDefaultAntennaModel
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
+
+# ------------------------------------------------------------------------------
+# Port budgets after the tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+setup_hook
+estimate_parasitics -placement
+
+report_clock_tree $reports/cts_tree_unrepaired.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_design_area                                               > $reports/cts_area.rpt
+report_cell_usage                                                > $reports/cts_cells.rpt
+report_corners                                                     $reports/cts_timing.rpt
+report_clock_tree                                                  $reports/cts_tree.rpt
+report_insertion $reports/cts_insertion.rpt $::env(FLOW_PARTITION_INSERTION)
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
+                                                                 > $reports/cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
+                                                                 > $reports/cts_hold_paths.rpt
+
+write_db $::env(FLOW_OUT)
