@@ -15,6 +15,18 @@ def   = "build/vsu_lane/final.def"
 gds   = "build/vsu_lane/final.gds"
 
 # ------------------------------------------------------------------------------
+# Memories of the top, for the testbench
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
