@@ -18,20 +18,29 @@ clocking, timing budgets, power and test.
 1 Levels
 ========
 
-The design has two levels, listed below.
+The design has two levels, listed below with the plan's estimates and the
+first synthesis at the slow corner with ``THREADS`` = 8 (run S1).
 
-==============  ==========  =========================  ======================
-Level           Module      Instances                  Planned cells
-==============  ==========  =========================  ======================
-Top             ``vsu``     one                        18,000 (own logic)
-Lane partition  ``vsu_lane``  ``u_lane0`` to ``u_lane3``  13,000 each
-==============  ==========  =========================  ======================
+==============  ============  ==========================  =========  ==========
+Level           Module        Instances                   Estimate   Synthesis
+==============  ============  ==========================  =========  ==========
+Top             ``vsu``       one                         18,000     15,384
+Lane partition  ``vsu_lane``  ``u_lane0`` to ``u_lane3``  13,000     4,846 each
+==============  ============  ==========================  =========  ==========
 
 The lane is hardened once and placed four times, one lane for each component
 (x, y, z, w). The top holds the operand read and broadcast stage, the DP tree,
 the scalar slot, the thread sequencer, the write-back with the output buffer,
 the input buffer, the AHB-Lite slave with its crossing, and the six memories.
-``THREADS`` (6 to 8) sizes the sequencer's thread tables and nothing else.
+
+``THREADS`` (6 to 8) sizes the sequencer's thread tables and nothing else,
+about 85 cells a thread. The first synthesis gave 34,596, 34,700 and 34,768
+cells in all at 6, 7 and 8 threads, so ``THREADS`` is 8, the value nearest the
+estimate of 70,000. The whole design is about half the estimate, mostly because
+each lane's floating-point datapath maps to about 4,850 cells (510 of them full
+adders) rather than 13,000. The planned size is therefore corrected to about
+15,400 cells for the top's own logic and 4,850 for each lane, 34,800 in all,
+and no logic is added to reach the estimate.
 
 2 Clocks, resets and modes
 ==========================
@@ -159,8 +168,12 @@ at a macro pin is therefore an estimate, with a 10% derate on the macro.
 -----------
 
 The first outline is 2,700 x 1,800 um, a 3:2 rectangle with the long side
-east-west. It is fixed at RTL freeze from the synthesized areas and the 48% lane
-utilization.
+east-west. The north band takes the 2 x 2 register block with its channels,
+about 960 um, and the instruction macros beside it. The south band takes the
+four lanes. Each lane is 597 um wide, so that four lanes, three channels of
+37 um and a 180 um column for the southwest corner logic fill the core's
+2,680 um, and its height follows from its synthesized area at 48%, 182 um at
+run S1. The outline is fixed at RTL freeze from the synthesized areas.
 
 5.2 Bands
 ---------
@@ -197,7 +210,10 @@ power, so the channels are 60 to 70 um wide. Every ``dout`` pin drives a buffer
 placed at the pin, because the macro allows only 27.6 fF on it. The address,
 mask and select pins carry a 0.04 ns slew limit that no cell meets at the slow
 corner, so each is driven by a dedicated driver in the channel beside it and
-held to the SDC's limit.
+held to the SDC's limit. The west column's address pins face the core edge,
+so a 24 um channel on the west side leaves room for their drivers, and the
+upper row's port 0 gets a 60 um channel under the north core edge for its
+buffers.
 
 5.4 Lane
 --------
