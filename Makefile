@@ -333,7 +333,7 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them.
-TEST_STEPS ?= function-check ci
+TEST_STEPS ?= function-check ci place-checks
 
 test:
 	@passed=0; failed=0; \
@@ -353,7 +353,13 @@ test:
 function-check:
 	signoff run signoff/vsu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-.PHONY: test function-check
+# The project's own checks on the placed netlists of the CI flow: reset from
+# X, scan shift through every chain, lane utilization and six threads. It
+# follows the ci step, which builds those netlists.
+place-checks:
+	$(MAKE) --no-print-directory CHECK_STAGE=place check-reset check-scan check-utilization check-threads6
+
+.PHONY: test function-check place-checks
 
 # ------------------------------------------------------------------------------
 # Project checks
@@ -750,3 +756,19 @@ routed-picture:  $(LANE_DIR)/$(LANE)_routed.png $(TOP_DIR)/$(TOP)_routed.png
 
 .PHONY: lane-cts lane-route lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
         gds views routed-picture
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels from the committed files to GDS and views, then the sign-off
+# command on the lane and on the top, one run at a time, and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/vsu_lane.toml || status=1; \
+	signoff run signoff/vsu.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
