@@ -136,18 +136,21 @@ set cts(hold_margin)            0.1
 # About 205 nets cross each 64 um column channel, against about 200 met2 and
 # met4 tracks. A reserve on any layer left one to ten gcell edges over, which
 # detailed routing closed anyway, so global routing takes the whole capacity
-# but a little on met1, where the cell pins are. Memory inputs stay under
-# met5, where a via4 breaks their small gate area's ratio.
+# but a little on met1, where the cell pins are (0.1 there left one edge over
+# after the repair above the lanes). Memory inputs stay under met5, where a
+# via4 breaks their small gate area's ratio.
 set route(layers)               met1-met5
 set route(clock_layers)         met4-met5
-set route(adjustments)          {met1 0.1 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
+set route(adjustments)          {met1 0.05 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
 set route(congestion_rounds)    100
 set route(memory_masters)       {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set route(memory_input_layers)  met1-met4
 set route(slew_margin)          20
 set route(cap_margin)           20
 set route(routed_slew_margin)   10
-set route(setup_margin)         0.05
+# The sign-off extraction read the 2.4 mm broadcast to lane 3 about 0.2 ns
+# slower than the flow's own, so repair after the tree keeps that much in hand.
+set route(setup_margin)         0.25
 set route(hold_margin)          0.05
 set route(diode)                sky130_fd_sc_hd__diode_2
 set route(antenna_margin)       30
