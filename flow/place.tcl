@@ -158,7 +158,7 @@ foreach {index clock} $scan(chains) {
     set flops [dict get $chain_flops $index]
 
     # A chain never ends on the first stage of a synchronizer
-    if {[llength $flops] > 1 && $index >= [llength $partitions]} {
+    if {[llength $flops] > 1} {
         set last [lindex $flops end]
         foreach pattern $scan(no_last) {
             if {[string match $pattern [$last getName]]} {
@@ -169,21 +169,27 @@ foreach {index clock} $scan(chains) {
     }
 
     set net [port_net $block [lindex $scan(inputs) $index]]
+    set length 0
+
+    # A lane's own chain comes first, so that its scan input keeps the port
+    # that the RTL gives it and only the top's scan output is rewired.
+    if {$index < [llength $partitions]} {
+        set partition [lindex $partitions $index]
+        set scan_in [$partition findITerm $scan(partition_input)]
+        if {[$scan_in getNet] ne $net} {
+            $scan_in disconnect
+            $scan_in connect $net
+        }
+        set net [pin_net $block [$partition findITerm $scan(partition_output)]]
+        incr length $partition_length
+    }
+
     foreach inst $flops {
         [$inst findITerm SCD] connect $net
         [$inst findITerm SCE] connect $enable_net
         set net [pin_net $block [$inst findITerm Q]]
     }
-    set length [llength $flops]
-
-    if {$index < [llength $partitions]} {
-        set partition [lindex $partitions $index]
-        set scan_in [$partition findITerm $scan(partition_input)]
-        $scan_in disconnect
-        $scan_in connect $net
-        set net [pin_net $block [$partition findITerm $scan(partition_output)]]
-        incr length $partition_length
-    }
+    incr length [llength $flops]
 
     # The scan output port takes the last net, and the RTL's constant that
     # drove it goes.
