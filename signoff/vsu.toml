@@ -45,7 +45,7 @@ lib  = { slow = "$lane_views/vsu_lane_ss_100C_1v60.lib", typical = "$lane_views/
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's chains are stitched by location after the first global placement and joined to the lanes' chains"
 
@@ -55,5 +55,5 @@ reason = "the top's chains are stitched by location after the first global place
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot"]
-reason = "the slave decodes ahb_haddr[15:0] only and serves bursts as single transfers without regard to protection, as the interface specification's map states; the bus keeps its full width for the fabric"
+names  = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave decodes ahb_haddr[15:0] only, takes a transfer on ahb_htrans[1] alone, and serves bursts as single transfers without regard to protection, as the interface specification's map states; the bus keeps its full width for the fabric"
