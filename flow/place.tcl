@@ -199,6 +199,11 @@ foreach {index clock} $scan(chains) {
         $bterm disconnect
         $bterm connect $net
         if {$old ne "NULL"} {
+            # A net left with the port's name would be read as the port in the
+            # written netlist, with two drivers.
+            if {[$old getName] eq [$bterm getName]} {
+                $old rename "scan_chain_${index}_link"
+            }
             remove_unread $old
         }
     }
