@@ -455,3 +455,16 @@ their test enable. The lane has one chain. The top has eight chains
 (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 3 run through lanes 0 to
 3, no chain mixes ``clk`` and ``hclk``, and none ends on a synchronizer's first
 stage. The chains are stitched by location after the first global placement.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 32c87f1, the last commit that changed ``rtl/``.
+The first synthesis of that RTL (run S1) gives 15,384 cells of the top's own
+logic and 4,846 cells for each lane, and the outline is fixed at
+2,700 x 1,800 um (section 5.1). The lane row sets the width: four lanes of
+597 um at 48% utilization, three channels of 37 um and the 180 um southwest
+column fill the 2,680 um core, and the 3:2 ratio sets the height, of which the
+north band's register block and its channels take about 960 um. The east part
+of the north band, beside the instruction macros, holds no macro. A later RTL
+change needs a reason from a report, a review or a failing test.
