@@ -82,6 +82,19 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
 
+# Leaf buffers
+if {[info exists cts(leaf_buffer)]} {
+    set leaf_master [[ord::get_db] findMaster $cts(leaf_buffer)]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "clkbuf_leaf_*" [$inst getName]] && [[$inst getMaster] getName] ne $cts(leaf_buffer)} {
+            $inst swapMaster $leaf_master
+            incr resized
+        }
+    }
+    puts "cts: $resized leaf buffers resized to $cts(leaf_buffer)"
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets after the tree
 # ------------------------------------------------------------------------------

@@ -124,6 +124,12 @@ set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkb
 set cts(root_buffer)            sky130_fd_sc_hd__clkbuf_16
 set cts(cluster_size)           40
 set cts(cluster_diameter)       120
+
+# At that diameter one clkbuf_8 leaf of 18 sequencer flops read 151 ps at the
+# typical corner once routed, over the 150 ps limit at the clock pins, while a
+# smaller diameter raised the skew over its limit. Every leaf therefore takes
+# the strongest clock buffer.
+set cts(leaf_buffer)            sky130_fd_sc_hd__clkbuf_16
 set cts(max_skew)               0.25
 set cts(ndr)                    none
 set cts(setup_margin)           0.1
