@@ -583,6 +583,8 @@ SRAM_GDS         := $(foreach macro,$(SRAM_MACROS),$(SRAMS)/gds/$(macro).gds)
 LAYER_MAP        := $(PDK_ROOT)/$(PDK)/libs.tech/klayout/tech/$(PDK).map
 # met1 to met5 in the kit's GDS numbering
 PIN_LAYERS       := 68 69 70 71 72
+# Minimum hole area of met4 (rule m4.7), which the router does not check
+MIN_HOLES        := 71:0.2
 PYTHON_EXE       ?= python3
 
 export KIT_FAST_LIBERTY RC_RULES SLOW_CORNER TYPICAL_CORNER FAST_CORNER
@@ -660,7 +662,7 @@ $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb scripts/stream_gds.py $$($(1)_GDS) $$($(1)_LATE_LEF)
 	$(PYTHON_EXE) scripts/stream_gds.py --def $$($(1)_DIR)/final.def --map $(LAYER_MAP) \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_LATE_LEF) --gds $$($(1)_GDS) \
-	    --pin-layers $(PIN_LAYERS) --out $$@ > $$($(1)_DIR)/logs/8_gds.log 2>&1 \
+	    --pin-layers $(PIN_LAYERS) --min-holes $(MIN_HOLES) --out $$@ > $$($(1)_DIR)/logs/8_gds.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/logs/8_gds.log; exit 1; }
 
 $$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/final.odb scripts/picture_routed.tcl

@@ -17,6 +17,7 @@ parser.add_argument("--map", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--pin-layers", nargs="*", type=int, default=[])
+parser.add_argument("--min-holes", nargs="*", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -90,6 +91,28 @@ for number in args.pin_layers:
     missing = db.Region(top.shapes(pins)) - present
     top.shapes(drawing).insert(missing)
     print(f"stream_gds: {missing.count()} pin shapes copied on layer {number}")
+
+# ------------------------------------------------------------------------------
+# Small holes
+# ------------------------------------------------------------------------------
+
+# Wires of one net can enclose a hole below the layer's minimum hole area
+# (LAYER:AREA in um2), which the router's checker does not see. Such a hole is
+# filled with metal, which joins only the net around it.
+for entry in args.min_holes:
+    number, area = entry.split(":")
+    layer = layout.find_layer(int(number), DRAWING_DATATYPE)
+    if layer is None:
+        continue
+    metal = db.Region(top.begin_shapes_rec(layer))
+    limit = int(float(area) / layout.dbu ** 2)
+    holes = metal.holes().with_area(0, limit, False)
+    top.shapes(layer).insert(holes)
+    for hole in holes.each():
+        centre = hole.bbox().center()
+        print(f"stream_gds: hole on layer {number} filled at "
+              f"({centre.x * layout.dbu:.2f}, {centre.y * layout.dbu:.2f})")
+    print(f"stream_gds: {holes.count()} holes below {area} um2 filled on layer {number}")
 
 layout.write(args.out)
 print(f"stream_gds: {top.name} written to {args.out}")
