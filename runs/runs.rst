@@ -158,4 +158,14 @@ column give the cause and the fix.
      - 0
      -
      - sign-off
+   * - F2
+     - top
+     - final
+     - +0.255
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 239,530
+     - sign-off
 
