@@ -43,7 +43,7 @@ foreach module $env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$blackboxes $env(SYNTH_SOURCES)
 
-# The SDC sources its budget helper from the sign-off installation.
+# The SDC sources its budget procedures from the sign-off installation.
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # ------------------------------------------------------------------------------
