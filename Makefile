@@ -67,8 +67,8 @@ LANE_SDC     ?= constraints/$(LANE).sdc
 TOP_SDC      ?= constraints/$(TOP).sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 
-# The SDC's port budgets come from the sign-off installation's helper.
-SDC_HELPER_DIR ?= /opt/signoff
+# The SDC's port budgets come from the sign-off installation's procedures.
+SDC_LIBRARY_DIR ?= /opt/signoff
 
 LANE_RTL     := $(sort $(wildcard rtl/vsu_lane*.v)) rtl/vsu_clock_gate.v
 TOP_RTL      := $(sort $(wildcard rtl/*.v))
@@ -132,7 +132,7 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/hash/synth.sha
 	SYNTH_REPORTS=$$($(1)_DIR)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(KIT_LIBERTY) $$($(1)_MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_MACRO_LEF)" \
-	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$(SDC_LIBRARY_DIR) \
 	SYNTH_SOURCES="$$($(1)_RTL)" \
 	$$(call synthesize,$$($(1)_DIR)/logs/synth.log)
 

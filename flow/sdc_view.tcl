@@ -2,7 +2,7 @@
 # sdc_view.tcl: one mode's constraints written flat for hand-off
 # ==============================================================================
 
-# The mode's SDC sources its budgets and the arrival helper. Written from the
+# The mode's SDC sources its budgets and the arrival procedures. Written from the
 # routed level with its tree, the port budgets keep their reference pins and
 # the file stands alone.
 set ::clock_tree_built 1
