@@ -166,7 +166,7 @@ $$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/hash/scan.sha
 	$$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/2_pdn.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/scan_swap.tcl,$$($(1)_DIR)/logs/3_scan.log)
 
-$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/$(1).cfg.tcl \
+$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl flow/$(1).cfg.tcl \
         $(FLOW_SCRIPTS) $$($(1)_PARTITION_SCAN) FORCE
 	$$(call content_hash,$(1))
 
@@ -520,9 +520,15 @@ check-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl $(SRAM_LIBERT
 # Lane utilization
 # ------------------------------------------------------------------------------
 
-# Routing adds the tree and repair buffers to the placed 48%, so the final
-# lane is allowed two points either way.
+# The routed lane must lie within half a row of its planned 48%, as its core
+# is sized to the nearest row. The placed lane still lacks the tree and most
+# repair buffers (about one point in layout F2), so the check on placement
+# allows two points.
+ifeq ($(CHECK_STAGE),place)
 UTILIZATION_TOLERANCE ?= 0.02
+else
+UTILIZATION_TOLERANCE ?= row
+endif
 
 check-utilization: scripts/check_utilization.tcl
 	@mkdir -p $(CHECK_LOGS)

@@ -40,12 +40,39 @@ proc read_constraints {sdc} {
 
 # Unconstrained endpoints, unclocked registers, ports without delays, loops and
 # clocks without a master. The port checks are named, as the timer leaves
-# them out by default.
+# them out by default. Spare flip-flops have their clock pin tied low until an
+# ECO uses them, so a list of unclocked pins that holds only theirs passes.
 proc check_timing_setup {} {
-    set faults [captured_messages {check_setup -verbose -no_input_delay -no_output_delay \
-                                       -multiple_clock -no_clock -unconstrained_endpoints \
-                                       -loops -generated_clocks}]
-    check_report timing_setup $faults "every endpoint constrained and every register clocked"
+    utl::redirectStringBegin
+    check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
+        -unconstrained_endpoints -loops -generated_clocks
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+
+    set faults {}
+    set spare_pins 0
+    set lines [split $text "\n"]
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {![regexp {(?i)warning|error} $line]} {
+            continue
+        }
+        if {[regexp {unclocked register/latch pins} $line]} {
+            set pins {}
+            while {[regexp {^\s+(\S+)$} [lindex $lines [expr {$index + 1}]] -> pin]} {
+                lappend pins $pin
+                incr index
+            }
+            set others [lsearch -all -inline -not -glob $pins spare_*]
+            incr spare_pins [expr {[llength $pins] - [llength $others]}]
+            if {[llength $pins] > 0 && [llength $others] == 0} {
+                continue
+            }
+        }
+        lappend faults $line
+    }
+    check_report timing_setup $faults \
+        "every endpoint constrained and every register clocked but $spare_pins spare clock pins"
 }
 
 # ------------------------------------------------------------------------------

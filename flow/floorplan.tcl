@@ -11,10 +11,6 @@ proc snap {value step} {
     return [expr {round(floor($value / $step + 1e-6) * $step * 1000.0) / 1000.0}]
 }
 
-proc snap_up {value step} {
-    return [expr {round(ceil($value / $step - 1e-6) * $step * 1000.0) / 1000.0}]
-}
-
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
@@ -31,31 +27,16 @@ lassign $floorplan(core_margin) margin_x margin_y
 if {[info exists floorplan(die)]} {
     lassign $floorplan(die) die_width die_height
 } else {
-    # The cells after the scan swap, a buffer at every port and the taps, at
-    # the planned utilization, over the fixed width give the height. Taps take
-    # one site in every two tap distances of a row.
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set name   [$master getName]
-        if {[regexp $kit(flop_pattern) $name -> enable flop]} {
-            set twin [[ord::get_db] findMaster "sky130_fd_sc_hd__s${enable}${flop}"]
-            if {$twin ne "NULL"} {
-                set master $twin
-            }
-        }
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    lassign [master_size $kit(port_buffer)] buffer_width buffer_height
-    set cell_area [expr {$cell_area + [llength [get_ports *]] * $buffer_width * $buffer_height}]
-    set tap_share [expr {$kit(site_width) / (2.0 * $kit(tap_distance))}]
-
+    # The routed cell area of the plan, at the planned utilization, over the
+    # fixed width gives the height, to the nearest row.
+    set cell_area   $floorplan(routed_cell_area)
     set die_width   $floorplan(width)
     set core_width  [expr {$die_width - 2.0 * $margin_x}]
-    set core_height [expr {$cell_area / ($floorplan(utilization) - $tap_share) / $core_width}]
-    set core_height [snap_up $core_height $kit(row_height)]
+    set core_height [expr {$cell_area / $floorplan(utilization) / $core_width}]
+    set rows        [expr {round($core_height / $kit(row_height))}]
+    set core_height [expr {$rows * $kit(row_height)}]
     set die_height  [expr {$core_height + 2.0 * $margin_y}]
-    puts [format "floorplan: cell area %.0f um2 with scan and port buffers, core %.2f x %.2f um" \
+    puts [format "floorplan: routed cell area %.0f um2, core %.2f x %.2f um" \
               $cell_area $core_width $core_height]
 }
 

@@ -317,6 +317,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
 check_placement
 
 # ------------------------------------------------------------------------------

@@ -27,7 +27,9 @@ global_route -congestion_report_file $reports/route_congestion.rpt -allow_conges
     -congestion_iterations $route(congestion_rounds)
 
 # Detailed routing starts only from a global route without overflow, unless
-# a first layout is wanted whatever its state.
+# a first layout is wanted whatever its state. The gate is the route after
+# repair, which detailed routing follows. The first route's overflow is only
+# reported, as repair and the full route after it move the nets again.
 proc overflow_edges {file} {
     set count 0
     if {[file exists $file]} {
@@ -41,12 +43,7 @@ proc overflow_edges {file} {
     }
     return $count
 }
-set overflow [overflow_edges $reports/route_congestion.rpt]
-puts "route: global route overflows on $overflow gcell edges"
-set allow_overflow [expr {[info exists ::env(FLOW_ALLOW_OVERFLOW)] && $::env(FLOW_ALLOW_OVERFLOW)}]
-if {$overflow > 0 && !$allow_overflow} {
-    error "route: global route overflows, see $reports/route_congestion.rpt"
-}
+puts "route: global route overflows on [overflow_edges $reports/route_congestion.rpt] gcell edges"
 
 # ------------------------------------------------------------------------------
 # Antennas on global routes
@@ -74,6 +71,7 @@ global_route -congestion_report_file $reports/route_congestion_repaired.rpt -all
     -congestion_iterations $route(congestion_rounds)
 set overflow [overflow_edges $reports/route_congestion_repaired.rpt]
 puts "route: repaired global route overflows on $overflow gcell edges"
+set allow_overflow [expr {[info exists ::env(FLOW_ALLOW_OVERFLOW)] && $::env(FLOW_ALLOW_OVERFLOW)}]
 if {$overflow > 0 && !$allow_overflow} {
     error "route: global route overflows after repair"
 }

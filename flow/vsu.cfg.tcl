@@ -109,6 +109,17 @@ set place(driven_pins)              {^(addr0|addr1|wmask0)\[}
 set place(pin_driver)               sky130_fd_sc_hd__buf_8
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Twenty-six groups of the lane's mix, 24 on an 8 x 3 grid over the spine and
+# two in the southwest column, about 1.5% of the top's own cells.
+set spares(group)               {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2
+                                 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4
+                                 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfrtp_1}
+set spares(areas)               {spine 8 3 west_column 1 2}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

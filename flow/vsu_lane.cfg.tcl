@@ -6,11 +6,15 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Four lanes and three channels share the top's south band with the southwest
-# column: (2,680 um core - 180 um column - 3 x 37 um channels) / 4 = 597 um,
-# a whole number of sites. The height follows from the area at 48%.
-set floorplan(width)            597.08
+# The height follows from the routed cell area at 48%, to the nearest row.
+# The routed lane with spare cells (layout R1) held 52,125 um2 of cells with
+# its tree, repair buffers and taps, which at a 597 um width lay half a row
+# from either row count. A width of 1,307 sites puts that area at 48% over 67
+# whole rows. Four lanes and the 180 um southwest column then leave channels
+# of (2,680 - 180 - 4 x 601.2) / 3 = 31.7 um in the top's south band.
+set floorplan(width)            601.22
 set floorplan(utilization)      0.48
+set floorplan(routed_cell_area) 52100
 set floorplan(core_margin)      {2.76 2.72}
 set floorplan(macro_halo)       0
 set floorplan(row_min_width)    14
@@ -86,11 +90,23 @@ set place(output_buffer)        sky130_fd_sc_hd__buf_4
 set place(keep_output_buffers)  1
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Eight groups of eight cells and a tie cell on a 4 x 2 grid over the core,
+# about 1.5% of the lane's cells. The flip-flops are the design's own scan
+# types, left out of the chain with every input tied low.
+set spares(group)               {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2
+                                 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_4
+                                 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfrtp_1}
+set spares(areas)               {core 4 2}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
 # The clock pin sits at the west end of the port edge, so the tree spans the
-# whole 597 um. Its skew stays well inside the 0.7 ns that top and lanes share.
+# whole 601 um. Its skew stays well inside the 0.7 ns that top and lanes share.
 # Leaf clusters of 32 take 62 buffers where 24 took 90, which keeps the lane
 # within two points of its 48% utilization.
 set cts(buffers)                {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -108,7 +124,9 @@ set cts(hold_margin)            0.1
 
 set route(layers)               met1-met4
 set route(clock_layers)         met3-met4
-set route(adjustments)          {met1 0.3 met2 0.3 met3 0.15 met4 0.15}
+# With the spare groups in, two met3 edges under the operand pins were one
+# track over after repair at a reserve of 0.15, so met3 keeps 0.1.
+set route(adjustments)          {met1 0.3 met2 0.3 met3 0.1 met4 0.15}
 set route(congestion_rounds)    100
 set route(slew_margin)          20
 set route(cap_margin)           20

@@ -27,12 +27,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Areas
 # ------------------------------------------------------------------------------
 
-# Taps count as cells, as they did when the core was sized. Filler and decap
-# cells only take up space that is left over.
-set core      [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set cell_area 0.0
-set cells     0
+# Taps, spare cells, the clock tree and repair buffers count as cells, as they
+# did when the core was sized. Filler and decap cells, which the kit's LEF
+# both marks as spacers, only take up space that is left over.
+set core        [$block getCoreArea]
+set core_height [expr {double([$core dy]) / $dbu}]
+set core_area   [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area   0.0
+set cells       0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} {
@@ -46,6 +48,12 @@ if {$cells == 0 || $core_area <= 0} {
     exit 1
 }
 set utilization [expr {$cell_area / $core_area}]
+
+# Half a row of the core's height, as the core is sized to the nearest row
+if {$tolerance eq "row"} {
+    set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+    set tolerance [expr {$target * $row_height / 2.0 / $core_height}]
+}
 
 puts [format "%s: %s, %d cells, %.0f um2 of %.0f um2 core" $check $def $cells $cell_area $core_area]
 puts [format "%s: utilization %.2f%%, target %.0f%% within %.2f points" \
