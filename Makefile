@@ -651,14 +651,27 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/5_cts.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/route.tcl,$$($(1)_DIR)/logs/6_route.log)
 
-$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_route.odb flow/finish.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+# The ECO stage judges the routed database on its own extraction, made in a
+# session that writes no database, and fixes what is left on it.
+$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl flow/$(1).cfg.tcl $$($(1)_SDC) \
+        $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
+	$$(call content_hash,$(1))
+
+$$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/hash/eco.sha
+	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_SPEF=$$($(1)_DIR)/eco \
+	FLOW_RC_CORNERS="slow max fast min" \
+	$$(call layout,flow/extract.tcl,$$($(1)_DIR)/logs/6_eco_extract.log)
+	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_OUT=$$@ FLOW_ECO_SPEF=$$($(1)_DIR)/eco \
+	$$(call layout,flow/eco.tcl,$$($(1)_DIR)/logs/6_eco.log)
+
+$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) FORCE
 	$$(call content_hash,$(1))
 
 # The final database and DEF, the routed netlist, the SPEF of each corner and
 # the final timing reports
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/hash/finish.sha
-	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_OUT=$$@ \
+	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_eco.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/finish.tcl,$$($(1)_DIR)/logs/7_finish.log)
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb
@@ -749,6 +762,7 @@ views: $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds $($(LANE)_VIEWS) $($(TOP)_VIEW
 
 lane-cts:        $(LANE_DIR)/5_cts.odb
 lane-route:      $(LANE_DIR)/6_route.odb
+lane-eco:        $(LANE_DIR)/6_eco.odb
 lane-finish:     $(LANE_DIR)/final.odb
 lane-gds:        $(LANE_DIR)/final.gds
 lane-views:      $($(LANE)_VIEWS)
@@ -756,13 +770,14 @@ top-views:       $($(TOP)_VIEWS)
 
 top-cts:         $(TOP_DIR)/5_cts.odb
 top-route:       $(TOP_DIR)/6_route.odb
+top-eco:         $(TOP_DIR)/6_eco.odb
 top-finish:      $(TOP_DIR)/final.odb
 top-gds:         $(TOP_DIR)/final.gds
 
 gds:             lane-gds top-gds
 routed-picture:  $(LANE_DIR)/$(LANE)_routed.png $(TOP_DIR)/$(TOP)_routed.png
 
-.PHONY: lane-cts lane-route lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
+.PHONY: lane-cts lane-route lane-eco top-eco lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
         gds views routed-picture
 
 # ------------------------------------------------------------------------------
