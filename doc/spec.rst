@@ -167,13 +167,12 @@ at a macro pin is therefore an estimate, with a 10% derate on the macro.
 5.1 Outline
 -----------
 
-The first outline is 2,700 x 1,800 um, a 3:2 rectangle with the long side
+The outline is 2,700 x 1,800 um, a 3:2 rectangle with the long side
 east-west. The north band takes the 2 x 2 register block with its channels,
 about 960 um, and the instruction macros beside it. The south band takes the
-four lanes. Each lane is 597 um wide, so that four lanes, three channels of
-37 um and a 180 um column for the southwest corner logic fill the core's
-2,680 um, and its height follows from its synthesized area at 48%, 182 um at
-run S1. The outline is fixed at RTL freeze from the synthesized areas.
+four lanes, three channels and a 180 um column for the southwest corner logic
+across the core's 2,680 um. The lane's size is derived in section 5.4. The
+outline was fixed at RTL freeze from the synthesized areas (section 10).
 
 5.2 Bands
 ---------
@@ -221,6 +220,60 @@ buffers.
 All lane ports lie on its north edge, in one order that is valid in all four
 placements, with ``clk`` at the west end. The lane routes on met1 to met4, with
 met1 rails and met4 straps that are also its supply pins.
+
+The lane's utilization is the routed cell area over the core area. The cell
+area counts every cell of the routed lane but the fillers and decaps: logic,
+scan flops, taps, spare cells, the clock tree and the repair buffers. Fillers
+and decaps only fill what is left. The core is sized from the routed cell
+area, not the synthesized one, because the tree, the repair buffers and the
+taps added about 6,000 um2 to the first layouts. The routed lane with spare
+cells (layout R1) held 52,125 um2, which at the earlier width of 597 um lay
+half a row from either row count. A core width of 595.7 um (1,307 sites and
+two 2.76 um margins, 601.2 um in all) puts that area at 48.0% over 67 rows of
+2.72 um, a core height of 182.24 um and a lane of 601.2 x 187.7 um. The lane
+routed at that size (layout R2) holds 52,487 um2, 48.35%, as its repair took
+other buffers.
+
+The routed lane must be within half a row of 48%, that is within
+48% x 1.36 / 182.24 = 0.36 point. A lane that misses it is resized, never
+filled. The four lanes and the southwest column leave three channels of
+(2,680 - 180 - 4 x 601.2) / 3 = 31.7 um, within the 40 um limit.
+
+5.5 Spare cells
+---------------
+
+Both levels keep spare cells for metal-only changes after tape-out. A group
+holds the cells below and one tie cell (``conb_1``), whose low output holds
+every input of the group. Outputs are left open. The mix covers an inversion,
+both two-input functions that build any gate, a select, a strong buffer for a
+repaired net and both of the design's flip-flop types.
+
+====================  =====  =============================================
+Cell                  Count  Use
+====================  =====  =============================================
+``inv_2``             2      inversion, polarity fix
+``nand2_2``           1      any gate, with the inverters
+``nor2_2``            1      any gate, with the inverters
+``mux2_2``            1      select, hold of a register
+``buf_4``             1      repeater on a reworked net
+``sdfxtp_1``          1      added register
+``sdfrtp_1``          1      added register with the core reset
+====================  =====  =============================================
+
+The lane has 8 groups on a 4 x 2 grid over its core, 72 cells, 1.5% of its
+4,846 synthesized cells. The top has 26 groups, 24 on an 8 x 3 grid over the
+spine and two in the southwest column, 234 cells, 1.5% of its 15,384. The
+placement stage puts them after its last legalization, each group around a
+point of the grid and each cell on the free run of sites nearest that point,
+with a free site on either side. They are locked in place and marked
+untouchable for the later repairs.
+
+The spare flip-flops are scan flops that join no chain. Their clock, data and
+scan inputs are tied low, so they add no clock load and the chains, their
+lengths and the shift test stay as they are. An ECO that uses one connects
+its clock to the nearest leaf of the tree and may link it into a chain by
+metal. The flow's register check lists their clock pins as the only
+unclocked ones and passes them by name.
 
 6 Clock tree
 ============
@@ -468,3 +521,50 @@ column fill the 2,680 um core, and the 3:2 ratio sets the height, of which the
 north band's register block and its channels take about 960 um. The east part
 of the north band, beside the instruction macros, holds no macro. A later RTL
 change needs a reason from a report, a review or a failing test.
+
+The lane was later resized inside the fixed outline to its routed cell area
+(section 5.4), which widened it to 601.2 um and narrowed the channels to
+31.7 um. The outline is unchanged.
+
+11 ECO
+======
+
+11.1 ECO stage
+--------------
+
+The flow's ECO stage runs in every build between routing and the final
+database, at both levels. It extracts the routed database at the slow and
+fast corners in a session of its own, because extraction drops the router's
+patches from the database that it reads, and judges the routed database on
+that extraction. Where setup or hold slack is negative at either corner, or a
+slew, capacitance, fanout or antenna limit is broken, it removes the fillers,
+sizes and buffers with incremental global routing, legalizes only the new and
+resized cells, routes the nets of those cells again, repairs antennas with
+diodes and places the fillers again. Its report lists what it found and every
+cell that it added, resized or removed, or states that it made no change. The
+finish stage and the GDS take its database.
+
+11.2 Change requests
+--------------------
+
+A change after release is made as an ECO on the released database, and the
+released design stays as it is. The rules are the following:
+
+* The RTL, constraints and flow scripts of the release are not edited, so that
+  make still rebuilds the released database.
+* An RTL or testbench change is a patch in ``eco/``, which make applies to a
+  copy of the tree. Synthesis of the patched copy gives the netlist that the
+  change is proved against.
+* The change's script reads the released routed database and makes the
+  change there, with the spare cells (section 5.5) wherever the change can be
+  made in metal alone, and routes it incrementally as the ECO stage does.
+* The change has its own sign-off configuration and make targets. The
+  configuration includes the same locked limits, names the patched netlist
+  for equivalence, and holds a ``[frozen]`` table whose start is the released
+  database. The table keeps the ports, pins, pin order and outline, and for a
+  metal-only change also the base layers, with the changed metal and via
+  layers listed and the used spare cells named as exceptions, each with its
+  reason.
+
+No change request exists yet, so ``eco/`` holds no patch and no change
+configuration.
