@@ -8,7 +8,9 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DEFAULT_GOAL := all
 
-THREADS      ?= 4
+# Every layout stage runs on eight threads, so that a rebuild repeats the
+# same layout.
+THREADS      ?= 8
 BUILD        ?= build
 
 # ------------------------------------------------------------------------------
