@@ -44,3 +44,15 @@ reason = "the lane's chain is stitched by location after the first global placem
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the lane has no reset synchronizer or test logic of its own; the port keeps the lane's pin list the same as the top's test signals"
+
+# ------------------------------------------------------------------------------
+# Lane testbench
+# ------------------------------------------------------------------------------
+
+# The top's testbench sees the lane only through the top's own valid
+# pipeline, so a bench at the lane's ports checks when each stage loads and
+# holds.
+[[extra_bench]]
+top      = "vsu_lane_tb"
+files    = ["tb/vsu_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
