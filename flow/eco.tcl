@@ -43,9 +43,81 @@ set summary [format "eco: setup %.3f, hold %.3f, slew %d, capacitance %d, fanout
 puts $out $summary
 puts $summary
 
+# ------------------------------------------------------------------------------
+# Clock skew
+# ------------------------------------------------------------------------------
+
+# Late arrivals at the slow corner at every register and macro clock pin of
+# the core clock. A hardened block's pin adds the block's own insertion, from
+# the file that its routed run wrote. Clock leaf nets whose pins come more
+# than eco(skew_target) before the latest one are delayed below, as the tree
+# builder's balance of gated and free branches moved apart once routed.
+proc early_clock_nets {out} {
+    upvar #0 eco eco skew_threshold threshold
+    set internal {}
+    if {$::env(FLOW_PARTITION_INSERTION) ne ""} {
+        set in [open $::env(FLOW_PARTITION_INSERTION)]
+        foreach line [split [read $in] "\n"] {
+            if {[lindex $line 0] eq "internal" && [lindex $line 2] eq "slow" && [lindex $line 3] eq "clk"} {
+                dict set internal [lindex $line 1] [list [lindex $line 4] [lindex $line 6]]
+            }
+        }
+        close $in
+    }
+
+    set ::skew_internal $internal
+
+    set arrivals {}
+    set latest -1e9
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set master  [get_property [get_cells -of_objects $pin] ref_name]
+        set early   $arrival
+        set late    $arrival
+        if {[dict exists $internal $master]} {
+            lassign [dict get $internal $master] least largest
+            set early [expr {$arrival + $least}]
+            set late  [expr {$arrival + $largest}]
+        }
+        lappend arrivals [list $pin $early]
+        set latest [expr {max($latest, $late)}]
+    }
+
+    set threshold [expr {$latest - $eco(skew_target)}]
+    set nets {}
+    set earliest $latest
+    foreach item $arrivals {
+        lassign $item pin early
+        set earliest [expr {min($earliest, $early)}]
+        if {$early < $threshold} {
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    set summary [format "eco: clock arrivals %.3f to %.3f ns, %d leaf nets with pins before %.3f ns" \
+                     $earliest $latest [dict size $nets] $threshold]
+    puts $out $summary
+    puts $summary
+    return $nets
+}
+
+# Least internal insertion of a hardened block behind the pins, if any
+proc early_offset {pins} {
+    set master [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]
+    if {[dict exists $::skew_internal $master]} {
+        return [lindex [dict get $::skew_internal $master] 0]
+    }
+    return 0.0
+}
+
+set early_nets {}
+if {[info exists eco(skew_target)]} {
+    set early_nets [early_clock_nets $out]
+}
+
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 \
                   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 \
-                  || [dict get $before fanout] > 0 || [dict get $before antenna] > 0}]
+                  || [dict get $before fanout] > 0 || [dict get $before antenna] > 0 \
+                  || [dict size $early_nets] > 0}]
 
 # ------------------------------------------------------------------------------
 # Fixes
@@ -61,14 +133,63 @@ if {$needed} {
     remove_fillers
     global_route -start_incremental
 
+    # A lightly loaded early net first takes a weaker driver, the strongest
+    # that brings its pins past the threshold. Other nets, and those that no
+    # size brings there, get a buffer at the centre of their early pins. The
+    # rounds go on while nets stay early, as one buffer can fall short of the
+    # delay that a net needs.
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {[dict size $early_nets] > 0} {incr round} {
+        dict for {net pins} $early_nets {
+            set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] 0]
+            set cell   [get_cells -quiet -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[llength $pins] <= $eco(skew_resize_pins) && $master in $eco(skew_sizes)} {
+                set resized 0
+                foreach size [lrange $eco(skew_sizes) [expr {[lsearch -exact $eco(skew_sizes) $master] + 1}] end] {
+                    replace_cell $cell $size
+                    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+                    if {$earliest + [early_offset $pins] >= $skew_threshold} {
+                        set resized 1
+                        break
+                    }
+                }
+                if {$resized} {
+                    puts $out "skew     round $round, $net, driver $master -> $size"
+                    continue
+                }
+                replace_cell $cell $master
+            }
+            set x 0.0
+            set y 0.0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] - pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+            insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $pins -location $location \
+                -buffer_name skew_buffer -net_name skew_net
+            puts $out "skew     round $round, $net, [llength $pins] pins buffered"
+        }
+        if {$round == $eco(skew_rounds)} {
+            break
+        }
+        set early_nets [early_clock_nets $out]
+    }
+
     if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0} {
         repair_design -slew_margin $route(routed_slew_margin) -cap_margin $route(routed_slew_margin)
     }
-    if {[dict get $before setup] < 0} {
-        repair_timing -setup -setup_margin 0.0
+    # Repair keeps the routing stage's margins, which allow for the
+    # difference between this extraction and sign-off's.
+    set setup_margin [sta::time_ui_sta $route(setup_margin)]
+    set hold_margin  [sta::time_ui_sta $route(hold_margin)]
+    if {[sta::worst_slack_scene $slow max] < $setup_margin || [sta::worst_slack_scene $fast max] < $setup_margin} {
+        repair_timing -setup -setup_margin $route(setup_margin)
     }
-    if {[dict get $before hold] < 0} {
-        repair_timing -hold -hold_margin 0.0
+    if {[sta::worst_slack_scene $slow min] < $hold_margin || [sta::worst_slack_scene $fast min] < $hold_margin} {
+        repair_timing -hold -hold_margin $route(hold_margin)
     }
 
     set locked {}

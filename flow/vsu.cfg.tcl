@@ -142,7 +142,9 @@ set cts(cluster_diameter)       120
 # the strongest clock buffer.
 set cts(leaf_buffer)            sky130_fd_sc_hd__clkbuf_16
 set cts(max_skew)               0.25
-set cts(ndr)                    none
+# The upper half of the tree's levels take the wider rule. Without it the
+# routed trunk added about 0.8 ns to the insertion of layout R2.
+set cts(ndr)                    half
 set cts(setup_margin)           0.1
 set cts(hold_margin)            0.1
 
@@ -182,3 +184,19 @@ set route(fillers)              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
 # Scan shift checks hold from rst_n at its synchronizer, which the flow SDC
 # cuts as in function.
 set timing(shift_hold_inputs)   {rst_n}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Leaf nets of clk whose pins come more than 0.62 ns before the latest pin at
+# ss are delayed, in up to three rounds, which keeps the skew of top and lanes
+# under its 0.7 ns limit with a little to spare. A net of up to eight pins
+# first takes a weaker leaf driver. A clkbuf_4 in front of a lane's clock pin
+# added 0.5 ns, which the lanes' products into the DP tree could not spare.
+set eco(skew_target)            0.62
+set eco(skew_sizes)             {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+                                 sky130_fd_sc_hd__clkbuf_2}
+set eco(skew_resize_pins)       8
+set eco(skew_buffer)            sky130_fd_sc_hd__clkbuf_4
+set eco(skew_rounds)            3
