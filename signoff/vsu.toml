@@ -35,7 +35,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "vsu_lane"
-lef  = "build/vsu_lane/abstract/vsu_lane.lef"
+lef  = "$lane_views/vsu_lane.lef"
 gds  = "build/vsu_lane/final.gds"
 lib  = { slow = "$lane_views/vsu_lane_ss_100C_1v60.lib", typical = "$lane_views/vsu_lane_tt_025C_1v80.lib", fast = "$lane_views/vsu_lane_ff_n40C_1v95.lib" }
 
