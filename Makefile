@@ -793,7 +793,7 @@ signoff: gds views
 	@status=0; \
 	signoff run signoff/vsu_lane.toml || status=1; \
 	signoff run signoff/vsu.toml || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 .PHONY: signoff
