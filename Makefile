@@ -710,14 +710,17 @@ VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 VIEW_MODES   := func shift
 
 # One session for each corner, each with its own cells and extraction. The
-# slow one also writes the LEF abstract. Each mode's SDC is then written flat.
+# slow one also writes the LEF abstract and the netlist with supply pins. Each
+# mode's SDC is then written flat.
 # $(call view_rules,LEVEL)
 define view_rules
 
-$(1)_VIEWS := $$($(1)_DIR)/routed/$(1).lef $(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/routed/$(1)_$(corner).lib) \
+$(1)_VIEWS := $$($(1)_DIR)/routed/$(1).lef $$($(1)_DIR)/routed/$(1)_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/routed/$(1)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$$($(1)_DIR)/routed/$(1)_$(mode).sdc)
 
-$$($(1)_DIR)/hash/routed_views.sha: $$($(1)_DIR)/final.odb flow/views.tcl flow/sdc_view.tcl $$($(1)_SDC) $(SDC_FILES) \
+$$($(1)_DIR)/hash/routed_views.sha: $$($(1)_DIR)/final.odb flow/views.tcl flow/sdc_view.tcl flow/kit.tcl \
+        flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
         $(foreach corner,$(VIEW_CORNERS),$$(call $(1)_corner_liberty,$(corner))) FORCE
 	$$(call content_hash,$(1))
 
@@ -743,20 +746,151 @@ $(eval $(call view_rules,$(TOP)))
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(BUILD)/views
+# Each level's views are copies that need no other file of the build, and the
+# reports beside them are made from those copies where they can be.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_REPORTS := $(VIEWS_DIR)/reports
+VIEW_LOGS    := $(VIEW_REPORTS)/logs
 
-# $(call hand_off,LEVEL,VIEWS)
-define hand_off
-@rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)
-cp $(BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-cp $(BUILD)/$(1)/final.v   $(VIEWS_DIR)/$(1)/$(1).v
-cp $(BUILD)/$(1)/spef/*.spef $(VIEWS_DIR)/$(1)/
-cp $(2) $(VIEWS_DIR)/$(1)/
+# $(call hand_off_rules,LEVEL)
+define hand_off_rules
+
+$(1)_HAND_OFF := $(VIEWS_DIR)/$(1)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).v \
+	$$(patsubst $$($(1)_DIR)/routed/%,$(VIEWS_DIR)/$(1)/%,$$($(1)_VIEWS)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef)
+
+$(VIEWS_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The netlist and parasitics come with the database, which the rules name
+$(VIEWS_DIR)/$(1)/$(1).v: $$($(1)_DIR)/final.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/final.v $$@
+
+$$(filter %.spef,$$($(1)_HAND_OFF)): $(VIEWS_DIR)/$(1)/%.spef: $$($(1)_DIR)/final.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/spef/$$*.spef $$@
+
+$$(filter-out %.gds %/$(1).v %.spef,$$($(1)_HAND_OFF)): $(VIEWS_DIR)/$(1)/%: $$($(1)_DIR)/routed/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 endef
 
-views: $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds $($(LANE)_VIEWS) $($(TOP)_VIEWS)
-	$(call hand_off,$(LANE),$($(LANE)_VIEWS))
-	$(call hand_off,$(TOP),$($(TOP)_VIEWS))
+$(eval $(call hand_off_rules,$(LANE)))
+$(eval $(call hand_off_rules,$(TOP)))
+
+# Timer sessions
+TIMING_PATHS ?= 5
+
+# $(call report_session,SCRIPT,LOG)
+define report_session
+$(STA_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+    || { grep -m 5 -E '(FAIL|Error|ERROR)' $(2); echo "views: FAIL see $(2)"; exit 1; }
+endef
+
+# Timing of each level from its own views, the lane's views standing in for
+# the lanes at the top
+$(LANE)_view_liberty = $(CELLS)/lib/sky130_fd_sc_hd__$(1).lib
+$(TOP)_view_liberty  = $(CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBERTY) $(VIEWS_DIR)/$(LANE)/$(LANE)_$(1).lib
+
+# $(call level_timing_rule,LEVEL,CORNER,MODE)
+define level_timing_rule
+
+$(VIEW_REPORTS)/timing_$(1)_$(2)_$(3).rpt: $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
+        $(VIEWS_DIR)/$(1)/$(1)_$(3).sdc $(call $(1)_view_liberty,$(2)) scripts/report_timing.tcl
+	@mkdir -p $(VIEW_LOGS)
+	REPORT_SCOPE=$(1) REPORT_CORNER=$(2) REPORT_MODE=$(3) REPORT_PATHS=$(TIMING_PATHS) \
+	REPORT_LIBERTY="$(call $(1)_view_liberty,$(2))" REPORT_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
+	REPORT_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef REPORT_SDC=$(VIEWS_DIR)/$(1)/$(1)_$(3).sdc REPORT_TIMING=$$@ \
+	$$(call report_session,scripts/report_timing.tcl,$(VIEW_LOGS)/timing_$(1)_$(2)_$(3).log)
+
+endef
+
+# Flat timing and clock trees of the top with the lanes' netlists, under the
+# project's own constraints as the flat checks read them
+# $(call flat_report_rule,CORNER,MODE)
+define flat_report_rule
+
+$(VIEW_REPORTS)/timing_flat_$(1)_$(2).rpt $(VIEW_REPORTS)/clock_$(1)_$(2).rpt &: \
+        $(VIEWS_DIR)/$(TOP)/$(TOP).v $(VIEWS_DIR)/$(LANE)/$(LANE).v $(VIEWS_DIR)/$(TOP)/$(TOP)_$(1).spef \
+        $(VIEWS_DIR)/$(LANE)/$(LANE)_$(1).spef $(SDC_FILES) $(SRAM_LIBERTY) scripts/report_timing.tcl \
+        scripts/report_clock.tcl scripts/flat_design.tcl
+	@mkdir -p $(VIEW_LOGS)
+	REPORT_SCOPE=flat REPORT_CORNER=$(1) REPORT_MODE=$(2) REPORT_PATHS=$(TIMING_PATHS) \
+	FLAT_LIBERTY="$(CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBERTY)" FLAT_SDC=constraints/$(TOP)_$(2).sdc \
+	FLAT_TOP_NETLIST=$(VIEWS_DIR)/$(TOP)/$(TOP).v FLAT_LANE_NETLIST=$(VIEWS_DIR)/$(LANE)/$(LANE).v \
+	FLAT_TOP_SPEF=$(VIEWS_DIR)/$(TOP)/$(TOP)_$(1).spef FLAT_LANE_SPEF=$(VIEWS_DIR)/$(LANE)/$(LANE)_$(1).spef \
+	REPORT_TIMING=$(VIEW_REPORTS)/timing_flat_$(1)_$(2).rpt REPORT_CLOCK=$(VIEW_REPORTS)/clock_$(1)_$(2).rpt \
+	$$(call report_session,scripts/report_timing.tcl,$(VIEW_LOGS)/flat_$(1)_$(2).log)
+
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+    $(eval $(call level_timing_rule,$(LANE),$(corner),$(mode)))\
+    $(eval $(call level_timing_rule,$(TOP),$(corner),$(mode)))\
+    $(eval $(call flat_report_rule,$(corner),$(mode)))))
+
+# Static drop at the typical corner. Each memory draws its stated power
+# (master and mW) in place of its Liberty's, and each lane at the top draws
+# the lane's own analysed total.
+IR_CORNER    := $(TYPICAL_CORNER)
+IR_VOLTAGE   := 1.80
+MEMORY_POWER := sky130_sram_2kbyte_1rw1r_32x512_8 6.0 sky130_sram_1kbyte_1rw1r_32x256_8 3.0
+
+# The lane is fed along its met4 strap pins, the top only at the west and east
+# ends of its met5 straps.
+$(LANE)_IR_SOURCES := pins
+$(LANE)_IR_POWER   :=
+$(LANE)_IR_BLOCKS  :=
+$(TOP)_IR_SOURCES  := ends
+$(TOP)_IR_POWER    := $(MEMORY_POWER)
+$(TOP)_IR_BLOCKS   := $(VIEW_REPORTS)/ir_$(LANE).rpt
+
+# $(call ir_rule,LEVEL)
+define ir_rule
+
+$(VIEW_REPORTS)/ir_$(1).rpt: $$($(1)_DIR)/final.odb flow/ir_drop.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $(call $(1)_corner_liberty,$(IR_CORNER)) $$($(1)_IR_BLOCKS) signoff/$(1).limits.toml
+	@mkdir -p $(VIEW_LOGS)
+	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_IN=$$($(1)_DIR)/final.odb FLOW_SDC=$$($(1)_SDC) \
+	KIT_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$(IR_CORNER).lib \
+	FLOW_MACRO_LIBERTY="$(call $(1)_corner_liberty,$(IR_CORNER))" \
+	IR_SPEF=$$($(1)_DIR)/spef/$(1)_$(IR_CORNER).spef IR_CORNER=$(IR_CORNER) IR_VOLTAGE=$(IR_VOLTAGE) \
+	IR_SOURCES=$$($(1)_IR_SOURCES) IR_MACRO_POWER="$$($(1)_IR_POWER)" IR_BLOCK_REPORTS="$$($(1)_IR_BLOCKS)" \
+	IR_LIMITS=signoff/$(1).limits.toml IR_REPORT=$$@ IR_WORK=$(VIEW_LOGS) \
+	$$(call layout,flow/ir_drop.tcl,$(VIEW_LOGS)/ir_$(1).log)
+
+endef
+
+$(eval $(call ir_rule,$(LANE)))
+$(eval $(call ir_rule,$(TOP)))
+
+VIEW_REPORT_FILES := $(VIEW_REPORTS)/ir_$(LANE).rpt $(VIEW_REPORTS)/ir_$(TOP).rpt \
+    $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+        $(foreach scope,$(LANE) $(TOP) flat,$(VIEW_REPORTS)/timing_$(scope)_$(corner)_$(mode).rpt) \
+        $(VIEW_REPORTS)/clock_$(corner)_$(mode).rpt))
+
+# Every view and report with its sections, and the summary of all reports.
+# check-hand-off runs the same check alone, on VIEWS_DIR as it stands.
+define check_hand_off
+HAND_OFF_DIR=$(VIEWS_DIR) HAND_OFF_LEVELS="$(LANE) $(TOP)" HAND_OFF_CORNERS="$(VIEW_CORNERS)" \
+HAND_OFF_MODES="$(VIEW_MODES)" tclsh scripts/check_hand_off.tcl
+endef
+
+# Files that no rule writes any more are taken out of the level folders.
+views: $($(LANE)_HAND_OFF) $($(TOP)_HAND_OFF) $(VIEW_REPORT_FILES)
+	@for file in $(VIEWS_DIR)/$(LANE)/* $(VIEWS_DIR)/$(TOP)/*; do \
+	    case " $($(LANE)_HAND_OFF) $($(TOP)_HAND_OFF) " in *" $$file "*) ;; \
+	        *) rm -rf $$file; echo "views: removed $$file";; esac; \
+	done
+	$(call check_hand_off)
+
+check-hand-off:
+	$(call check_hand_off)
+
+.PHONY: check-hand-off
 
 # ------------------------------------------------------------------------------
 # Targets

@@ -36,3 +36,16 @@ write_timing_model -library_name ${level}_$corner $abstract/${level}_$corner.lib
 if {$corner eq $::env(SLOW_CORNER)} {
     write_abstract_lef -bloat_occupied_layers $abstract/$level.lef
 }
+
+# ------------------------------------------------------------------------------
+# Netlist with supply pins
+# ------------------------------------------------------------------------------
+
+# The same cells as the routed netlist, which leaves out the taps and fillers.
+# The settings are read only now, so that they cannot touch the views above.
+if {$corner eq $::env(SLOW_CORNER)} {
+    source [file join [file dirname [info script]] kit.tcl]
+    source $::env(FLOW_SETTINGS)
+    write_verilog -include_pwr_gnd -remove_cells [concat $kit(tap_master) $route(fillers)] \
+        $abstract/${level}_power.v
+}
