@@ -134,8 +134,9 @@ if {$needed} {
     global_route -start_incremental
 
     # A lightly loaded early net first takes a weaker driver, the strongest
-    # that brings its pins past the threshold. Other nets, and those that no
-    # size brings there, get a buffer at the centre of their early pins. The
+    # that brings its pins past the threshold within the slew limit. Other
+    # nets, and those that no size brings there, get a buffer at the centre of
+    # their early pins. The
     # rounds go on while nets stay early, as one buffer can fall short of the
     # delay that a net needs.
     set dbu [$block getDbUnitsPerMicron]
@@ -149,6 +150,10 @@ if {$needed} {
                 foreach size [lrange $eco(skew_sizes) [expr {[lsearch -exact $eco(skew_sizes) $master] + 1}] end] {
                     replace_cell $cell $size
                     set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+                    set slew     [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+                    if {$slew > $eco(skew_max_slew)} {
+                        break
+                    }
                     if {$earliest + [early_offset $pins] >= $skew_threshold} {
                         set resized 1
                         break

@@ -190,13 +190,17 @@ set timing(shift_hold_inputs)   {rst_n}
 # ------------------------------------------------------------------------------
 
 # Leaf nets of clk whose pins come more than 0.62 ns before the latest pin at
-# ss are delayed, in up to three rounds, which keeps the skew of top and lanes
-# under its 0.7 ns limit with a little to spare. A net of up to eight pins
-# first takes a weaker leaf driver. A clkbuf_4 in front of a lane's clock pin
-# added 0.5 ns, which the lanes' products into the DP tree could not spare.
+# ss are delayed, in up to four rounds, which keeps the skew of top and lanes
+# under its 0.7 ns limit with a little to spare. A net of up to four pins
+# first takes a weaker leaf driver, as long as its pins see at most 0.20 ns
+# at ss. A clkbuf_4 in front of a lane's clock pin added 0.5 ns, which the
+# lanes' products into the DP tree could not spare. Other nets get a
+# clkbuf_16, as clkbuf_4 buffers in front of 10 to 18 registers left 55 clock
+# pins at up to 260 ps at the typical corner, over its 150 ps limit.
 set eco(skew_target)            0.62
 set eco(skew_sizes)             {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                                  sky130_fd_sc_hd__clkbuf_2}
-set eco(skew_resize_pins)       8
-set eco(skew_buffer)            sky130_fd_sc_hd__clkbuf_4
-set eco(skew_rounds)            3
+set eco(skew_resize_pins)       4
+set eco(skew_max_slew)          0.20
+set eco(skew_buffer)            sky130_fd_sc_hd__clkbuf_16
+set eco(skew_rounds)            4
