@@ -923,10 +923,14 @@ routed-picture:  $(LANE_DIR)/$(LANE)_routed.png $(TOP_DIR)/$(TOP)_routed.png
 # Both levels from the committed files to GDS and views, then the sign-off
 # command on the lane and on the top, one run at a time, and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_OPTIONS passes options to both runs, such as --record to renew the
+# recorded figures from this run.
+SIGNOFF_OPTIONS ?=
+
 signoff: gds views
 	@status=0; \
-	signoff run signoff/vsu_lane.toml || status=1; \
-	signoff run signoff/vsu.toml || status=1; \
+	signoff run signoff/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
