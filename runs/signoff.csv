@@ -3,32 +3,32 @@ vsu,bench_slot_cycles,2
 vsu,bench_steady_end_ns,143322
 vsu,bench_steady_start_ns,33498.2
 vsu,bench_vertex_cycles,10
-vsu,cell_area_um2,239530
+vsu,cell_area_um2,242018
 vsu,core_area_um2,4.76651e+06
 vsu,die_area_um2,4.86e+06
 vsu,excepted_endpoints,339
 vsu,exceptions,13
-vsu,hold_slack_ns,0.109963
+vsu,hold_slack_ns,0.058504
 vsu,max_delays_ns,57
 vsu,period_ns,12
-vsu,power_mw,77.1511
-vsu,setup_slack_ns,0.439576
-vsu,synth_cells,15675
+vsu,power_mw,69.7534
+vsu,setup_slack_ns,0.435285
+vsu,synth_cells,15559
 vsu,timed_endpoints,19181
-vsu,wire_length_um,3.54128e+06
+vsu,wire_length_um,3.47688e+06
 vsu_lane,bench_slot_cycles,2
 vsu_lane,bench_steady_end_ns,143322
 vsu_lane,bench_steady_start_ns,33498.2
 vsu_lane,bench_vertex_cycles,10
-vsu_lane,cell_area_um2,49653.9
-vsu_lane,core_area_um2,102979
-vsu_lane,die_area_um2,107188
+vsu_lane,cell_area_um2,50631.1
+vsu_lane,core_area_um2,108560
+vsu_lane,die_area_um2,112837
 vsu_lane,excepted_endpoints,0
 vsu_lane,exceptions,4
-vsu_lane,hold_slack_ns,0.087178
+vsu_lane,hold_slack_ns,0.081346
 vsu_lane,period_ns,12
-vsu_lane,power_mw,1.87161
-vsu_lane,setup_slack_ns,0.74371
+vsu_lane,power_mw,1.85781
+vsu_lane,setup_slack_ns,0.77847
 vsu_lane,synth_cells,4820
 vsu_lane,timed_endpoints,2374
-vsu_lane,wire_length_um,175952
+vsu_lane,wire_length_um,175305
