@@ -1,0 +1,804 @@
+.. ==============================================================================
+.. integration.rst: integration datasheet of the VSU hard block
+.. ==============================================================================
+
+===============================
+Chongqing-VSU integration notes
+===============================
+
+Chongqing-VSU is delivered as one hard block, ``vsu``, of 2,700 x 1,800 um in
+sky130 (sky130_fd_sc_hd and sky130_sram_macros). Its core runs on ``clk`` at
+83.3 MHz and its AHB-Lite port on ``hclk`` at 50 MHz. The block contains six
+SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
+routes on met1 to met5 and is supplied at the ends of its met5 straps on the
+west and east edges. Its ports, registers and results are given in the
+Chongqing-VSU interface, and its implementation in the Chongqing-VSU
+specification.
+
+Design facts (pins, layers, sequences and budgets) are taken from the
+constraints, the layout settings and the routed layouts. Every measured figure
+names the layout or run that made it.
+
+1 Layouts and runs
+==================
+
+The figures of this document come from the layout and runs listed below.
+Layout R9 is the top with its four lanes. Both levels were rebuilt from
+placement with spare cells, the lane at its new size of 601.22 x 187.68 um,
+and the top's clock skew is balanced in the ECO stage (Runs R1 to R9 and RS1:
+spare cells, lane size, skew). No later commit changes a file of the layout or
+of the views.
+
+==================================  ====================================  ========
+Name                                Content                               Commit
+==================================  ====================================  ========
+layout R9                           final layouts of ``vsu`` and          4695a1d
+                                    ``vsu_lane``
+partial sign-off runs on layout R9  checks of the sign-off command on     4695a1d
+                                    layout R9, run in parts
+own checks                          flat timing, clock tree and           4695a1d
+                                    utilization on layout R9
+hand-off reports                    timing, clock and drop reports of     4695a1d
+                                    the views of layout R9 (section 2.2)
+RS1                                 first ``make signoff`` from a clean   48e85f9
+                                    checkout, on layout R2
+==================================  ====================================  ========
+
+The results of these runs are listed below. Slack is in ns, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, and the sign-off figures are those
+that the sign-off command recorded.
+
+=================================  ==================================  ==================
+Figure                             Value                               Run
+=================================  ==================================  ==================
+sign-off slack, top                setup +0.435, hold +0.059           partial sign-off
+                                                                       runs on layout R9
+sign-off slack, lane               setup +0.778, hold +0.081           partial sign-off
+                                                                       runs on layout R9
+flat timing, ``func``              setup +0.256, hold +0.067           own checks
+flat timing, ``shift``             setup +4.990, hold +0.067           hand-off reports
+final timing of the layout, top    setup +0.250, hold +0.067           layout R9
+final timing of the layout, lane   setup +0.586, hold +0.088           layout R9
+standard-cell area, top            242,018 um2 (lanes, memories, taps  partial sign-off
+                                   and fillers not included)           runs on layout R9
+standard-cell area, lane           52,487 um2, 48.35% of the core,     own checks
+                                   within 0.36 point of 48%
+sign-off cell area, lane           50,631 um2 (taps not included)      partial sign-off
+                                                                       runs on layout R9
+power                              69.75 mW top (estimate), 1.858 mW   partial sign-off
+                                   lane                                runs on layout R9
+cells after synthesis              4,820 (lane), 15,559 (top)          partial sign-off
+                                                                       runs on layout R9
+=================================  ==================================  ==================
+
+The partial sign-off runs on layout R9 passed the size, placement, slack,
+constrained, exceptions, power, routing, antenna, electrical and clocks checks
+of the top, and the placement, slack, routing and power checks of the lane.
+Flat timing links the top and lane netlists with their extracted parasitics
+and propagated clocks. The sign-off of the top times each lane by its Liberty
+view, so its slack leaves out the paths inside the lanes.
+
+Run RS1, the first ``make signoff`` from a clean checkout, ran at commit
+48e85f9 and failed on the lane's record check and the top's antenna and
+levels checks, as recorded in Runs R1 to R9 and RS1, section 3. The sign-off
+status is given in the README's results section.
+
+2 Views
+=======
+
+2.1 Hand-off set
+----------------
+
+``make views`` builds the views of each level and copies them into
+``build/views/vsu/`` and ``build/views/vsu_lane/``. The files are listed
+below, with LEVEL for ``vsu`` or ``vsu_lane``, CORNER for ``ss_100C_1v60``,
+``tt_025C_1v80`` or ``ff_n40C_1v95`` and MODE for ``func`` or ``shift``. The
+set now in
+``build/views/`` was written from layout R9.
+
+========================  ===================  ================================
+File                      Content              How it is made
+========================  ===================  ================================
+``LEVEL.gds``             full layout          KLayout reads the routed DEF
+                                               with the kit's standard-cell
+                                               GDS, the SRAM GDS and, at the
+                                               top, the lane's GDS, one copy
+                                               of each cell. Pin shapes are
+                                               copied onto the drawing
+                                               datatype, and met4 holes below
+                                               0.2 um2 (rule m4.7) are filled
+                                               with metal of the net around
+                                               them. Neither level of layout
+                                               R9 had such a hole.
+``LEVEL.lef``             abstract             ``write_abstract_lef`` with the
+                                               occupied layers bloated to the
+                                               outline, in the session of the
+                                               slow corner
+``LEVEL_CORNER.lib``      timing model         ``write_timing_model``, one
+                                               session per corner, each with
+                                               only that corner's cells, its
+                                               own SPEF and clocks propagated
+                                               through the routed tree
+``LEVEL.v``               netlist              ``write_verilog`` of the final
+                                               database without supply pins,
+                                               taps and fillers left out
+``LEVEL_power.v``         netlist with         ``write_verilog`` with supply
+                          supply pins          pins in the session of the slow
+                                               corner, with the same cells as
+                                               ``LEVEL.v``
+``LEVEL_CORNER.spef``     parasitics           ``extract_parasitics`` at the
+                                               finish stage, from the kit's
+                                               OpenRCX rules of the max, nom
+                                               and min RC corners for ss, tt
+                                               and ff
+``LEVEL_MODE.sdc``        constraints of each  ``write_sdc`` of the mode's
+                          mode                 constraints, read on the routed
+                                               level with propagated clocks
+                                               and the slow SPEF, so that every
+                                               port budget keeps its reference
+                                               pin and the file stands alone
+========================  ===================  ================================
+
+2.2 Reports
+-----------
+
+``make views`` also writes the reports listed below into
+``build/views/reports/``. Each timing report reads the netlists and SPEF of
+the views, and a name in the constraints that matches nothing, or a loaded
+net without parasitics, fails it.
+
+================================  =============================================
+File                              Content
+================================  =============================================
+``timing_LEVEL_CORNER_MODE.rpt``  slack summary and worst paths of one level
+                                  from its own netlist, SPEF and SDC view,
+                                  with the lane's Liberty view in place of the
+                                  lanes at the top
+``timing_flat_CORNER_MODE.rpt``   the same for the top with the four lanes'
+                                  netlists and SPEF, under the project's own
+                                  constraints of the mode
+``clock_CORNER_MODE.rpt``         from the same flat session, the early and
+                                  late insertion with derates, the slew, and
+                                  the sinks and skew below every pin of the
+                                  ``clk`` and ``hclk`` trees, with a summary
+                                  by clock and by sink group
+``ir_LEVEL.rpt``                  static drop of ``VDD`` and ``VSS`` at
+                                  tt_025C_1v80 and 1.80 V on the final
+                                  database, worst and average per net and
+                                  the worst instance pins (section 4.2)
+``summary.rpt``                   sizes of the views and the figures of every
+                                  report, written only when the hand-off check
+                                  finds every view and report whole
+================================  =============================================
+
+The ``func`` slack of the timing reports of layout R9 is listed below, setup
+and then hold, in ns. In ``shift`` the setup slack is at least +4.971 ns and
+the hold slack is that of ``func``. No report has a violating endpoint.
+
+==============  ================  ================  ================
+Scope           ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
+==============  ================  ================  ================
+``vsu_lane``    +0.589 / +0.415   +1.470 / +0.177   +1.729 / +0.084
+``vsu``         +0.252 / +0.274   +3.151 / +0.161   +3.934 / +0.067
+flat            +0.256 / +0.285   +3.151 / +0.163   +3.934 / +0.067
+==============  ================  ================  ================
+
+2.3 Use of the views
+--------------------
+
+The top's GDS holds the lane layout and every cell it uses, so it needs no
+other GDS. The top netlist instantiates ``vsu_lane`` as a module, which the
+lane netlist defines. The top's SPEF holds the top's own nets only, so a flat
+analysis reads the lane's SPEF once for each of ``u_lane0`` to ``u_lane3``.
+The netlists with supply pins connect every cell's ``VPWR``, ``VPB``,
+``VGND`` and ``VNB``, the memories' ``vccd1`` and ``vssd1`` and the lanes'
+``VDD`` and ``VSS`` to the level's ``VDD`` and ``VSS`` ports. They leave out
+the taps and fillers, as the plain netlists do.
+
+At the top, each corner's Liberty view is made with the memories' typical view
+(section 10) and the lane's routed view of the same corner. The memory views
+are the flow's run-time copies, whose address and mask pins carry a slew limit
+of 0.10 ns in place of the kit's 0.04 ns. The memory LEF used in the layout is
+the kit's with a gate area of 0.06 um2 added to every input, so that antenna
+repair protects the nets into the macro. The GDS of the memories is the kit's.
+
+The Liberty views are written from the constraint set of the flow, which leaves
+``scan_en`` and ``test_mode`` free (section 6.2). The lane's views leave out
+the constraints' driving cells, because the top times its own driver at each
+lane pin. The top's views were written with the ``sky130_fd_sc_hd__buf_4``
+driving cell on every input, ``clk`` and ``hclk`` included, and its effect on
+their arcs was not measured. The SDC views of both levels carry the driving
+cells. The lane's Liberty views hold no power, so an analysis of the top's
+power must add each lane's own.
+
+3 Pins
+======
+
+3.1 Top level
+-------------
+
+The 416 signal pins of ``vsu`` lie on the west, east and south edges, and the
+north edge has none. Each pin is a rectangle at the outline, 0.8 x 0.3 um on
+met3 and 0.14 x 0.485 um on met2. The pins of each edge are listed below from
+layout R9, with their span along the edge measured from the southwest corner.
+The pin placer orders the bits within a span freely, so the exact location of
+each pin is read from the abstract.
+
+============  =====  ==============================================  ===============
+Edge          Layer  Pins                                            Span (um)
+============  =====  ==============================================  ===============
+west          met3   clock, reset and scan pins (section 3.2)        15.30 to 149.94
+west          met3   ``in_attr``, ``in_index``, ``in_thread``,       200.26 to 549.78
+                     ``in_last``, ``in_valid``, ``in_ready``
+east          met3   ``out_vec``, ``out_mask``, ``out_slot``,        487.22 to 695.30
+                     ``out_thread``, ``out_valid``, ``out_ready``
+south         met2   every ``ahb_*`` pin                             15.41 to 184.69
+============  =====  ==============================================  ===============
+
+Neighbouring pins are 1.36 um apart on the west and east edges and 0.92 um
+apart on the south edge, with a few wider gaps. The south edge has a gap of
+67 um between ``ahb_htrans[0]`` at 36.57 um and ``ahb_hwrite`` at 103.73 um.
+
+3.2 Southwest corner
+--------------------
+
+The clock, reset and scan pins are at the foot of the west edge, listed below
+from south to north (layout R9).
+
+==================  ===============================================
+Height (um)         Pin
+==================  ===============================================
+15.30 to 19.38      ``scan_in[7]`` to ``scan_in[4]``, 1.36 um apart
+126.82              ``test_mode``
+128.18 to 137.70    ``scan_out[7]`` to ``scan_out[0]``
+139.06 to 143.14    ``scan_in[3]`` to ``scan_in[0]``
+144.50              ``scan_en``
+145.86              ``rst_n``
+147.22              ``hresetn``
+148.58              ``hclk``
+149.94              ``clk``
+==================  ===============================================
+
+3.3 Lane
+--------
+
+The 474 signal pins of ``vsu_lane`` lie on its north edge on met2, each
+0.28 x 1.0 um at the outline. They are placed in one fixed order from west to
+east, so that the four placements see the same pins at the same offsets. The
+first pin is 4 um from the west end and the pins are spread evenly to 4 um
+from the east end, then moved onto the met2 tracks, which leaves them 0.92 or
+1.38 um apart. The order comes from the lane's layout settings and the
+positions from layout R9, as listed below.
+
+=====  ================================================================  ===================
+Order  Pins                                                              x (um)
+=====  ================================================================  ===================
+1      ``clk``                                                           3.91
+2      ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``                5.29 to 8.97
+3      ``op_valid``, ``op_wmask``, ``op_code[3:0]``, ``op_sat``,         10.35 to 32.89
+       ``op_sel_a``, ``op_sel_b``, ``op_sel_c``, ``op_neg[2:0]``,
+       ``op_abs[2:0]``, each bus from bit 0 up
+4      ``op_a`` by bit and then component: ``op_a[0]``, ``op_a[32]``,    34.27 to 193.43
+       ``op_a[64]``, ``op_a[96]``, ``op_a[1]`` and so on to
+       ``op_a[127]``
+5      ``op_b`` in the same order                                        194.81 to 353.97
+6      ``op_c`` in the same order                                        355.35 to 514.51
+7      ``prod[0]`` to ``prod[31]``                                       515.89 to 554.53
+8      ``res_wmask``                                                     555.91
+9      ``res[0]`` to ``res[31]``                                         557.29 to 595.93
+10     ``scan_out``                                                      597.31
+=====  ================================================================  ===================
+
+The operands are ordered by bit and then component because the lane's select
+multiplexer takes one bit from each component.
+
+The lanes are placed in the top's south band with their port edges facing
+north. Their origins in layout R9 are listed below. The lanes are 601.22 x
+187.68 um, a core of 67 rows, and the channels between them are 31.28 um
+wide.
+
+==============  ========================  ===========
+Instance        Origin (um)               Orientation
+==============  ========================  ===========
+``u_lane0``     (189.98, 10.88)           N
+``u_lane1``     (822.48, 10.88)           N
+``u_lane2``     (1454.98, 10.88)          N
+``u_lane3``     (2087.48, 10.88)          N
+==============  ========================  ===========
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+Each level has one supply net ``VDD`` and one ground net ``VSS``. Their pins
+are listed below, in the coordinates of each level (layout R9).
+
+=====  =====  =====  ========  ===============================  ======
+Level  Net    Layer  Straps    Centres (um)                     Width
+=====  =====  =====  ========  ===============================  ======
+top    VDD    met5   29, E-W   y = 55.88 + 60 k, k = 0 to 28    3.2 um
+top    VSS    met5   30, E-W   y = 25.88 + 60 k, k = 0 to 29    3.2 um
+lane   VDD    met4   12, N-S   x = 37.76 + 50 k, k = 0 to 11    1.6 um
+lane   VSS    met4   12, N-S   x = 12.76 + 50 k, k = 0 to 11    1.6 um
+=====  =====  =====  ========  ===============================  ======
+
+The top's met5 straps run the full width of the outline. The pin of each strap
+is drawn as its two end pieces of 1.6 x 3.2 um, at x = 0 and x = 2,698.4 um,
+and as the whole strap. The strap ends are the block's supply pins and the
+sources of the specification's drop budget, and the abstract obstructs met5
+over the whole outline, so the SoC grid must join every strap at its west and
+east ends.
+
+Inside the top, met1 rails of 0.48 um follow the rows and met4 straps of 1.6 um
+run north-south every 100 um over the standard-cell area. The met5 straps
+cross the memories and the lanes and join their met4 supply pins. Each lane is
+crossed by three ``VDD`` and three ``VSS`` straps. The lane's met4 straps run
+from 2.48 to 185.20 um and are its supply pins.
+
+4.2 Static drop
+---------------
+
+The specification allows a static drop of 3% of the supply on each supply net,
+shared as 2.0% for the top and 1.0% for the lane, and both shares are locked
+sign-off limits (Chongqing-VSU specification, section 8). The drop of layout
+R9 in the hand-off reports, at tt_025C_1v80 and 1.80 V, is listed below with
+the power at which it was computed.
+
+=====  =====  =====  ===================  ===================  ==========
+Level  Net    Limit  Worst                Average              Power
+=====  =====  =====  ===================  ===================  ==========
+lane   VDD    1.0%   0.030% (0.538 mV)    0.004% (0.065 mV)    16.28 mW
+lane   VSS    1.0%   0.034% (0.603 mV)    0.004% (0.067 mV)    16.28 mW
+top    VDD    2.0%   1.550% (27.9 mV)     0.168% (3.02 mV)     118.9 mW
+top    VSS    2.0%   1.200% (21.6 mV)     0.181% (3.26 mV)     118.9 mW
+=====  =====  =====  ===================  ===================  ==========
+
+The lane is fed over every shape of its met4 strap pins, where the top's met5
+straps cross them. The top is fed only at the west and east ends of its met5
+straps, so its figures include the drop along the straps from the die edges
+inward. Its worst pins are the supply pins of ``u_lane1`` and ``u_lane2``, near
+the middle of the die and farthest from both edges (27.9 mV on ``VDD`` at
+``u_lane1``). With the lane's own worst drop added, a lane cell sees less
+than 1.6% of the supply, within the 3% of the specification.
+
+The cells draw the timer's power at the clocks of the constraints and the
+timer's default switching activity. At the top, each register macro draws its
+stated 6 mW, each instruction macro 3 mW and each lane the 16.28 mW of the
+lane's report, so the 118.9 mW is an estimate. It lies above the workload power
+of the partial sign-off runs on layout R9 (69.75 mW for the top, whose lanes
+count only as far as their Liberty views state power, which they do not, and
+1.858 mW for a lane). The sign-off command's own drop check was not among the
+partial sign-off runs on layout R9.
+
+5 Clocks
+========
+
+5.1 Clock entry
+---------------
+
+``clk`` enters on met3 at the west edge, 149.94 um above the southwest corner,
+and ``hclk`` 1.36 um below it (section 3.2). From there the core clock's trunk
+runs on met5 and met4 north along the west edge and east along the spine and
+the north band. Each lane's ``clk`` pin sits at the west end of its port edge.
+The top's tree is built to the lanes' internal insertion, so that the lane pins
+are reached earlier by that amount. The periods of each mode and the setup and
+hold uncertainties are listed below. The clocks are asynchronous in both
+modes.
+
+=========  ===========  ===========  ===========  ===========
+Clock      ``func``     ``shift``    Setup        Hold
+=========  ===========  ===========  ===========  ===========
+``clk``    12.0 ns      50.0 ns      0.36 ns      0.05 ns
+``hclk``   20.0 ns      50.0 ns      0.60 ns      0.05 ns
+=========  ===========  ===========  ===========  ===========
+
+The capacitance of the clock pins in the Liberty views is listed below
+(layout R9).
+
+==================  =========  =========  =========
+Pin                 ss         tt         ff
+==================  =========  =========  =========
+``vsu/clk``         35.5 fF    33.2 fF    31.6 fF
+``vsu/hclk``        15.0 fF    14.5 fF    14.1 fF
+``vsu_lane/clk``    78.5 fF    71.4 fF    65.5 fF
+==================  =========  =========  =========
+
+5.2 Insertion and skew
+----------------------
+
+The port budgets count from the mean clock arrival at the top's own flops
+(section 6.1), so that mean is the insertion delay that the SoC's clock spine
+must match at its own registers. The insertion of ``clk`` from its pin is
+listed below for layout R9. The flow's final report takes each arrival midway
+between its early and late value and adds each lane's internal insertion from
+the lane's own routed run. The project's own clock tree check and the
+hand-off clock reports link the lanes flat and apply the late derate to every
+arrival, and give the same figures.
+
+===========================================  ===============  ===============  ======================
+Figure                                       ss_100C_1v60     ff_n40C_1v95     Source
+===========================================  ===============  ===============  ======================
+mean at the top's 3,426 flops                4.354 ns         1.534 ns         flow's report
+flops, memory clock pins and lane sinks      4.208 to         1.477 to         flow's report
+                                             4.788 ns         1.681 ns
+every sink, lanes flat, late derate          4.536 to         1.603 to         own clock tree check
+                                             5.161 ns         1.817 ns
+skew across top and lanes                    0.625 ns         0.214 ns         own clock tree check
+Liberty clock tree path, zero input slew     3.831 to         1.400 to         Liberty views
+                                             4.713 ns         1.662 ns
+===========================================  ===============  ===============  ======================
+
+The latest sink at both corners is the clock pin of ``u_rf3.u_macro``. At the
+typical corner the hand-off clock report gives 2.454 to 2.789 ns (skew
+0.335 ns), and the Liberty view 2.097 to 2.549 ns.
+
+The specification limits the insertion to 6.0 ns and the skew to 0.7 ns across
+the top's flops, the memory clock pins and the lanes (Chongqing-VSU
+specification, section 6). The block thus adds at most 0.7 ns of skew among
+its own sinks. The constraints carry 0.36 ns of setup and 0.05 ns of hold
+uncertainty on ``clk``, and the specification gives no separate allowance for
+skew between the SoC's registers and the block's mean arrival.
+
+The ``hclk`` tree drives 104 flops. Its insertion in layout R9 is listed below.
+
+=========================================  ===============  ===============  ======================
+Figure                                     ss_100C_1v60     ff_n40C_1v95     Source
+=========================================  ===============  ===============  ======================
+mean                                       1.885 ns         0.681 ns         flow's report
+range                                      1.859 to         0.667 to         flow's report
+                                           1.924 ns         0.690 ns
+range, late derate                         2.015 to         0.726 to         hand-off clock reports
+                                           2.083 ns         0.750 ns
+skew                                       0.064 ns         0.023 ns         flow's report
+Liberty clock tree path, zero input slew   1.784 to         0.655 to         Liberty views
+                                           1.885 ns         0.681 ns
+=========================================  ===============  ===============  ======================
+
+Inside the lane of layout R9, ``clk`` reaches the lane's 553 flops in 1.592 to
+1.707 ns at ss (mean 1.639 ns, skew 0.115 ns) and in 0.548 to 0.593 ns at ff.
+
+5.3 Skew balancing
+------------------
+
+The ECO stage of the top delays every leaf net of ``clk`` whose pins arrive
+more than 0.62 ns before the latest sink at ss. A net of up to four pins first
+takes a weaker leaf driver, as long as its pins see at most 0.20 ns of slew at
+ss, and any other net gets a ``clkbuf_16`` in front of its early pins. In
+layout R9 the stage found 28 such nets, of which two took a ``clkbuf_4``
+driver, and delayed five more in a second round. With its timing repair it
+added 32 cells and resized 18. The lane's ECO stage found no violation and
+made no change.
+
+5.4 Clock slew
+--------------
+
+The hand-off clock reports give the slew at every pin of both trees. At the
+typical corner the worst sink is the clock pin of ``u_rf0.u_macro`` at
+0.150 ns, the worst flop 0.139 ns (in ``u_lane0``) and the worst ``hclk`` flop
+0.055 ns. Sign-off's clock check holds the clock pins of the flops to 150 ps
+at the typical corner, and it passed in the partial sign-off runs on layout
+R9.
+
+6 Port budgets
+==============
+
+6.1 Assumptions
+---------------
+
+Every input of both levels is driven by ``sky130_fd_sc_hd__buf_4`` (pin X) and
+every output is loaded with 10 fF. A budget is the time that lies outside the
+block. An input budget is the time the SoC may take before the pin, and an
+output budget the time the SoC needs after it, both counted from the mean
+clock arrival at the registers of the port's clock. The SDC views name the
+register nearest that mean as the reference pin of every budget, which in
+layout R9 is ``u_input_buffer.g_entry[1].attr[106]$_DFF_P_/CLK`` for ``clk``
+and ``u_ahb_slave.hrdata_q[3]$_DFFE_PN0P_/CLK`` for ``hclk`` at the top, and
+``res_wmask$_DFF_PN0_/CLK`` in the lane. Every minimum delay is 0.
+
+Both levels are timed at ss_100C_1v60, and hold also at ff_n40C_1v95. Cells
+and nets take 5% derates early and late, the memories 10% each way, and the
+design's slew limit is 1.5 ns.
+
+6.2 Top level
+-------------
+
+The budgets of the top's ports are listed below, as maximum and minimum delay.
+
+=============================================  ====  ======  ============  =============
+Ports                                          Dir   Clock   ``func``      ``shift``
+=============================================  ====  ======  ============  =============
+``in_attr``, ``in_index``, ``in_thread``,      in    clk     4.8 / 0 ns    10 / 0 ns
+``in_last``, ``in_valid``
+``in_ready``                                   out   clk     6.0 / 0 ns    10 / 0 ns
+``out_vec``, ``out_mask``, ``out_slot``,       out   clk     6.0 / 0 ns    10 / 0 ns
+``out_thread``, ``out_valid``
+``out_ready``                                  in    clk     4.8 / 0 ns    10 / 0 ns
+``ahb_*`` inputs and ``hresetn``               in    hclk    11.0 / 0 ns   10 / 0 ns
+``ahb_hreadyout``, ``ahb_hresp``,              out   hclk    11.0 / 0 ns   10 / 0 ns
+``ahb_hrdata``
+``rst_n``                                      in    clk     section 6.3   10 / 0 ns
+``scan_in[6:0]``                               in    clk     2.4 / 0 ns    10 / 0 ns
+``scan_out[6:0]``                              out   clk     2.4 / 0 ns    10 / 0 ns
+``scan_in[7]``                                 in    hclk    4.0 / 0 ns    10 / 0 ns
+``scan_out[7]``                                out   hclk    4.0 / 0 ns    10 / 0 ns
+``scan_en``, ``test_mode``                     in            held at 0     held at 1
+=============================================  ====  ======  ============  =============
+
+The constraint set of the flow, which synthesis and the layout read and from
+which the Liberty views are written, has the ``func`` budgets and leaves
+``scan_en`` and ``test_mode`` free, with 2.4 ns on ``clk`` and 4.0 ns on
+``hclk``, so that timing repair also sees the shift paths.
+
+6.3 Exceptions
+--------------
+
+The exceptions of the top are listed below. There are no clock groups, and no
+false path cuts setup between the clocks. The schemes of the crossing are given
+in the Chongqing-VSU specification, section 7.5.
+
+==================================  ==========================================  =============
+Paths                               Bound                                       Modes
+==================================  ==========================================  =============
+``hclk`` to ``clk``                 12.0 ns maximum, clock latency ignored,     all
+                                    hold cut
+``clk`` to ``hclk``                 12.0 ns maximum, clock latency ignored,     all
+                                    hold cut
+``hresetn`` to ``clk``              23.0 ns maximum                             ``func``, flow
+``hresetn`` to ``clk``,             22.0 ns maximum                             ``shift``
+``rst_n`` to ``hclk``
+``rst_n``                           zero input delay on ``clk``, 12.0 ns        ``func``, flow
+                                    maximum, hold cut
+==================================  ==========================================  =============
+
+6.4 Lane
+--------
+
+The budgets of the lane's ports are listed below. They apply inside the top,
+and layout R9 meets them with the lane's sign-off slack of section 1. The
+lane's outputs drive the top's spine wires (about 50 fF) rather than the
+constraints' 10 fF, so their port buffers are ``buf_4`` cells that timing
+repair may not shrink.
+
+=================================  ====  ============  =============
+Ports                              Dir   ``func``      ``shift``
+=================================  ====  ============  =============
+``op_*``, ``scan_in``              in    5.5 / 0 ns    20 / 0 ns
+``rst_n``                          in    6.0 / 0 ns    20 / 0 ns
+``prod``                           out   9.5 / 0 ns    20 / 0 ns
+``res``, ``res_wmask``,            out   9.0 / 0 ns    20 / 0 ns
+``scan_out``
+``scan_en``, ``test_mode``         in    held at 0     held at 1
+=================================  ====  ============  =============
+
+In the flow's constraint set ``scan_en`` and ``test_mode`` take 6.0 ns, as
+``rst_n`` does.
+
+7 Resets
+========
+
+7.1 Reset rules
+---------------
+
+The block has a core reset ``rst_n`` and a fabric reset ``hresetn``, both
+active low. Their rules are listed below (Chongqing-VSU interface, sections
+2.2 to 2.4).
+
+==============  =======================  ======================  ====================
+Reset           Assertion and release    Minimum length          Clocks
+==============  =======================  ======================  ====================
+``rst_n``       both through a           16 ``clk`` cycles       ``clk`` and ``hclk``
+                two-stage synchronizer                           running
+                on ``clk``
+``hresetn``     asserted asynchronously  8 ``hclk`` cycles       ``clk`` running
+                and released on
+                ``hclk`` by the fabric
+==============  =======================  ======================  ====================
+
+The internal core reset follows ``rst_n`` at the second rising edge of ``clk``
+after the pin changes. It ends at the second rising edge after ``rst_n``
+rises, or the third if ``rst_n`` rises close to an edge, and ``in_ready``
+rises at the next edge. The AHB slave's flops take ``hresetn`` directly, so a
+transfer whose address phase falls in the first ``hclk`` cycle after release
+is served. Each domain sees the other's reset only through a two-stage
+synchronizer.
+
+Both resets may be asserted together, in any order and at any time. After both
+are released the block behaves as after power-up, with the contents of the
+instruction store, the constants and the thread registers kept.
+
+7.2 Behaviour during reset
+--------------------------
+
+During a core reset ``in_ready`` and ``out_valid`` are 0, and the AHB port
+answers every access to the core's resources with an ERROR response.
+``THREADS`` is answered during a core reset too. During a fabric reset
+``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0, and the core keeps
+running vertices. The full outcomes are given in the Chongqing-VSU interface,
+sections 2.2 and 2.3.
+
+In ``test_mode`` the core reset synchronizer is bypassed and ``rst_n`` reaches
+the clear pins directly, so the tester must hold ``rst_n`` high while the
+chains shift.
+
+The project's reset check runs both resets from an unknown state, and each
+reset alone from random start states, on the RTL and on the final netlists.
+It passed in run RS1 on layout R2 with no control output unknown after reset.
+On layout R9 it runs within the whole sign-off, whose status is given in the
+README's results section.
+
+8 Scan
+======
+
+Every flop is a scan flop, and the clock gates of both levels take ``scan_en``
+as their test enable. In ``shift`` both clocks run at 50.0 ns (20 MHz) with
+``scan_en`` and ``test_mode`` at 1, so every flop takes its scan input and
+every clock gate is open. In ``func`` both must be held at 0. The lane does not
+read ``test_mode``, and its port keeps the lane's pin list in step with the
+top's test signals.
+
+The top has eight chains, and the lane has one. The chains of layout R9 are
+listed below, with the lengths from the scan reports of its placement. The
+spare flip-flops (section 9) are in no chain.
+
+=======  ======  ==================  ===================  ======  =====================================
+Level    Chain   Input               Output               Clock   Length and content
+=======  ======  ==================  ===================  ======  =====================================
+top      0       ``scan_in[0]``      ``scan_out[0]``      clk     805, the chain of ``u_lane0`` (553)
+                                                                  and then 252 top flops
+top      1       ``scan_in[1]``      ``scan_out[1]``      clk     805, ``u_lane1`` and 252 top flops
+top      2       ``scan_in[2]``      ``scan_out[2]``      clk     805, ``u_lane2`` and 252 top flops
+top      3       ``scan_in[3]``      ``scan_out[3]``      clk     805, ``u_lane3`` and 252 top flops
+top      4       ``scan_in[4]``      ``scan_out[4]``      clk     805 top flops
+top      5       ``scan_in[5]``      ``scan_out[5]``      clk     805 top flops
+top      6       ``scan_in[6]``      ``scan_out[6]``      clk     808 top flops
+top      7       ``scan_in[7]``      ``scan_out[7]``      hclk    104 top flops
+lane     0       ``scan_in``         ``scan_out``         clk     553
+=======  ======  ==================  ===================  ======  =====================================
+
+No chain mixes ``clk`` and ``hclk``, and none ends on the first stage of a
+synchronizer. The chains are stitched by location after the first global
+placement, so their content and lengths can change with each layout.
+
+The project's scan check shifts every chain of the top and the lane's chain
+at a 50 ns period with the lengths of the scan reports. It found no wrong bit
+in run RS1 on layout R2, and on layout R9 it runs within the whole sign-off.
+
+Only the ``func`` and ``shift`` modes are constrained. Capture with
+``scan_en`` at 0 and ``test_mode`` at 1 is not timed, and no test patterns
+are part of the hand-off.
+
+9 Keep-outs, layers and spare cells
+===================================
+
+The abstract of the top obstructs nwell, pwell, li1 and met1 to met5 over the
+whole outline, so nothing of the SoC can be placed or routed over the block.
+The lane's abstract obstructs the same layers up to met4 and leaves met5 free
+for the top. The pins sit at the outline, and the top keeps a core margin of
+10 um inside it. The project's files set no halo around the block. Both
+abstracts carry the antenna areas of their signal pins.
+
+Inside the top, rows are cut 5 um around every memory and lane, and the power
+grid keeps a halo of 5 um around them. The lane has no halo and a core margin
+of 2.76 um east-west and 2.72 um north-south.
+
+The use of each layer over the area of each level is listed below.
+
+=====  =================================================  ===============================
+Layer  Top                                                Lane
+=====  =================================================  ===============================
+met1   signals, 0.48 um rails                             signals, 0.48 um rails
+met2   signals, south-edge pins                           signals, every signal pin
+met3   signals, west- and east-edge pins                  signals, clock
+met4   signals, clock, 1.6 um straps every 100 um         signals, clock, supply straps
+                                                          and pins
+met5   signals, clock, 3.2 um straps every 60 um and      not used, crossed by the top's
+       supply pins                                        straps and signals
+=====  =================================================  ===============================
+
+Nets into the memory inputs are kept to met1 to met4, because a via4 on such a
+net breaks the antenna ratio of its small gate area. The detailed-route wire
+length of each layer is listed below, from the router's report of layout R9
+before the ECO stage.
+
+=====  ======================  ======================
+Layer  Top                     Lane
+=====  ======================  ======================
+met1   990,113 um (28%)        62,647 um (35%)
+met2   832,806 um (23%)        62,882 um (35%)
+met3   948,654 um (27%)        37,475 um (21%)
+met4   598,104 um (17%)        12,365 um (7%)
+met5   108,128 um (3%)         not used
+=====  ======================  ======================
+
+Both levels hold spare cells for metal-only changes, in groups of the cells
+below and one tie cell (``conb_1``). The counts of layout R9 are listed below.
+
+=========================  =========  =========
+Cell                       Lane       Top
+=========================  =========  =========
+``inv_2``                  16         52
+``nand2_2``                8          26
+``nor2_2``                 8          26
+``mux2_2``                 8          26
+``buf_4``                  8          26
+``sdfxtp_1``               8          26
+``sdfrtp_1``               8          26
+``conb_1``                 8          26
+all cells                  72         234
+groups                     8          26
+=========================  =========  =========
+
+The lane's groups lie on a 4 x 2 grid over its core. The top's lie on an
+8 x 3 grid over the spine, with two more in the southwest column. Every spare
+cell is locked in place and kept out of the later repairs. The low output of
+each group's tie cell holds every input of the group, the clock, data, scan
+and reset inputs of the flip-flops included, and the outputs are left open.
+The spare flip-flops join no chain and add no clock load. A change that uses
+them is made as an ECO on the released database (Chongqing-VSU specification,
+section 11), and the spare cell report of each level gives every cell's
+position.
+
+10 Estimates
+============
+
+The SRAM macros have a typical timing view only (TT, 1.8 V, 25 C), which every
+corner's analysis uses with the 10% derate. The figures of this document that
+rest on it are listed below and are estimates.
+
+======================  ================================  ==================
+Figure                  Value                             Run
+======================  ================================  ==================
+memory paths            setup and hold of every path to   every timing run
+                        or from a memory pin, and the
+                        arcs of the top's Liberty views
+                        that pass a memory
+memory clock insertion  4.303 to 4.788 ns at ss in the    layout R9, own
+                        flow's report, up to 5.161 ns     checks
+                        flat
+flat setup at ff        +3.934 ns, from a read of         hand-off reports
+                        ``u_rf0``
+top power               69.75 mW                          partial sign-off
+                                                          runs on layout R9
+top static drop         1.550% on ``VDD``, 1.200% on      hand-off reports
+                        ``VSS``
+======================  ================================  ==================
+
+The flat setup at ss (+0.256 ns, from ``u_lane1``'s product into the DP tree)
+and the flat hold at ff (+0.067 ns, from ``ahb_haddr`` into the AHB slave)
+pass no memory. The memory power in both the sign-off figure and the drop
+reports is the specification's stated figure, not a measurement.
+
+11 Known limits
+===============
+
+The known limits of the hand-off are listed below.
+
+* The sign-off figures of layout R9 come from partial sign-off runs, which
+  passed only the checks named in section 1. The drop, DRC, LVS, equivalence
+  and gate-level simulation checks of both levels were not among them.
+* The project's reset and scan checks last passed on layout R2, in run RS1
+  (sections 7 and 8).
+* The top's Liberty views were written with the ``buf_4`` driving cell on every
+  input, clock pins included, and from the flow's constraint set with
+  ``scan_en`` and ``test_mode`` free (section 2.3).
+* The drop reports compute the power at the timer's default switching
+  activity, not at the workload's, and count the memories at their stated
+  power (section 4.2).
+* The memory views limit the slew at the address and mask pins to 0.04 ns,
+  which no cell meets at the slow corner. The layout holds those pins to
+  0.10 ns with a ``buf_8`` driver beside each, and sign-off holds them to the
+  design's 1.5 ns.
+* The sign-off extraction read the 2.4 mm broadcast into ``u_lane3`` about
+  0.2 ns slower than the flow's own (run SO2), so route repair keeps 0.25 ns of
+  setup in hand.
+* The memory clock pins reach 0.150 ns of slew at the typical corner, which
+  equals the limit that sign-off's clock check holds the flops to and is not
+  checked by it (section 5.4).
+* Capture in test mode is not timed (section 8).
+* ``ahb_haddr[31:16]``, ``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` are
+  not read, as the memory map of the Chongqing-VSU interface, section 4.1,
+  states. The lane's ``test_mode`` is not read.
+* The function's mutant check passes its bar with survivors that no test has
+  been found to catch (Chongqing-VSU, section 2).
