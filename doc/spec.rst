@@ -237,7 +237,9 @@ other buffers.
 The routed lane must be within half a row of 48%, that is within
 48% x 1.36 / 182.24 = 0.36 point. A lane that misses it is resized, never
 filled. The four lanes and the southwest column leave three channels of
-(2,680 - 180 - 4 x 601.2) / 3 = 31.7 um, within the 40 um limit.
+(2,680 - 180 - 4 x 601.2) / 3 = 31.7 um, within the 40 um limit. Each lane's
+origin is rounded down to the site grid, which makes the channels of the
+placed top 31.3 um.
 
 5.5 Spare cells
 ---------------
@@ -524,7 +526,7 @@ change needs a reason from a report, a review or a failing test.
 
 The lane was later resized inside the fixed outline to its routed cell area
 (section 5.4), which widened it to 601.2 um and narrowed the channels to
-31.7 um. The outline is unchanged.
+31.3 um. The outline is unchanged.
 
 11 ECO
 ======

@@ -168,4 +168,53 @@ column give the cause and the fix.
      - 0
      - 239,530
      - sign-off
-
+   * - R1
+     - lane
+     - final
+     - +0.515
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 52,125
+     - closure
+   * - R2
+     - lane
+     - final
+     - +0.586
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 52,487
+     - closure
+   * - R2
+     - top
+     - final
+     - +0.048
+     - 0
+     - +0.078
+     - 0
+     - 0
+     -
+     - closure
+   * - R5
+     - top
+     - final
+     - +0.368
+     - 0
+     - +0.067
+     - 0
+     - 0
+     -
+     - closure
+   * - R9
+     - top
+     - final
+     - +0.250
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 242,018
+     - closure
