@@ -280,13 +280,43 @@ unclocked ones and passes them by name.
 6 Clock tree
 ============
 
-The clock enters at the southwest corner. A trunk on met5 and met4 runs north
-along the west edge and east along the spine and the north band, and each
-lane's ``clk`` pin sits at the west end of its port edge. Insertion delay is at
-most 6.0 ns to every flop and macro clock pin, lanes included, and skew is at
-most 0.7 ns across the top and the lanes. The top's tree is built to the lanes'
-measured internal insertion, so that the lane pins are reached earlier by that
-amount. The register macros' clock pins are on the register tree.
+The clock enters at the southwest corner. Insertion delay is at most 6.0 ns
+to every flop and macro clock pin, lanes included, and skew is at most 0.7 ns
+across the top and the lanes. The top's tree is built to the lanes' measured
+internal insertion, so that the lane pins are reached earlier by that amount.
+The register macros' clock pins are on the register tree, and each lane's
+``clk`` pin sits at the west end of its port edge.
+
+6.1 Tree as built
+-----------------
+
+The tree is the tree builder's, from the ``clk`` pin, not a trunk drawn by
+hand. Its root is a ``clkbuf_16`` beside the pin, and it reaches the 3,442
+sinks of the top (3,426 flops and clock gates, 12 macro clock pins and the
+four lane pins) in up to 12 levels of ``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``, with sink clusters of up to 40 over at most 120 um. Every leaf
+buffer is a ``clkbuf_16`` (402 leaves), and the upper half of the levels is
+routed with the wider rule on met4 and met5. The 63 clock gates drive
+subtrees of their own. Inside the lane, a tree of 5 levels reaches its 553
+flops from the pin, 1.59 to 1.71 ns at ss and 0.55 to 0.59 ns at ff, as its
+routed view tells the top's builder.
+
+Once routed, the gated branches came out later than the free ones. The ECO
+stage therefore delays each leaf net whose pins arrive more than 0.62 ns
+before the latest pin at ss: 2 nets of up to four pins take a weaker leaf
+driver, and the others get a ``clkbuf_16`` in front of their early pins, 28
+nets in all over three rounds. The figures below are those of the flat check
+on layout R9, which sign-off run RS2 rebuilt from a clean checkout.
+
+=========  ============  ============  ============  ============  =========
+Corner     Top flops     Macros        Lanes         Insertion     Skew
+=========  ============  ============  ============  ============  =========
+ss         4.551-5.068   4.653-5.161   4.536-4.858   5.161 ns      0.625 ns
+ff         1.603-1.764   1.647-1.817   1.609-1.735   1.817 ns      0.214 ns
+=========  ============  ============  ============  ============  =========
+
+The latest pin is ``u_rf3.u_macro/clk0`` at both corners. ``hclk`` has a tree
+of its own, 26 buffers in 5 levels for its 104 flops in the southwest column.
 
 7 Timing budgets
 ================
