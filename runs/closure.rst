@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. closure.rst: record of runs R1 to R9 and RS1, spare cells and skew
+.. closure.rst: record of runs R1 to R9, RS1 and RS2
 .. ==============================================================================
 
-==================================================
-Runs R1 to R9 and RS1: spare cells, lane size, skew
-==================================================
+=========================================================
+Runs R1 to R9, RS1 and RS2: spare cells, lane size, skew
+=========================================================
 
 Spare cell groups went into both levels (72 cells in the lane, 234 at the
 top), and the lane's core was sized from its routed cell area. These runs
@@ -127,3 +127,39 @@ sign-off read the placed lane's abstract, which has none. Sign-off now reads
 the routed lane's abstract. Of the own checks, reset and scan passed and the
 clock tree check failed on the skew above. The later checks did not run, as
 make stopped at the first failure. They now run with ``-k``.
+
+4 Run RS2
+=========
+
+RS2 was ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+commit e624e96, in 35 minutes on eight threads. It rebuilt layout R9 exactly
+(the same ECO report at the top) and passed at both levels:
+
+::
+
+    SIGNOFF PASS vsu_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS vsu: 30 passed; not applicable: frozen, rebuilt, faults, record
+    check_clock_tree: skew      0.625 ns over 5650 pins, limit 0.70
+    flat_timing: setup WNS    0.256 ns  TNS      0.000 ns
+    check_utilization: utilization 48.35%, target 48% within 0.36 points
+    check_hand_off: passed, 24 views and 26 reports
+
+Every own check passed: reset (10 runs), scan shift on all 9 chains, clock
+tree and flat timing in both modes at ss and ff, lane utilization and the
+six-thread run. The figures are listed below.
+
+==========================  ============  ============
+Figure                      Lane          Top
+==========================  ============  ============
+setup slack, sign-off       +0.778 ns     +0.435 ns
+hold slack, sign-off        +0.081 ns     +0.059 ns
+clock slew, sign-off        133.3 ps      106.1 ps
+power                       1.86 mW       77.2 mW
+static drop                 0.007%        0.077%
+mutants, all / control      96.7% / 95%   96.7% / 95%
+DRC violations              0             0
+==========================  ============  ============
+
+The record check was not applicable, as the run wrote its figures to
+``runs/signoff.csv``. The top's power there is 77.2 mW, where the partial run
+on layout R9 had read 69.8 mW without the lanes' own runs.

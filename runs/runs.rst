@@ -218,3 +218,23 @@ column give the cause and the fix.
      - 0
      - 242,018
      - closure
+   * - RS1
+     - top
+     - sign-off
+     - +0.331
+     - 0
+     - +0.038
+     - 0
+     - 0
+     -
+     - closure
+   * - RS2
+     - top
+     - sign-off
+     - +0.435
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 242,018
+     - closure

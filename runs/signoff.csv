@@ -11,7 +11,7 @@ vsu,exceptions,13
 vsu,hold_slack_ns,0.058504
 vsu,max_delays_ns,57
 vsu,period_ns,12
-vsu,power_mw,69.7534
+vsu,power_mw,77.1847
 vsu,setup_slack_ns,0.435285
 vsu,synth_cells,15559
 vsu,timed_endpoints,19181
