@@ -484,12 +484,29 @@ while {[llength $queue] > 0} {
         }
     }
 }
+# Spare flip-flops join no chain and hold their scan enable low through their
+# group's tie cell, until an ECO uses them.
 set cut_off 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
-    if {$sce ne "NULL" && ![dict exists $reached [$inst getName]]} {
-        incr cut_off
+    if {$sce eq "NULL" || [dict exists $reached [$inst getName]]} {
+        continue
     }
+    if {[string match spare_* [$inst getName]] && [$sce getNet] ne "NULL"} {
+        set tied 0
+        foreach driver [[$sce getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "LO"
+                    && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            incr spare_flops
+            continue
+        }
+    }
+    incr cut_off
 }
 if {$cut_off > 0} {
     lappend chain_faults "$cut_off scan enable pins not reached from $scan(enable) through buffers"
@@ -498,7 +515,7 @@ if {$cut_off > 0} {
 if {[llength $chain_faults] > 0} {
     fail scan "[llength $chain_faults] faults: [lrange $chain_faults 0 9]"
 } else {
-    pass scan "[expr {[llength $scan(chains)] / 2}] chains, $scan_flops flip-flops, enable tree up to $widest pins a net"
+    pass scan "[expr {[llength $scan(chains)] / 2}] chains, $scan_flops flip-flops, enable tree up to $widest pins a net, $spare_flops spare flip-flops tied off"
 }
 
 # ------------------------------------------------------------------------------
