@@ -25,8 +25,8 @@ names the layout or run that made it.
 The figures of this document come from the layout and runs listed below.
 Layout R9 is the top with its four lanes. Both levels were rebuilt from
 placement with spare cells, the lane at its new size of 601.22 x 187.68 um,
-and the top's clock skew is balanced in the ECO stage (Runs R1 to R9 and RS1:
-spare cells, lane size, skew). No later commit changes a file of the layout or
+and the top's clock skew is balanced in the ECO stage (Closure runs: spare cells,
+lane size, skew, sign-off). No later commit changes a file of the layout or
 of the views.
 
 ==================================  ====================================  ========
@@ -34,14 +34,15 @@ Name                                Content                               Commit
 ==================================  ====================================  ========
 layout R9                           final layouts of ``vsu`` and          4695a1d
                                     ``vsu_lane``
-partial sign-off runs on layout R9  checks of the sign-off command on     4695a1d
-                                    layout R9, run in parts
 own checks                          flat timing, clock tree and           4695a1d
                                     utilization on layout R9
 hand-off reports                    timing, clock and drop reports of     4695a1d
                                     the views of layout R9 (section 2.2)
 RS1                                 first ``make signoff`` from a clean   48e85f9
                                     checkout, on layout R2
+RS4                                 ``make signoff`` from a clean         dee68aa
+                                    checkout, which rebuilt layout R9
+                                    exactly, and the release runs
 ==================================  ====================================  ========
 
 The results of these runs are listed below. Slack is in ns, setup at
@@ -51,37 +52,32 @@ that the sign-off command recorded.
 =================================  ==================================  ==================
 Figure                             Value                               Run
 =================================  ==================================  ==================
-sign-off slack, top                setup +0.435, hold +0.059           partial sign-off
-                                                                       runs on layout R9
-sign-off slack, lane               setup +0.778, hold +0.081           partial sign-off
-                                                                       runs on layout R9
+sign-off slack, top                setup +0.435, hold +0.059           RS4
+sign-off slack, lane               setup +0.778, hold +0.081           RS4
 flat timing, ``func``              setup +0.256, hold +0.067           own checks
 flat timing, ``shift``             setup +4.990, hold +0.067           hand-off reports
 final timing of the layout, top    setup +0.250, hold +0.067           layout R9
 final timing of the layout, lane   setup +0.586, hold +0.088           layout R9
-standard-cell area, top            242,018 um2 (lanes, memories, taps  partial sign-off
-                                   and fillers not included)           runs on layout R9
+standard-cell area, top            242,018 um2 (lanes, memories, taps  RS4
+                                   and fillers not included)
 standard-cell area, lane           52,487 um2, 48.35% of the core,     own checks
                                    within 0.36 point of 48%
-sign-off cell area, lane           50,631 um2 (taps not included)      partial sign-off
-                                                                       runs on layout R9
-power                              69.75 mW top (estimate), 1.858 mW   partial sign-off
-                                   lane                                runs on layout R9
-cells after synthesis              4,820 (lane), 15,559 (top)          partial sign-off
-                                                                       runs on layout R9
+sign-off cell area, lane           50,631 um2 (taps not included)      RS4
+power                              77.18 mW top (estimate), 1.858 mW   RS4
+                                   lane
+cells after synthesis              4,820 (lane), 15,559 (top)          RS4
 =================================  ==================================  ==================
 
-The partial sign-off runs on layout R9 passed the size, placement, slack,
-constrained, exceptions, power, routing, antenna, electrical and clocks checks
-of the top, and the placement, slack, routing and power checks of the lane.
+Run RS4 gave SIGNOFF PASS at both levels and passed every own check, and the
+release runs of the sign-off command on its build passed at both levels.
 Flat timing links the top and lane netlists with their extracted parasitics
 and propagated clocks. The sign-off of the top times each lane by its Liberty
 view, so its slack leaves out the paths inside the lanes.
 
 Run RS1, the first ``make signoff`` from a clean checkout, ran at commit
 48e85f9 and failed on the lane's record check and the top's antenna and
-levels checks, as recorded in Runs R1 to R9 and RS1, section 3. The sign-off
-status is given in the README's results section.
+levels checks, as recorded in Closure runs: spare cells, lane size, skew, sign-off,
+section 3.
 
 2 Views
 =======
@@ -367,10 +363,10 @@ The cells draw the timer's power at the clocks of the constraints and the
 timer's default switching activity. At the top, each register macro draws its
 stated 6 mW, each instruction macro 3 mW and each lane the 16.28 mW of the
 lane's report, so the 118.9 mW is an estimate. It lies above the workload power
-of the partial sign-off runs on layout R9 (69.75 mW for the top, whose lanes
-count only as far as their Liberty views state power, which they do not, and
-1.858 mW for a lane). The sign-off command's own drop check was not among the
-partial sign-off runs on layout R9.
+of run RS4 (77.18 mW for the top, each lane counted with the 1.858 mW of its
+own run). The sign-off command's own drop check, which feeds each net over all
+its top-layer pin shapes, read 0.077% at the top and 0.007% in the lane in
+run RS4.
 
 5 Clocks
 ========
@@ -478,8 +474,8 @@ The hand-off clock reports give the slew at every pin of both trees. At the
 typical corner the worst sink is the clock pin of ``u_rf0.u_macro`` at
 0.150 ns, the worst flop 0.139 ns (in ``u_lane0``) and the worst ``hclk`` flop
 0.055 ns. Sign-off's clock check holds the clock pins of the flops to 150 ps
-at the typical corner, and it passed in the partial sign-off runs on layout
-R9.
+at the typical corner, and read 106.1 ps at the top and 133.3 ps in the lane
+in run RS4.
 
 6 Port budgets
 ==============
@@ -624,9 +620,8 @@ chains shift.
 
 The project's reset check runs both resets from an unknown state, and each
 reset alone from random start states, on the RTL and on the final netlists.
-It passed in run RS1 on layout R2 with no control output unknown after reset.
-On layout R9 it runs within the whole sign-off, whose status is given in the
-README's results section.
+It passed in run RS4 on layout R9 (10 runs) with no control output unknown
+after reset, as it had in run RS1 on layout R2.
 
 8 Scan
 ======
@@ -663,7 +658,7 @@ placement, so their content and lengths can change with each layout.
 
 The project's scan check shifts every chain of the top and the lane's chain
 at a 50 ns period with the lengths of the scan reports. It found no wrong bit
-in run RS1 on layout R2, and on layout R9 it runs within the whole sign-off.
+in run RS4 on layout R9.
 
 Only the ``func`` and ``shift`` modes are constrained. Capture with
 ``scan_en`` at 0 and ``test_mode`` at 1 is not timed, and no test patterns
@@ -759,8 +754,7 @@ memory clock insertion  4.303 to 4.788 ns at ss in the    layout R9, own
                         flat
 flat setup at ff        +3.934 ns, from a read of         hand-off reports
                         ``u_rf0``
-top power               69.75 mW                          partial sign-off
-                                                          runs on layout R9
+top power               77.18 mW                          RS4
 top static drop         1.550% on ``VDD``, 1.200% on      hand-off reports
                         ``VSS``
 ======================  ================================  ==================
@@ -775,11 +769,6 @@ reports is the specification's stated figure, not a measurement.
 
 The known limits of the hand-off are listed below.
 
-* The sign-off figures of layout R9 come from partial sign-off runs, which
-  passed only the checks named in section 1. The drop, DRC, LVS, equivalence
-  and gate-level simulation checks of both levels were not among them.
-* The project's reset and scan checks last passed on layout R2, in run RS1
-  (sections 7 and 8).
 * The top's Liberty views were written with the ``buf_4`` driving cell on every
   input, clock pins included, and from the flow's constraint set with
   ``scan_en`` and ``test_mode`` free (section 2.3).

@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. closure.rst: record of runs R1 to R9, RS1 and RS2
+.. closure.rst: record of the closure runs and the release
 .. ==============================================================================
 
-=========================================================
-Runs R1 to R9, RS1 and RS2: spare cells, lane size, skew
-=========================================================
+=====================================================
+Closure runs: spare cells, lane size, skew, sign-off
+=====================================================
 
 Spare cell groups went into both levels (72 cells in the lane, 234 at the
 top), and the lane's core was sized from its routed cell area. These runs
@@ -163,3 +163,37 @@ DRC violations              0             0
 The record check was not applicable, as the run wrote its figures to
 ``runs/signoff.csv``. The top's power there is 77.2 mW, where the partial run
 on layout R9 had read 69.8 mW without the lanes' own runs.
+
+5 Runs RS3 and RS4, and the release runs
+========================================
+
+RS3, a ``make signoff`` from a clean checkout of commit c3108ae, passed the
+lane's sign-off. It was stopped during the top's, because CI on the same
+commit failed: the floorplan check counted the spare flip-flops' scan enable
+pins, which their tie cells hold low, as cut off from ``scan_en`` (16 in the
+lane and 52 at the top). The check now passes a spare flip-flop whose enable
+a tie cell's low output drives, and still fails any other pin off the enable
+tree, which a spare renamed in a copy of the DEF showed.
+
+RS4, from a clean checkout of commit dee68aa, gave SIGNOFF PASS at both
+levels in 35 minutes, the record check included, and every own check passed
+with the figures of RS2:
+
+::
+
+    SIGNOFF PASS vsu_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vsu: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI on dee68aa passed in 6 minutes 42 seconds. The release runs of both
+levels (``signoff run signoff/vsu_lane.toml --release`` and
+``signoff run signoff/vsu.toml --release``) then ran on the RS4 build:
+
+::
+
+    SIGNOFF PASS vsu_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vsu: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both passed with the release bars, nothing being open, and commit dee68aa is
+release 1.0. No check was skipped or waived. The mutant survivors listed in
+the README stand, as no behaviour that the interface specification defines
+shows them.

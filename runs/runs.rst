@@ -238,3 +238,13 @@ column give the cause and the fix.
      - 0
      - 242,018
      - closure
+   * - RS4
+     - top
+     - sign-off
+     - +0.435
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 242,018
+     - closure
