@@ -129,49 +129,106 @@ if {$skew > $max_skew} {
 # ------------------------------------------------------------------------------
 
 if {$max_slew eq ""} {
-    puts "$check: the SDC sets no clock-path slew limit"
-} else {
-    # Tree cells are the buffers, inverters, gates and muxes whose output is
-    # on a clock network. Their clock pins and every sink are read, but not
-    # the enable of a gate or the select of a mux.
-    set tree_pins $sinks
-    set tree_cells {}
-    foreach pattern {*__*buf* *__*inv* *__*dlclkp* *__mux*} {
-        lappend tree_cells {*}[get_cells -hierarchical -quiet -filter "ref_name =~ $pattern" *]
+    puts "$check: the SDC sets no clock-path slew limit, so the slews below are reported and not judged"
+}
+# Tree cells are the buffers, inverters, gates and muxes whose output is
+# on a clock network. Their clock pins and every sink are read, but not
+# the enable of a gate or the select of a mux.
+set tree_pins $sinks
+set tree_cells {}
+foreach pattern {*__*buf* *__*inv* *__*dlclkp* *__mux*} {
+    lappend tree_cells {*}[get_cells -hierarchical -quiet -filter "ref_name =~ $pattern" *]
+}
+# Only the core clock's network: the fabric clock's tree is outside the
+# SDC's limit.
+proc on_core_clock {pin} {
+    foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq "clk"} {
+            return 1
+        }
     }
-    foreach cell $tree_cells {
-        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-        if {[llength $outputs] == 1 && [sta::is_clock $outputs]} {
-            foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin direction] in {input output} && [sta::is_clock $pin]} {
-                    lappend tree_pins $pin
-                }
+    return 0
+}
+foreach cell $tree_cells {
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] == 1 && [sta::is_clock $outputs] && [on_core_clock $outputs]} {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] in {input output} && [sta::is_clock $pin]} {
+                lappend tree_pins $pin
             }
         }
-    }
-
-    set over 0
-    set worst_slew 0.0
-    foreach pin $tree_pins {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_pin  [get_full_name $pin]
-        }
-        if {$slew > $max_slew} {
-            incr over
-            if {$over <= 10} {
-                puts [format "%s: slew %.3f ns at %s" $check $slew [get_full_name $pin]]
-            }
-        }
-    }
-    puts [format "%s: clock slew %.3f ns at %s over %d pins, limit %.3f" \
-              $check $worst_slew $worst_pin [llength $tree_pins] $max_slew]
-    if {$over > 0} {
-        puts "$check: FAIL $over clock-tree pins over the slew limit"
-        incr failures
     }
 }
+
+# Sinks and the tree's own pins are told apart: sign-off checks the
+# clock pins at the typical corner, and the tree's inner pins carry the
+# long trunk wires.
+set sink_names {}
+foreach pin $sinks {
+    dict set sink_names [get_full_name $pin] 1
+}
+# A clock gate's clock pin is a sink of the tree above it
+foreach cell $tree_cells {
+    if {[string match *dlclkp* [get_property $cell ref_name]] && [on_core_clock [get_pins -of_objects $cell -filter "direction == output"]]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                dict set sink_names [get_full_name $pin] 1
+            }
+        }
+    }
+}
+set over 0
+foreach kind {sink tree} {
+    set worst($kind) 0.0
+    set worst_pin($kind) "-"
+    set slew_count($kind) 0
+}
+foreach pin $tree_pins {
+    set name [get_full_name $pin]
+    set kind [expr {[dict exists $sink_names $name] ? "sink" : "tree"}]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        puts "$check: FAIL no slew at $name"
+        exit 1
+    }
+    incr slew_count($kind)
+    if {$slew > $worst($kind)} {
+        set worst($kind) $slew
+        set worst_pin($kind) $name
+    }
+    if {$max_slew ne "" && $slew > $max_slew} {
+        incr over
+        if {$over <= 10} {
+            puts [format "%s: slew %.3f ns at %s" $check $slew $name]
+        }
+    }
+}
+foreach kind {sink tree} {
+    puts [format "%s: %s slew %.3f ns at %s over %d pins, limit %s" \
+              $check $kind $worst($kind) $worst_pin($kind) $slew_count($kind) \
+              [expr {$max_slew eq "" ? "none" : [format %.3f $max_slew]}]]
+}
+if {$over > 0} {
+    puts "$check: FAIL $over clock-tree pins over the slew limit"
+    incr failures
+}
+
+# ------------------------------------------------------------------------------
+# Fabric clock
+# ------------------------------------------------------------------------------
+
+# The fabric clock's tree is reported beside the core clock's, and judged by
+# sign-off alone.
+set fabric_sinks [all_registers -clock [get_clocks hclk] -clock_pins]
+set fabric_arrivals [lsort -real [lmap pin $fabric_sinks {get_property $pin arrival_max_rise}]]
+set fabric_slews    [lsort -real [lmap pin $fabric_sinks {get_property $pin slew_max}]]
+if {[llength $fabric_arrivals] == 0} {
+    puts "$check: FAIL no register clock pin on hclk"
+    exit 1
+}
+puts [format "%s: hclk insertion %.3f ns, skew %.3f ns, sink slew %.3f ns over %d pins (reported, not judged here)" \
+          $check [lindex $fabric_arrivals end] [expr {[lindex $fabric_arrivals end] - [lindex $fabric_arrivals 0]}] \
+          [lindex $fabric_slews end] [llength $fabric_sinks]]
 
 if {$failures > 0} {
     puts "$check: FAIL $mode $corner"

@@ -44,6 +44,41 @@ foreach {side name} {max setup min hold} {
     }
 }
 
+# Each clock's worst setup and hold apart, and the fabric clock's port hold
+# from the AHB inputs on a line of its own
+proc worst_path_slack {args} {
+    # One path for each group (the clock's own and the asynchronous checks),
+    # of which the worst counts
+    set worst ""
+    set endpoint ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set endpoint [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [list $worst $endpoint]
+}
+foreach clock {clk hclk} {
+    foreach {side name} {max setup min hold} {
+        lassign [worst_path_slack -path_delay $side -to [get_clocks $clock]] slack endpoint
+        if {$slack eq ""} {
+            puts "$check: FAIL no $name path to $clock"
+            incr failures
+            continue
+        }
+        puts [format "%s: clock %-4s %-5s %8.3f ns at %s" $check $clock $name $slack $endpoint]
+    }
+}
+lassign [worst_path_slack -path_delay min -from [get_ports ahb_*] -to [get_clocks hclk]] slack endpoint
+if {$slack eq ""} {
+    puts "$check: FAIL no hold path from the AHB inputs"
+    incr failures
+} else {
+    puts [format "%s: hclk port hold %8.3f ns at %s" $check $slack $endpoint]
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
