@@ -477,7 +477,9 @@ check-scan: check-scan-lane check-scan-top
 # Clock tree and flat timing
 # ------------------------------------------------------------------------------
 
-# Limits of the specification's clock tree section
+# Limits of the specification's clock tree section, at every corner; the clock
+# slew limit is the SDC's. The clock tree check also runs at the typical corner,
+# where sign-off checks the clock pins' slew.
 CLOCK_MAX_INSERTION ?= 6.0
 CLOCK_MAX_SKEW      ?= 0.7
 
@@ -493,11 +495,11 @@ flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/$(TOP)_$(2)
 
 # Every corner and mode runs in a session of its own, and the target fails
 # after all of them if any failed.
-# $(call flat_sessions,NAME,SCRIPT)
+# $(call flat_sessions,NAME,SCRIPT,CORNERS)
 define flat_sessions
 @mkdir -p $(CHECK_LOGS)
 @failed=0; \
-for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+for corner in $(3); do \
     for mode in func shift; do \
         log=$(CHECK_LOGS)/$(1)_$${corner}_$$mode.log; \
         $(call flat_env,$$corner,$$mode) $(STA_EXE) -no_init -no_splash -exit $(2) > $$log 2>&1; \
@@ -513,10 +515,39 @@ exit $$failed
 endef
 
 check-clock-tree: scripts/check_clock_tree.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
-	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl)
+	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER))
 
 check-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
-	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl)
+	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl,$(SLOW_CORNER) $(FAST_CORNER))
+
+# ------------------------------------------------------------------------------
+# Clock buffer chain and release 1.1 targets
+# ------------------------------------------------------------------------------
+
+# Stage delay and slew of a repeated clock buffer chain at ss and tt, the
+# figures from which the plan's clock tree section derives the trunk
+CHAIN_FILES := $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER),runs/clock_chain_$(corner).txt)
+
+clock-chain: $(CHAIN_FILES)
+
+runs/clock_chain_%.txt: scripts/clock_chain.tcl flow/kit.tcl
+	@mkdir -p $(CHECK_LOGS)
+	CHAIN_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$*.lib CHAIN_OUT=$@ CHAIN_WORK=$(CHECK_DIR)/chain \
+	$(OPENROAD_EXE) -exit -no_init -no_splash scripts/clock_chain.tcl > $(CHECK_LOGS)/clock_chain_$*.log 2>&1 \
+	    || { tail -20 $(CHECK_LOGS)/clock_chain_$*.log; exit 1; }
+
+# The figures of the release 1.1 clock tree job beside its targets, from the
+# own checks' logs, the top's ECO report and both sign-off runs of this build.
+# These are not the specification's limits, so make signoff does not run it.
+TARGET_LOGS    ?= $(CHECK_LOGS)
+TARGET_ECO     ?= $(TOP_DIR)/reports/eco.rpt
+TARGET_SIGNOFF ?= $(BUILD)/signoff
+
+release-targets: scripts/compare_targets.py
+	$(PYTHON_EXE) scripts/compare_targets.py --logs $(TARGET_LOGS) --eco $(TARGET_ECO) \
+	    --signoff $(TARGET_SIGNOFF) --record runs/signoff.csv
+
+.PHONY: clock-chain release-targets
 
 # ------------------------------------------------------------------------------
 # Lane utilization
@@ -622,6 +653,14 @@ ALLOW_OVERFLOW ?= 0
 
 LATE_SCRIPTS := flow/setup_corners.tcl flow/kit.tcl
 
+# Settings of the stages from the clock tree on, the first file being the one
+# that the stages read. TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl
+# flow/vsu.cfg.tcl" builds the top with the planned clock trunk of the
+# release 1.1 attempts instead of the released tree.
+TOP_LATE_SETTINGS       ?= flow/$(TOP).cfg.tcl
+$(LANE)_LATE_SETTINGS   := flow/$(LANE).cfg.tcl
+$(TOP)_LATE_SETTINGS    := $(TOP_LATE_SETTINGS)
+
 # ------------------------------------------------------------------------------
 # Stages 5 to 7 of one level
 # ------------------------------------------------------------------------------
@@ -630,13 +669,13 @@ LATE_SCRIPTS := flow/setup_corners.tcl flow/kit.tcl
 define late_rules
 
 $(1)_LATE_ENV = FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$$($(1)_SDC) \
-	FLOW_SETTINGS=flow/$(1).cfg.tcl FLOW_REPORTS=$$($(1)_DIR)/reports \
+	FLOW_SETTINGS=$$(firstword $$($(1)_LATE_SETTINGS)) FLOW_REPORTS=$$($(1)_DIR)/reports \
 	FLOW_MACRO_LIBERTY="$$($(1)_SLOW_LIBERTY)" FLOW_MACRO_FAST_LIBERTY="$$($(1)_FAST_LIBERTY)" \
 	FLOW_PARTITION_INSERTION="$$($(1)_INSERTION)" FLOW_PARTITION_LEF="$$($(1)_PARTITION_LEF)" \
 	FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	FLOW_SPEF=$$($(1)_DIR)/spef FLOW_ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)
 
-$$($(1)_DIR)/hash/cts.sha: $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+$$($(1)_DIR)/hash/cts.sha: $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/clock_trunk.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) \
         $$($(1)_PARTITION_LEF) FORCE
 	$$(call content_hash,$(1))
@@ -645,7 +684,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/hash/cts.sha
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/4_place.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/logs/5_cts.log)
 
-$$($(1)_DIR)/hash/route.sha: $$($(1)_DIR)/5_cts.odb flow/route.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+$$($(1)_DIR)/hash/route.sha: $$($(1)_DIR)/5_cts.odb flow/route.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
 	$$(call content_hash,$(1) $(ALLOW_OVERFLOW))
 
@@ -655,7 +694,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
 
 # The ECO stage judges the routed database on its own extraction, made in a
 # session that writes no database, and fixes what is left on it.
-$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl flow/$(1).cfg.tcl $$($(1)_SDC) \
+$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
         $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
@@ -666,7 +705,7 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/hash/eco.sha
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_OUT=$$@ FLOW_ECO_SPEF=$$($(1)_DIR)/eco \
 	$$(call layout,flow/eco.tcl,$$($(1)_DIR)/logs/6_eco.log)
 
-$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) FORCE
 	$$(call content_hash,$(1))
 
