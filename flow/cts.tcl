@@ -78,9 +78,31 @@ estimate_parasitics -placement
 # Clock tree
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
-    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
+# The core clock's trunk, taps and gated branches come from the plan (see
+# clock_trunk.tcl); the builder then works below the taps alone, and builds
+# the fabric clock's tree whole.
+if {[info exists clock_trunk(nodes)]} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+    set tap_nets [trunk_build]
+    puts "cts: [trunk_gate_branches] leaf drivers behind the clock gates"
+    detailed_placement
+    trunk_lock
+    trunk_route_rules
+    estimate_parasitics -placement
+    clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+        -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+        -max_skew $cts(max_skew) -apply_ndr $cts(ndr) -clk_nets $tap_nets
+    foreach net $cts(other_clock_nets) {
+        clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+            -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+            -max_skew $cts(max_skew) -apply_ndr $cts(ndr) -clk_nets $net
+    }
+    trunk_report $reports/cts_trunk.rpt
+} else {
+    clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+        -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
+        -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
+}
 
 # Leaf buffers
 if {[info exists cts(leaf_buffer)]} {

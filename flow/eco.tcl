@@ -110,6 +110,7 @@ proc early_offset {pins} {
 }
 
 set early_nets {}
+set clock_changes 0
 if {[info exists eco(skew_target)]} {
     set early_nets [early_clock_nets $out]
 }
@@ -161,6 +162,7 @@ if {$needed} {
                 }
                 if {$resized} {
                     puts $out "skew     round $round, $net, driver $master -> $size"
+                    incr clock_changes
                     continue
                 }
                 replace_cell $cell $master
@@ -176,6 +178,7 @@ if {$needed} {
             insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $pins -location $location \
                 -buffer_name skew_buffer -net_name skew_net
             puts $out "skew     round $round, $net, [llength $pins] pins buffered"
+            incr clock_changes
         }
         if {$round == $eco(skew_rounds)} {
             break
@@ -280,6 +283,10 @@ if {$needed} {
     puts $out "eco: no violation on the routed database, no change made"
     puts "eco: no violation on the routed database, no change made"
 }
+# Whether the skew step touched the clock tree, on a line of its own
+set line "eco: clock nets changed by the skew step: $clock_changes"
+puts $out $line
+puts $line
 close $out
 
 write_db $::env(FLOW_OUT)
