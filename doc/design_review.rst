@@ -162,3 +162,79 @@ The findings are listed below.
        result stages by ``op_wmask``.
      - Testbench run ``workload`` (transform DP4 writing one component each)
        and ``random``.
+
+2 Clock tree findings
+=====================
+
+A review of the planned core clock tree (specification, section 6.2) against
+release 1.0's layout added five findings, numbered here as in the design
+review of the architecture, section 4 (findings 13 to 17). The runs named are
+those of the clock tree records (CT1 to CT3) and of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 4.13
+     - The routed lane holds 52,487 um2 against a band ceiling of about
+       52,498 um2, so one added clock buffer or gate copy in the lane fails
+       the utilization check.
+     - serious
+     - The lane's files, layout and views stay as released, and the top's
+       tree is planned to the lane's internal insertion of 1.59 to 1.71 ns
+       at ss.
+     - The utilization check and the lane's record check. Every attempt
+       rebuilt the lane bit for bit (same routed DEF, netlist and Liberty as
+       release 1.0); no whole sign-off of an attempt was run.
+   * - 4.14
+     - A 0.40 ns sink slew at ss fails sign-off's 150 ps clock-pin check at
+       tt, since slew at ss is about 1.6 times slew at tt on this tree.
+     - serious
+     - Separate aims for sinks (0.24 ns) and inner tree pins (0.40 ns) at
+       ss; the constraint's 0.40 ns limit on the ``clk`` network only, built
+       with the planned tree; each lane pin at 0.15 ns as in release 1.0; the
+       clock tree check at ss, tt and ff, reporting sinks and inner pins
+       apart.
+     - The clock tree check in both modes at ss, tt and ff (release 1.0:
+       sinks 0.245 ns at ss and 0.150 ns at tt, inner pins 0.503 ns at ss).
+       Sign-off's clock check of release 1.0 (106 ps). No attempt met the
+       inner-pin aim before the trunk was repeated more densely (CT2, CT3).
+   * - 4.15
+     - ``clock_power_mw`` counts only the top's clock cells and nets: the
+       lanes' trees count in the lanes' power, and flop clock pins in
+       sequential power, so smaller leaves could meet a clock goal while
+       sequential power rises.
+     - moderate
+     - Aims on ``clock_power_mw``, ``sequential_power_mw`` and
+       ``power_mw`` together, compared by the release target comparison,
+       and the whole network's figure (top plus four lanes' trees) stated in
+       the records.
+     - Sign-off's power check: release 1.0 (RS4: 5.711, 2.662 and 77.2 mW;
+       lanes' trees 4 x 0.449 mW, about 7.5 mW in all). For the attempts see
+       the clock tree records.
+   * - 4.16
+     - The skew comes from early lanes against late macros, and the worst
+       hold of the top is on ``hclk`` (``ahb_haddr`` to
+       ``u_ahb_slave.pending_addr``), not on the core clock.
+     - moderate
+     - The plan balances each lane pin plus the lane's own insertion
+       against the macro pins, and the flat timing check reports the worst
+       setup and hold of each clock and the ``hclk`` port hold on lines of
+       their own.
+     - The flat timing check at ss and ff in both modes (release 1.0:
+       ``clk`` hold +0.076 ns, ``hclk`` port hold +0.067 ns at ff).
+   * - 4.17
+     - Release aims tighter than the specification's limits would block
+       sign-off when missed.
+     - serious
+     - The specification's 6.0 ns and 0.7 ns stay the bars of ``make
+       signoff``; the aims are compared by the separate release target
+       comparison, and the power aims become bounded goals only in a commit
+       that makes release 1.1.
+     - The release target comparison, run on release 1.0's layout, where it
+       fails (runs records, release target comparison).

@@ -379,8 +379,13 @@ and ``hclk`` 1.36 um below it (section 3.2). From there the core clock's trunk
 runs on met5 and met4 north along the west edge and east along the spine and
 the north band. Each lane's ``clk`` pin sits at the west end of its port edge.
 The top's tree is built to the lanes' internal insertion, so that the lane pins
-are reached earlier by that amount. The periods of each mode and the setup and
-hold uncertainties are listed below. The clocks are asynchronous in both
+are reached earlier by that amount. As released (release 1.0, run RS4), the
+SoC spine sees the core clock's insertion of 5.161 ns at ss and 1.817 ns at
+ff to the latest sink, with 0.625 and 0.214 ns of skew inside the block, and
+the top's clock power is 5.711 mW (about 7.5 mW with the four lanes' trees)
+on the sign-off workload at tt. A planned tree for a release 1.1 was tried and
+not released (Chongqing-VSU specification, section 6.2). The periods of each
+mode and the setup and hold uncertainties are listed below. The clocks are asynchronous in both
 modes.
 
 =========  ===========  ===========  ===========  ===========

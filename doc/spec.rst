@@ -318,6 +318,111 @@ ff         1.603-1.764   1.647-1.817   1.609-1.735   1.817 ns      0.214 ns
 The latest pin is ``u_rf3.u_macro/clk0`` at both corners. ``hclk`` has a tree
 of its own, 26 buffers in 5 levels for its 104 flops in the southwest column.
 
+6.2 Planned core tree
+---------------------
+
+This section plans a core clock tree to replace the one above, for a release
+1.1 with these aims, measured flat across the top and the four lanes on
+extracted parasitics in both modes: skew at most 0.45 ns at ss and 0.25 ns at
+ff from the routed tree, with no clock net changed by the ECO stage; insertion
+at most 4.0 ns at ss; clock slew at most 0.24 ns at every sink and 0.40 ns at
+every inner tree pin at ss; clock power 20% under release 1.0 with no rise in
+sequential power; and no slack lost. The specification's limits above (6.0
+ns, 0.7 ns) stay the limits that sign-off and the project's checks hold; the
+aims are compared by a separate target (section 6.3). The lane stays as
+released, with its internal insertion of 1.59 to 1.71 ns at ss.
+
+**Stage figures.** The trunk is derived from a chain of one clock buffer
+repeated at a fixed spacing, timed at ss with the flow's wire values on met4
+and met5 (the run's output is kept as "clock buffer chain at ss", generated
+by the clock chain target). A ``clkbuf_16`` stage takes 0.34 ns over 500 um
+(0.15 ns of slew at the next input), 0.47 ns over 1,000 um (0.26 ns) and 0.60
+ns over 1,500 um (0.36 ns); a ``clkbuf_8`` stage 0.43, 0.65 and 0.87 ns. The
+two layers give the same figures within 0.01 ns, as the wire's capacitance,
+not its resistance, sets the stage. So the trunk is repeated at most every
+1,000 um in the estimate, which keeps every inner pin under 0.40 ns. At the
+typical corner the same stages take 0.20, 0.31 and 0.44 ns, about 0.65 times
+the slow figures (slew 0.6 to 0.9 times).
+
+**Parts.** From the ``clk`` pin at the foot of the west edge, a root
+``clkbuf_16`` drives four branch buffers beside it:
+
+- *Lanes*: an H of equal arms, 2,100 um from the root to each lane pin, on
+  met4 and met5: one repeater at 580 um, a pair at the middle of the lane
+  row, one repeater over the middle of each lane pair, and a ``clkbuf_16``
+  beside each lane's ``clk`` pin, which keeps that pin at 0.15 ns of slew at
+  ss as in release 1.0. Expected at ss: 2.2 ns to the lane pins, and with the
+  lanes' own 1.59 to 1.71 ns, 3.8 to 3.9 ns at the lane flops.
+- *Spine*: repeaters out to eight gate taps and two tap points at the
+  register clusters. A gate tap is a ``clkbuf_16`` that drives the clock pins
+  of the clock gates of one group (input buffer, operand, scalar, sequencer,
+  writeback, output buffer); a tap point drives the registers that no gate
+  clocks, and the builder builds below it. The spine's gates are fed in two
+  tiers, one stage apart, since the branches behind them take 1.0 to 1.75 ns
+  at ss by the register spread of their group: the sequencer's and the input
+  buffer's gates early, the compact groups one stage later. Expected at ss:
+  1.5 to 2.5 ns to the gate taps' outputs, 3.2 to 3.7 ns at the registers.
+- *Macros*: a branch up the channel between the register macro columns to
+  the channel between the macro rows, with two taps there, one for the
+  register macro block and one for the instruction macros; the builder gives
+  each macro pin a driver. Expected at ss: 2.3 ns at the taps, 3.2 to 3.5 ns
+  at the macro pins.
+- *Southwest column*: its few core-clock registers are free registers of the
+  western tap point.
+
+**Behind the gates.** Each clock gate moves to the middle of its registers,
+kept within the spine's rows, so that the gated branch is no longer than a
+free one. A gate drives one buffer beside it, sized by the number of its
+register groups, and that buffer drives a leaf driver in the middle of each
+group of at most 32 registers within 200 um. A leaf driver is sized by its
+group (``clkbuf_4`` to 8 registers, ``clkbuf_8`` to 20, ``clkbuf_16`` above,
+one size up for a group wider than 100 um), which leaves room for a spare
+flip-flop's clock pin (section 5.5) on any leaf near a spare group. Every
+gated register is so two cells behind its gate, and every free register
+behind the builder's leaves of the same depth from its tap.
+
+**Builder.** The tree builder works below the taps alone, with clusters of
+up to 40 sinks over 120 um, and builds the fabric clock's tree whole, as in
+release 1.0.
+
+**Slew limit.** The planned tree is built with a limit of 0.40 ns on every
+pin of the ``clk`` network in the top's constraints, which repair sees. It
+comes from the trunk's stage figures above, and from sign-off's 150 ps check
+of the clock pins at tt: the tree's slews at ss are about 1.6 times those at
+tt, so a sink at 0.40 ns at ss would fail that check, and the sinks are held
+to 0.24 ns by the leaf sizes rather than by the constraint. ``hclk`` stays
+outside the limit (0.39 ns at its sinks at ss).
+
+**ECO skew step.** With the planned tree the ECO stage's skew step is left
+out: a tree that misses its skew once routed is a tree to plan again, and a
+delay buffer on a leaf net is what the plan replaces. The released tree keeps
+the step at 0.62 ns.
+
+**Outcome.** Three attempts were built and routed (the clock tree runs CT1 to
+CT3 in the run records). None met the aims: routed, the trunk's long nets
+came out 1.5 to 2 times slower than the placement estimates that the tiers
+were balanced on, the branches behind the widely spread gate groups spread
+by 0.3 to 0.5 ns once routed, and the lanes' 2.1 mm arms cost 2.5 ns before
+the lanes' own 1.6 ns. The best skew was 0.81 ns (CT1) and the best
+insertion 4.6 ns (CT1, CT3) at ss, by the routed top-level estimate. Release
+1.0's tree therefore stays in the flow; the trunk's code and the attempts'
+settings stay in the flow beside it, chosen by a make variable.
+
+6.3 Release targets
+-------------------
+
+The release target comparison prints each aim of section 6.2 beside the
+figure of a build: skew at ss and ff, insertion and both slews at ss from the
+clock tree check in both modes, the ECO stage's count of changed clock nets,
+sign-off's ``clock_power_mw`` (at most 4.57 mW), ``sequential_power_mw`` (at
+most 2.70 mW) and ``power_mw`` (at most 77.2 mW), ``clk`` setup flat at ss (at
+least +0.256 ns), ``clk`` hold at ff flat (+0.076 ns) and in the top's
+sign-off (+0.084 ns), the ``hclk`` port hold from ``ahb_haddr`` flat (+0.067
+ns) and in sign-off (+0.059 ns), the lane's sign-off figures against the
+recorded ones, and both sign-off verdicts. A figure that cannot be read is a
+miss. It is not part of the sign-off target, and the power aims become
+bounded goals of the top's sign-off only in a commit that makes release 1.1.
+
 7 Timing budgets
 ================
 
