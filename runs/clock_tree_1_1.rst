@@ -109,8 +109,12 @@ CT3          10      ``clkbuf_16`` 230, ``clkbuf_8`` 84,           4.733      1.
 Levels are the most cells from the pin to a top register. Clock and
 sequential power: release 1.0 read 5.711 and 2.662 mW in sign-off run RS4
 (workload at tt), and the whole network about 7.5 mW with the four lanes'
-trees (0.449 mW each). For CT3 see the next section; CT1 and CT2 were not
-read, as their ECO stage did not finish.
+trees (0.449 mW each). CT3's finished layout was read by sign-off's power
+check alone (``signoff run signoff/vsu.toml --only power``, same workload):
+``clock_power_mw`` 4.468 mW, ``sequential_power_mw`` 2.667 mW and
+``power_mw`` 68.8 mW, so about 6.3 mW for the whole network with the lanes'
+trees. CT3 met the three power aims and missed the skew, insertion and slew
+aims. CT1 and CT2 were not read, as their ECO stage did not finish.
 
 What limits the tree
 ====================
