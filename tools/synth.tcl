@@ -43,8 +43,13 @@ foreach module $env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$blackboxes $env(SYNTH_SOURCES)
 
-# The SDC sources its budget procedures from the sign-off installation.
-read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+# The SDC sources its budget procedures from the sign-off installation and the
+# values of the lane's budgets from the layout variant's folder.
+set read_dirs {}
+foreach dir $env(SYNTH_SDC_DIR) {
+    lappend read_dirs -read_dir $dir
+}
+read_sdc {*}$read_dirs $env(SYNTH_SDC)
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -18,8 +18,11 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # ------------------------------------------------------------------------------
 
 # $(call synthesize,LOG): the SYNTH_* variables are exported by the caller.
+# gatesyn only warns (SDC-002) on an SDC line that it could not run, which
+# would drop that constraint, so such a warning fails the stage.
 define synthesize
 $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+! grep -m 5 'SDC-002' $(1) || { echo "synthesis: an SDC line did not run, see $(1)"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
