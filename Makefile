@@ -11,7 +11,28 @@ SHELL        := /bin/bash
 # Every layout stage runs on eight threads, so that a rebuild repeats the
 # same layout.
 THREADS      ?= 8
-BUILD        ?= build
+
+# The layout variant: base, release 1.0's floorplan (layout R9), or compact,
+# the smaller outline of release 2.0. Each builds in a folder of its own, and
+# what its floorplan decides lies in variants/NAME: the die, the lanes'
+# outline, orientations and pins, the macros' channels, the values of the
+# lane's port budgets and the floorplan check's targets.
+VARIANTS     := base compact
+VARIANT      ?= base
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is one of $(VARIANTS), not $(VARIANT))
+endif
+VARIANT_DIR  := variants/$(VARIANT)
+BUILD_ROOT   ?= build
+BUILD        ?= $(BUILD_ROOT)/$(VARIANT)
+
+# The lane's constraints read the values of their port budgets from the
+# variant that this names.
+export VSU_VARIANT := $(VARIANT)
+
+# Each variant's sign-off configurations include the same locked limits. The
+# base variant's stand in signoff/, the others' in signoff/NAME.
+SIGNOFF_CONFIGS := $(if $(filter base,$(VARIANT)),signoff,signoff/$(VARIANT))
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -42,7 +63,7 @@ DONT_USE     := *probe* *lpflow* *sdf* *sedf* *edf*
 # area on every input, so that antenna repair protects the nets into the macro.
 # The copies are made again whenever this file changes, as their edits are
 # written here.
-KIT_COPY     := $(BUILD)/kit
+KIT_COPY     := $(BUILD_ROOT)/kit
 SRAM_LIBERTY := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro)_TT_1p8V_25C.lib)
 SRAM_LEF     := $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lef)
 
@@ -67,7 +88,7 @@ TOP_DIR      := $(BUILD)/$(TOP)
 
 LANE_SDC     ?= constraints/$(LANE).sdc
 TOP_SDC      ?= constraints/$(TOP).sdc
-SDC_FILES    := $(wildcard constraints/*.sdc)
+SDC_FILES    := $(wildcard constraints/*.sdc) $(wildcard $(VARIANT_DIR)/*.sdc)
 
 # The SDC's port budgets come from the sign-off installation's procedures.
 SDC_LIBRARY_DIR ?= /opt/signoff
@@ -94,6 +115,12 @@ $(TOP)_BLACKBOXES      := $(LANE)
 $(TOP)_MACRO_LEF       := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)_MACRO_LIBERTY   := $(SRAM_LIBERTY) $(LANE_LIBERTY)
 $(TOP)_PARTITION_SCAN  := $(LANE_DIR)/reports/scan_chains.rpt
+
+# Each level's settings: the variant's file, which sources the shared one
+$(LANE)_SETTINGS       := $(VARIANT_DIR)/$(LANE).cfg.tcl
+$(TOP)_SETTINGS        := $(VARIANT_DIR)/$(TOP).cfg.tcl
+$(LANE)_SETTINGS_FILES := $(VARIANT_DIR)/$(LANE).cfg.tcl flow/$(LANE).cfg.tcl
+$(TOP)_SETTINGS_FILES  := $(VARIANT_DIR)/$(TOP).cfg.tcl flow/$(TOP).cfg.tcl
 
 # The lane's chain length comes with its placement
 $(LANE_DIR)/reports/scan_chains.rpt: $(LANE_DIR)/4_place.odb
@@ -134,25 +161,25 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/hash/synth.sha
 	SYNTH_REPORTS=$$($(1)_DIR)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(KIT_LIBERTY) $$($(1)_MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_MACRO_LEF)" \
-	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=$(SDC_LIBRARY_DIR) \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(VARIANT_DIR)" \
 	SYNTH_SOURCES="$$($(1)_RTL)" \
 	$$(call synthesize,$$($(1)_DIR)/logs/synth.log)
 
 $(1)_FLOW_ENV = FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$$($(1)_SDC) \
-	FLOW_SETTINGS=flow/$(1).cfg.tcl FLOW_REPORTS=$$($(1)_DIR)/reports \
+	FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_REPORTS=$$($(1)_DIR)/reports \
 	FLOW_NETLIST=$$($(1)_DIR)/synth/netlist.v \
 	FLOW_MACRO_LEF="$$($(1)_MACRO_LEF)" FLOW_MACRO_LIBERTY="$$($(1)_MACRO_LIBERTY)" \
 	FLOW_PARTITION_SCAN=$$($(1)_PARTITION_SCAN)
 
 $$($(1)_DIR)/hash/floorplan.sha: $$($(1)_DIR)/synth/netlist.v $$($(1)_SDC) $(SDC_FILES) flow/floorplan.tcl \
-        flow/$(1).cfg.tcl $(FLOW_SCRIPTS) $$($(1)_MACRO_LEF) $$($(1)_MACRO_LIBERTY) FORCE
+        $$($(1)_SETTINGS_FILES) $(FLOW_SCRIPTS) $$($(1)_MACRO_LEF) $$($(1)_MACRO_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/hash/floorplan.sha
 	$$($(1)_FLOW_ENV) FLOW_IN= FLOW_OUT=$$@ \
 	$$(call layout,flow/floorplan.tcl,$$($(1)_DIR)/logs/1_floorplan.log)
 
-$$($(1)_DIR)/hash/pdn.sha: $$($(1)_DIR)/1_floorplan.odb flow/pdn.tcl flow/$(1).cfg.tcl \
+$$($(1)_DIR)/hash/pdn.sha: $$($(1)_DIR)/1_floorplan.odb flow/pdn.tcl $$($(1)_SETTINGS_FILES) \
         $(FLOW_SCRIPTS) FORCE
 	$$(call content_hash,$(1))
 
@@ -160,7 +187,7 @@ $$($(1)_DIR)/2_pdn.odb: $$($(1)_DIR)/hash/pdn.sha
 	$$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/1_floorplan.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/pdn.tcl,$$($(1)_DIR)/logs/2_pdn.log)
 
-$$($(1)_DIR)/hash/scan.sha: $$($(1)_DIR)/2_pdn.odb flow/scan_swap.tcl flow/$(1).cfg.tcl \
+$$($(1)_DIR)/hash/scan.sha: $$($(1)_DIR)/2_pdn.odb flow/scan_swap.tcl $$($(1)_SETTINGS_FILES) \
         $(FLOW_SCRIPTS) FORCE
 	$$(call content_hash,$(1))
 
@@ -168,7 +195,7 @@ $$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/hash/scan.sha
 	$$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/2_pdn.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/scan_swap.tcl,$$($(1)_DIR)/logs/3_scan.log)
 
-$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl flow/$(1).cfg.tcl \
+$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl $$($(1)_SETTINGS_FILES) \
         $(FLOW_SCRIPTS) $$($(1)_PARTITION_SCAN) FORCE
 	$$(call content_hash,$(1))
 
@@ -227,7 +254,8 @@ OPENROAD_EXE ?= openroad
 
 # $(call check_floorplan,LEVEL)
 define check_floorplan
-CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/4_place.def CHECK_SETTINGS=flow/$(1).cfg.tcl \
+CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/4_place.def CHECK_SETTINGS=$($(1)_SETTINGS) \
+CHECK_TARGETS=$(VARIANT_DIR)/floorplan_targets.tcl \
 CHECK_SDC=$($(1)_SDC) CHECK_MACRO_LEF="$($(1)_MACRO_LEF)" CHECK_MACRO_LIBERTY="$($(1)_MACRO_LIBERTY)" \
 $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
     2>&1 | tee $(BUILD)/$(1)/reports/check_floorplan.rpt | grep '^check_floorplan:'
@@ -287,6 +315,36 @@ ci:
 	echo "ci: passed"
 
 # ------------------------------------------------------------------------------
+# Base layout
+# ------------------------------------------------------------------------------
+
+# The base variant rebuilds layout R9 of release 1.0 exactly. R9_SUMS holds the
+# checksums of its routed DEFs and the synthesized and routed netlists of both
+# levels, written once by base-record from R9's build folder (R9_BUILD), and
+# base-rebuild builds the base variant and compares it with them.
+R9_SUMS  := variants/base/layout_r9.sha256
+R9_FILES := vsu_lane/synth/netlist.v vsu_lane/final.v vsu_lane/final.def \
+            vsu/synth/netlist.v vsu/final.v vsu/final.def
+R9_BUILD ?= $(BUILD_ROOT)/base
+
+base-record:
+	@for file in $(R9_FILES); do [ -f $(R9_BUILD)/$$file ] \
+	    || { echo "base-record: FAIL $(R9_BUILD)/$$file: no such file"; exit 1; }; done
+	{ echo "# Checksums of layout R9 (release 1.0), generated by make base-record"; \
+	  echo "# from that layout's build folder; base-rebuild compares a build with them."; \
+	  cd $(R9_BUILD) && sha256sum $(R9_FILES); } > $(R9_SUMS)
+	@cat $(R9_SUMS)
+
+base-rebuild:
+	$(MAKE) --no-print-directory VARIANT=base lane-finish top-finish
+	@cd $(BUILD_ROOT)/base && grep -v '^#' $(CURDIR)/$(R9_SUMS) | sha256sum --strict -c - \
+	    | sed 's/^/base-rebuild: /' \
+	    && echo "base-rebuild: pass, $(BUILD_ROOT)/base is layout R9" \
+	    || { echo "base-rebuild: FAIL, $(BUILD_ROOT)/base differs from layout R9"; exit 1; }
+
+.PHONY: base-record base-rebuild
+
+# ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
 
@@ -294,7 +352,7 @@ ci:
 # paths into the lanes are judged by the placed lane's views at every corner.
 # $(call early_signoff,LEVEL,OPTIONS)
 define early_signoff
-signoff run signoff/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/ci/early_$(1) $(2) \
+signoff run $(SIGNOFF_CONFIGS)/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/ci/early_$(1) $(2) \
     > $(BUILD)/$(1)/logs/early_signoff.log 2>&1 || { cat $(BUILD)/$(1)/logs/early_signoff.log; exit 1; }
 cat $(BUILD)/$(1)/logs/early_signoff.log
 grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early_signoff.log
@@ -541,7 +599,7 @@ runs/clock_chain_%.txt: scripts/clock_chain.tcl flow/kit.tcl
 # These are not the specification's limits, so make signoff does not run it.
 TARGET_LOGS    ?= $(CHECK_LOGS)
 TARGET_ECO     ?= $(TOP_DIR)/reports/eco.rpt
-TARGET_SIGNOFF ?= $(BUILD)/signoff
+TARGET_SIGNOFF ?= $(BUILD_ROOT)/signoff
 
 release-targets: scripts/compare_targets.py
 	$(PYTHON_EXE) scripts/compare_targets.py --logs $(TARGET_LOGS) --eco $(TARGET_ECO) \
@@ -566,7 +624,7 @@ endif
 check-utilization: scripts/check_utilization.tcl
 	@mkdir -p $(CHECK_LOGS)
 	UTILIZATION_DEF=$(call check_def,$(LANE)) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
-	UTILIZATION_SETTINGS=flow/$(LANE).cfg.tcl \
+	UTILIZATION_SETTINGS=$($(LANE)_SETTINGS) \
 	$(OPENROAD_EXE) -exit -no_init -no_splash scripts/check_utilization.tcl \
 	    > $(CHECK_LOGS)/utilization.log 2>&1; status=$$?; \
 	grep '^check_utilization:' $(CHECK_LOGS)/utilization.log; exit $$status
@@ -655,10 +713,11 @@ LATE_SCRIPTS := flow/setup_corners.tcl flow/kit.tcl
 
 # Settings of the stages from the clock tree on, the first file being the one
 # that the stages read. TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl
-# flow/vsu.cfg.tcl" builds the top with the planned clock trunk of the
-# release 1.1 attempts instead of the released tree.
-TOP_LATE_SETTINGS       ?= flow/$(TOP).cfg.tcl
-$(LANE)_LATE_SETTINGS   := flow/$(LANE).cfg.tcl
+# variants/base/vsu.cfg.tcl flow/vsu.cfg.tcl" builds the base variant's top
+# with the planned clock trunk of the release 1.1 attempts instead of the
+# released tree.
+TOP_LATE_SETTINGS       ?= $($(TOP)_SETTINGS_FILES)
+$(LANE)_LATE_SETTINGS   := $($(LANE)_SETTINGS_FILES)
 $(TOP)_LATE_SETTINGS    := $(TOP_LATE_SETTINGS)
 
 # ------------------------------------------------------------------------------
@@ -759,7 +818,7 @@ $(1)_VIEWS := $$($(1)_DIR)/routed/$(1).lef $$($(1)_DIR)/routed/$(1)_power.v \
 	$(foreach mode,$(VIEW_MODES),$$($(1)_DIR)/routed/$(1)_$(mode).sdc)
 
 $$($(1)_DIR)/hash/routed_views.sha: $$($(1)_DIR)/final.odb flow/views.tcl flow/sdc_view.tcl flow/kit.tcl \
-        flow/$(1).cfg.tcl $$($(1)_SDC) $(SDC_FILES) \
+        $$($(1)_SETTINGS_FILES) $$($(1)_SDC) $(SDC_FILES) \
         $(foreach corner,$(VIEW_CORNERS),$$(call $(1)_corner_liberty,$(corner))) FORCE
 	$$(call content_hash,$(1))
 
@@ -968,8 +1027,8 @@ SIGNOFF_OPTIONS ?=
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIGS)/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIGS)/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -70,11 +70,15 @@ if {[info exists floorplan(lane_master)]} {
     puts [format "floorplan: %d lanes of %.2f x %.2f um, channels %.2f um" \
               $count $lane_width $lane_height $floorplan(lane_channel)]
 
-    # Lane 0 in the west, port edges facing north onto the spine
+    # Lane 0 in the west, port edges facing north onto the spine, each in the
+    # variant's orientation (R0, or MY to mirror it east to west)
+    if {[llength $floorplan(lane_orientations)] != $count} {
+        error "floorplan: [llength $floorplan(lane_orientations)] lane orientations for $count lanes"
+    }
     set x [expr {$core_urx - $count * $lane_width - ($count - 1) * $floorplan(lane_channel)}]
-    foreach lane $lanes {
+    foreach lane $lanes orientation $floorplan(lane_orientations) {
         set x [snap $x $kit(site_width)]
-        place_macro -macro_name [$lane getName] -location [list $x $core_lly] -orientation R0 -exact
+        place_macro -macro_name [$lane getName] -location [list $x $core_lly] -orientation $orientation -exact
         lappend macro_boxes [list $x $core_lly [expr {$x + $lane_width}] [expr {$core_lly + $lane_height}]]
         set x [expr {$x + $lane_width + $floorplan(lane_channel)}]
     }

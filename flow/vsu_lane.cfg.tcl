@@ -6,22 +6,18 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The height follows from the routed cell area at 48%, to the nearest row.
-# The routed lane with spare cells (layout R1) held 52,125 um2 of cells with
-# its tree, repair buffers and taps, which at a 597 um width lay half a row
-# from either row count. A width of 1,307 sites puts that area at 48% over 67
-# whole rows. Four lanes and the 180 um southwest column then leave channels
-# of (2,680 - 180 - 4 x 601.2) / 3 = 31.7 um in the top's south band.
-set floorplan(width)            601.22
+# The width, the routed cell area that sets the height and the pin order are
+# the variant's (variants/NAME/vsu_lane.cfg.tcl), which sources this file
+# first. The height follows from the routed cell area at 48%, to the nearest
+# row.
 set floorplan(utilization)      0.48
-set floorplan(routed_cell_area) 52100
 set floorplan(core_margin)      {2.76 2.72}
 set floorplan(macro_halo)       0
 set floorplan(row_min_width)    14
 
-# Ports on met2, west to east. The clock comes first, at the west end, where
-# the top's trunk arrives. Each operand is ordered by bit and then component,
-# as the lane's select multiplexer takes one bit from each component.
+# Ports on met2 along the north edge. Each operand is ordered by bit and then
+# component, as the lane's select multiplexer takes one bit from each
+# component.
 set floorplan(pin_layer)        met2
 set floorplan(pin_size)         {0.28 1.0}
 set floorplan(pin_end_space)    4.0
@@ -35,17 +31,6 @@ proc operand_pins {name} {
     }
     return $pins
 }
-
-set floorplan(pin_order) [list \
-    {clk} \
-    {rst_n scan_en test_mode scan_in} \
-    {op_valid op_wmask op_code* op_sat op_sel_a* op_sel_b* op_sel_c* op_neg* op_abs*} \
-    [operand_pins op_a] \
-    [operand_pins op_b] \
-    [operand_pins op_c] \
-    {prod*} \
-    {res_wmask res*} \
-    {scan_out}]
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -4,13 +4,13 @@
 
 # The release 1.1 attempts (clock tree runs CT1 to CT3) built the top with
 # these settings from the clock tree on, in place of the released tree:
-#   make TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl flow/vsu.cfg.tcl"
+#   make TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl variants/base/vsu.cfg.tcl flow/vsu.cfg.tcl"
 # They were also built with the core clock's slew limit in the top's common
 # constraints, which the released constraints leave out (plan, section 6.2):
 #   set_max_transition -clock_path 0.40 [get_clocks clk]
 # These settings are the last attempt's, CT3.
 
-source [file join [file dirname [info script]] vsu.cfg.tcl]
+source [file join [file dirname [info script]] .. variants base vsu.cfg.tcl]
 
 # Leaf drivers are sized by their load, and the ECO stage's skew step is left
 # out, as the plan says why.

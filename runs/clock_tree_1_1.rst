@@ -9,7 +9,7 @@ Clock tree runs CT1 to CT3: planned trunk
 Three attempts built and routed the top with the planned core clock tree of
 the specification (section 6.2, planned core tree), on release 1.0's
 placement, with the lane as released. Each was built with the settings of the
-planned trunk (``TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl flow/vsu.cfg.tcl"``,
+planned trunk (``TOP_LATE_SETTINGS="flow/vsu_trunk.cfg.tcl variants/base/vsu.cfg.tcl flow/vsu.cfg.tcl"``,
 whose file holds CT3's settings) and with a limit of 0.40 ns on the ``clk``
 network in the top's common constraints. Every attempt rebuilt the lane to
 the same routed DEF, netlist and Liberty as release 1.0. None met the release

@@ -19,6 +19,15 @@ read_sdc $::env(CHECK_SDC)
 
 source $settings
 
+# The variant's targets: outlines, lane orientations, the lane's clock pin,
+# channels and the corner pins' reach
+source $::env(CHECK_TARGETS)
+foreach name [list ${level}_die lane_orientations lane_clock_end lane_channel_max corner_reach utilization_points] {
+    if {![info exists target($name)]} {
+        error "check_floorplan: $::env(CHECK_TARGETS) sets no target($name)"
+    }
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -26,13 +35,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # Targets
 # ------------------------------------------------------------------------------
 
-set utilization_tolerance 0.04
-set lane_channel_max      40.0
+set utilization_tolerance [expr {$target(utilization_points) / 100.0}]
+set lane_channel_max      $target(lane_channel_max)
 set lane_layers           met1-met4
 set top_layers            met1-met5
 set top_supply_layers     {met4 met5}
 set lane_pin_layers       {met2 met4}
-set corner_reach          200.0
+set corner_reach          $target(corner_reach)
 set sram_grid             6.9
 set sram_grid_offset      0.8
 
@@ -58,6 +67,19 @@ set die_llx [um [$die xMin]]
 set die_lly [um [$die yMin]]
 set die_urx [um [$die xMax]]
 set die_ury [um [$die yMax]]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+lassign $target(${level}_die) wanted_width wanted_height
+set die_width  [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+if {abs($die_width - $wanted_width) > 0.005 || abs($die_height - $wanted_height) > 0.005} {
+    fail outline [format "die %.2f x %.2f um, wanted %.2f x %.2f um" $die_width $die_height $wanted_width $wanted_height]
+} else {
+    pass outline [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -171,9 +193,10 @@ foreach bterm [$block getBTerms] {
 }
 
 if {$level eq "vsu_lane"} {
-    set west [lindex [lsort -real -index 3 $signal_pins] 0]
-    if {[lindex $west 0] ne "clk"} {
-        lappend bad_pins "the west end holds [lindex $west 0], not clk"
+    set sorted [lsort -real -index 3 $signal_pins]
+    set end [expr {$target(lane_clock_end) eq "west" ? [lindex $sorted 0] : [lindex $sorted end]}]
+    if {[lindex $end 0] ne "clk"} {
+        lappend bad_pins "the $target(lane_clock_end) end holds [lindex $end 0], not clk"
     }
 }
 
@@ -283,10 +306,19 @@ if {[info exists floorplan(lane_master)]} {
     if {$names ne [lsort -dictionary $names]} {
         lappend bad_macros "lanes from west to east are $names"
     }
+    if {[llength $lanes] != [llength $target(lane_orientations)]} {
+        lappend bad_macros "[llength $lanes] lanes, wanted [llength $target(lane_orientations)]"
+    }
     for {set index 0} {$index < [llength $lanes]} {incr index} {
         lassign [lindex $lanes $index] name llx lly urx ury orient
-        if {$orient ni {R0 MY}} {
-            lappend bad_macros "$name is $orient, its port edge does not face north"
+        set wanted [lindex $target(lane_orientations) $index]
+        if {$orient ne $wanted} {
+            lappend bad_macros "$name is $orient, wanted $wanted"
+        }
+        lassign $target(vsu_lane_die) lane_width lane_height
+        if {abs($urx - $llx - $lane_width) > 0.005 || abs($ury - $lly - $lane_height) > 0.005} {
+            lappend bad_macros [format "%s is %.2f x %.2f um, wanted %.2f x %.2f" $name \
+                [expr {$urx - $llx}] [expr {$ury - $lly}] $lane_width $lane_height]
         }
         if {$index > 0} {
             set channel [expr {$llx - [lindex $lanes [expr {$index - 1}] 3]}]

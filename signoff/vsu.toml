@@ -1,5 +1,5 @@
 # ==============================================================================
-# vsu.toml: sign-off configuration of the top level
+# vsu.toml: sign-off configuration of the top level, base variant
 # ==============================================================================
 
 include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml"]
@@ -10,9 +10,9 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/vsu/synth/netlist.v"
-def   = "build/vsu/final.def"
-gds   = "build/vsu/final.gds"
+synth = "build/base/vsu/synth/netlist.v"
+def   = "build/base/vsu/final.def"
+gds   = "build/base/vsu/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -21,7 +21,7 @@ gds   = "build/vsu/final.gds"
 # The lane is timed by its routed views. The early run in CI, which has no
 # routed lane, takes the placed lane's views (-D lane_views=...).
 [vars]
-lane_views = "build/vsu_lane/routed"
+lane_views = "build/base/vsu_lane/routed"
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -36,7 +36,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[macro]]
 name = "vsu_lane"
 lef  = "$lane_views/vsu_lane.lef"
-gds  = "build/vsu_lane/final.gds"
+gds  = "build/base/vsu_lane/final.gds"
 lib  = { slow = "$lane_views/vsu_lane_ss_100C_1v60.lib", typical = "$lane_views/vsu_lane_tt_025C_1v80.lib", fast = "$lane_views/vsu_lane_ff_n40C_1v95.lib" }
 
 # ------------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 # ==============================================================================
-# vsu_lane.toml: sign-off configuration of the lane partition
+# vsu_lane.toml: sign-off configuration of the lane partition, base variant
 # ==============================================================================
 
-include = ["signoff/vsu_lane.limits.toml", "signoff/vsu_lane.timing.toml"]
+include = ["signoff/vsu_lane.limits.toml", "signoff/vsu_lane.timing.toml", "variants/base/vsu_lane.signoff.toml"]
 design  = "designs/vsu_lane.json"
 
 # ------------------------------------------------------------------------------
@@ -10,9 +10,9 @@ design  = "designs/vsu_lane.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/vsu_lane/synth/netlist.v"
-def   = "build/vsu_lane/final.def"
-gds   = "build/vsu_lane/final.gds"
+synth = "build/base/vsu_lane/synth/netlist.v"
+def   = "build/base/vsu_lane/final.def"
+gds   = "build/base/vsu_lane/final.gds"
 
 # ------------------------------------------------------------------------------
 # Memories of the top, for the testbench
