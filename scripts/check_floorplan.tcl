@@ -227,10 +227,10 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set cells_only  [expr {$cell_area / ($core_area - $macro_area)}]
 
 if {$level eq "vsu_lane"} {
-    set target $floorplan(utilization)
-    if {abs($utilization - $target) > $utilization_tolerance} {
+    set planned $floorplan(utilization)
+    if {abs($utilization - $planned) > $utilization_tolerance} {
         fail utilization [format "%.1f%%, wanted %.0f%% +- %.0f" \
-            [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+            [expr {100 * $utilization}] [expr {100 * $planned}] [expr {100 * $utilization_tolerance}]]
     } else {
         pass utilization [format "%.1f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
     }
