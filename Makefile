@@ -605,7 +605,16 @@ release-targets: scripts/compare_targets.py
 	$(PYTHON_EXE) scripts/compare_targets.py --logs $(TARGET_LOGS) --eco $(TARGET_ECO) \
 	    --signoff $(TARGET_SIGNOFF) --record runs/signoff.csv
 
-.PHONY: clock-chain release-targets
+# The figures of this variant's build beside the targets of release 2.0, which
+# ask for release 1.0's margins or better and the compact outline. Like the
+# 1.1 comparison it stays out of make signoff.
+SIGNOFF_RUN_SUFFIX := $(if $(filter base,$(VARIANT)),,-$(VARIANT))
+
+release-2-targets: scripts/compare_targets.py
+	$(PYTHON_EXE) scripts/compare_targets.py --table 2.0 --logs $(TARGET_LOGS) --signoff $(TARGET_SIGNOFF) \
+	    --top-run $(TOP)$(SIGNOFF_RUN_SUFFIX) --lane-run $(LANE)$(SIGNOFF_RUN_SUFFIX)
+
+.PHONY: clock-chain release-targets release-2-targets
 
 # ------------------------------------------------------------------------------
 # Lane utilization

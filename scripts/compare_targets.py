@@ -1,25 +1,32 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# compare_targets.py: the figures of a build against the release 1.1 targets
+# compare_targets.py: the figures of a build against release targets
 # ==============================================================================
-"""Print each figure of release 1.1's clock tree job beside its target.
+"""Print each figure of a build beside its release target.
 
-The figures come from the project's own clock tree and flat timing checks
-(every mode, at ss, tt and ff), the ECO stage's report and both levels'
-sign-off reports. These targets are the job's, not the specification's: the
-specification's limits stay the bars of make signoff. A figure that cannot be
-read counts as missed, never as met.
+Two tables are kept. Release 1.1's holds the aims of its clock tree job and is
+the default, as make release-targets uses it. Release 2.0's bounds are release
+1.0's own figures, with a smaller die. The figures come from the project's own
+clock tree and flat timing checks (every mode, at ss, tt and ff), the ECO
+stage's report (table 1.1 only) and both levels' sign-off reports. These
+targets are not the specification's, whose limits stay the bars of make
+signoff. A figure that cannot be read counts as missed, never as met.
 """
 
 import argparse
 import csv
 import json
+import math
 import os
 import re
 import sys
 
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+
 # name, what, comparison, bound
-TARGETS = [
+TARGETS_1_1 = [
     ("skew_ss", "clk skew, flat, ss, worst mode (ns)", "<=", 0.45),
     ("skew_ff", "clk skew, flat, ff, worst mode (ns)", "<=", 0.25),
     ("insertion_ss", "clk insertion at every sink, flat, ss (ns)", "<=", 4.0),
@@ -38,6 +45,24 @@ TARGETS = [
     ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
 ]
 
+# The bounds are release 1.0's figures at the precision they were recorded, so
+# this table is compared and printed unrounded, and a figure equal to its bound
+# is met.
+TARGETS_2_0 = [
+    ("clk_setup_flat_ss", "clk setup, flat, ss, func (ns)", ">=", 0.256),
+    ("clk_hold_flat_ff", "clk hold, flat, ff, worst mode (ns)", ">=", 0.076),
+    ("hclk_port_hold_flat_ff", "hclk port hold, flat, ff, worst mode (ns)", ">=", 0.067),
+    ("hold_signoff_top", "top sign-off hold_slack_ns (ns)", ">=", 0.058504),
+    ("hold_signoff_lane", "lane sign-off hold_slack_ns (ns)", ">=", 0.081346),
+    ("insertion_ss", "clk insertion, flat, ss, worst mode (ns)", "<=", 5.161),
+    ("skew_ss", "clk skew, flat, ss, worst mode (ns)", "<=", 0.625),
+    ("skew_ff", "clk skew, flat, ff, worst mode (ns)", "<=", 0.214),
+    ("power_mw", "top sign-off power_mw, tt workload (mW)", "<=", 77.1847007314892),
+    ("clock_power_mw", "top sign-off clock_power_mw (mW)", "<=", 5.711189731042345),
+    ("die_area_um2", "top sign-off die_area_um2 (um2)", "<=", 3700000),
+    ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
+]
+
 MODES = ("func", "shift")
 LANE_FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "cell_area_um2")
 
@@ -45,6 +70,10 @@ LANE_FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "cell_area_um2")
 class Missing(Exception):
     """A figure that could not be read."""
 
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
 
 def read(path):
     if not os.path.isfile(path):
@@ -90,6 +119,43 @@ def flat_timing(logs, corner, mode):
     return figures
 
 
+def tree_worst(logs, corner, key):
+    return max(clock_tree(logs, corner, mode)[key] for mode in MODES)
+
+
+def flat_worst(logs, corner, key, modes=MODES):
+    return min(flat_timing(logs, corner, mode)[key] for mode in modes)
+
+
+def report(signoff, run):
+    path = os.path.join(signoff, run, "report.json")
+    try:
+        data = json.loads(read(path))
+    except ValueError as error:
+        raise Missing(f"unreadable {path}: {error}") from None
+    if not isinstance(data, dict) or not isinstance(data.get("figures"), dict):
+        raise Missing(f"no figures in {path}")
+    return data, path
+
+
+def report_figure(signoff, run, key):
+    data, path = report(signoff, run)
+    value = data["figures"].get(key)
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise Missing(f"no {key} in {path}")
+    return value
+
+
+def verdicts_failed(signoff, runs):
+    failed = 0
+    for run in runs:
+        data, path = report(signoff, run)
+        if "verdict" not in data:
+            raise Missing(f"no verdict in {path}")
+        failed += data["verdict"] != "PASS"
+    return failed
+
+
 def signoff_hold(signoff, corner):
     """Worst sign-off hold on clk registers, and from the AHB inputs."""
     clk = []
@@ -118,106 +184,135 @@ def signoff_hold(signoff, corner):
     return min(clk), min(port)
 
 
-def figures_of(args):
-    got = {}
-    notes = {}
+def lane_share(args):
+    """Worst relative change of the lane's sign-off figures from the record."""
+    recorded = {}
+    for row in csv.reader(read(args.record).splitlines()):
+        if len(row) >= 3 and row[0] == args.lane:
+            recorded[row[1]] = float(row[2])
+    worst_share = 0.0
+    for key in LANE_FIGURES:
+        if key not in recorded:
+            raise Missing(f"no lane figure {key} in {args.record}")
+        value = report_figure(args.signoff, args.lane_run, key)
+        share = abs(value - recorded[key]) / max(abs(recorded[key]), 1e-9)
+        worst_share = max(worst_share, share)
+    return worst_share
 
-    def take(name, function):
+
+def eco_clock_changes(path):
+    text = read(path)
+    return int(one(r"^eco: clock nets changed by the skew step: (\d+)", text, path)[0])
+
+
+# ------------------------------------------------------------------------------
+# Figures per table
+# ------------------------------------------------------------------------------
+
+def readers_1_1(args):
+    top = os.path.join(args.signoff, args.top_run)
+    return {
+        "skew_ss": lambda: tree_worst(args.logs, args.slow, "skew"),
+        "skew_ff": lambda: tree_worst(args.logs, args.fast, "skew"),
+        "insertion_ss": lambda: tree_worst(args.logs, args.slow, "insertion"),
+        "sink_slew_ss": lambda: tree_worst(args.logs, args.slow, "sink_slew"),
+        "tree_slew_ss": lambda: tree_worst(args.logs, args.slow, "tree_slew"),
+        "eco_clock_changes": lambda: eco_clock_changes(args.eco),
+        "clock_power_mw": lambda: report_figure(args.signoff, args.top_run, "clock_power_mw"),
+        "sequential_power_mw": lambda: report_figure(args.signoff, args.top_run, "sequential_power_mw"),
+        "power_mw": lambda: report_figure(args.signoff, args.top_run, "power_mw"),
+        "clk_setup_flat_ss": lambda: flat_worst(args.logs, args.slow, "clk_setup"),
+        "clk_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "clk_hold"),
+        "clk_hold_signoff_ff": lambda: signoff_hold(top, args.fast)[0],
+        "hclk_port_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "hclk_port_hold"),
+        "hclk_port_hold_signoff_ff": lambda: signoff_hold(top, args.fast)[1],
+        "lane_unchanged": lambda: lane_share(args),
+        "signoff_pass": lambda: verdicts_failed(args.signoff, (args.lane_run, args.top_run)),
+    }
+
+
+def readers_2_0(args):
+    return {
+        "clk_setup_flat_ss": lambda: flat_worst(args.logs, args.slow, "clk_setup", ("func",)),
+        "clk_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "clk_hold"),
+        "hclk_port_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "hclk_port_hold"),
+        "hold_signoff_top": lambda: report_figure(args.signoff, args.top_run, "hold_slack_ns"),
+        "hold_signoff_lane": lambda: report_figure(args.signoff, args.lane_run, "hold_slack_ns"),
+        "insertion_ss": lambda: tree_worst(args.logs, args.slow, "insertion"),
+        "skew_ss": lambda: tree_worst(args.logs, args.slow, "skew"),
+        "skew_ff": lambda: tree_worst(args.logs, args.fast, "skew"),
+        "power_mw": lambda: report_figure(args.signoff, args.top_run, "power_mw"),
+        "clock_power_mw": lambda: report_figure(args.signoff, args.top_run, "clock_power_mw"),
+        "die_area_um2": lambda: report_figure(args.signoff, args.top_run, "die_area_um2"),
+        "signoff_pass": lambda: verdicts_failed(args.signoff, (args.lane_run, args.top_run)),
+    }
+
+
+# targets, readers, decimals shown (None prints the figure as read)
+TABLES = {
+    "1.1": (TARGETS_1_1, readers_1_1, 3),
+    "2.0": (TARGETS_2_0, readers_2_0, None),
+}
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+def compare(targets, readers, decimals):
+    rows = []
+    missed = 0
+    for name, what, comparison, bound in targets:
+        limit = f"{comparison} {bound}"
+        # Unparsable numbers raise ValueError and count as missing.
         try:
-            got[name] = function()
-        except Missing as error:
-            notes[name] = str(error)
+            value = readers[name]()
+        except (Missing, ValueError) as error:
+            missed += 1
+            rows.append((name, "-", limit, "MISSED", f"{what}: {error}"))
+            continue
+        met = value <= bound if comparison == "<=" else value >= bound
+        missed += not met
+        if isinstance(value, float) and decimals is not None:
+            shown = f"{value:.{decimals}f}"
+        else:
+            shown = str(value)
+        rows.append((name, shown, limit, "met   " if met else "MISSED", what))
 
-    def worst(corner, key, kind):
-        values = [clock_tree(args.logs, corner, mode)[key] for mode in MODES]
-        return max(values) if kind == "max" else min(values)
-
-    take("skew_ss", lambda: worst(args.slow, "skew", "max"))
-    take("skew_ff", lambda: worst(args.fast, "skew", "max"))
-    take("insertion_ss", lambda: worst(args.slow, "insertion", "max"))
-    take("sink_slew_ss", lambda: worst(args.slow, "sink_slew", "max"))
-    take("tree_slew_ss", lambda: worst(args.slow, "tree_slew", "max"))
-
-    def eco():
-        text = read(args.eco)
-        return int(one(r"^eco: clock nets changed by the skew step: (\d+)", text, args.eco)[0])
-
-    take("eco_clock_changes", eco)
-
-    def report(level):
-        path = os.path.join(args.signoff, level, "report.json")
-        data = json.loads(read(path))
-        return data
-
-    for key in ("clock_power_mw", "sequential_power_mw", "power_mw"):
-        def power(key=key):
-            figures = report(args.top)["figures"]
-            if key not in figures:
-                raise Missing(f"no {key} in the top's sign-off report")
-            return figures[key]
-        take(key, power)
-
-    take("clk_setup_flat_ss", lambda: min(flat_timing(args.logs, args.slow, m)["clk_setup"] for m in MODES))
-    take("clk_hold_flat_ff", lambda: min(flat_timing(args.logs, args.fast, m)["clk_hold"] for m in MODES))
-    take("hclk_port_hold_flat_ff",
-         lambda: min(flat_timing(args.logs, args.fast, m)["hclk_port_hold"] for m in MODES))
-    take("clk_hold_signoff_ff", lambda: signoff_hold(os.path.join(args.signoff, args.top), args.fast)[0])
-    take("hclk_port_hold_signoff_ff",
-         lambda: signoff_hold(os.path.join(args.signoff, args.top), args.fast)[1])
-
-    def lane():
-        figures = report(args.lane)["figures"]
-        recorded = {}
-        with open(args.record, encoding="utf-8", newline="") as handle:
-            for row in csv.reader(handle):
-                if len(row) >= 3 and row[0] == args.lane:
-                    recorded[row[1]] = float(row[2])
-        worst_share = 0.0
-        for key in LANE_FIGURES:
-            if key not in figures or key not in recorded:
-                raise Missing(f"no lane figure {key} in the report or the record")
-            share = abs(figures[key] - recorded[key]) / max(abs(recorded[key]), 1e-9)
-            worst_share = max(worst_share, share)
-        return worst_share
-
-    take("lane_unchanged", lane)
-
-    def verdicts():
-        return sum(report(level)["verdict"] != "PASS" for level in (args.lane, args.top))
-
-    take("signoff_pass", verdicts)
-    return got, notes
+    name_width = max([28] + [len(row[0]) for row in rows])
+    figure_width = max([10] + [len(row[1]) for row in rows])
+    bound_width = max([10] + [len(row[2]) for row in rows])
+    print(f"{'target':{name_width}s} {'figure':>{figure_width}s} {'bound':>{bound_width}s}  result  what")
+    for name, shown, limit, result, what in rows:
+        print(f"{name:{name_width}s} {shown:>{figure_width}s} {limit:>{bound_width}s}  {result}  {what}")
+    return missed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--table", choices=sorted(TABLES), default="1.1", help="release table to compare with")
     parser.add_argument("--logs", required=True, help="folder of the own checks' logs")
-    parser.add_argument("--eco", required=True, help="the top's ECO report")
+    parser.add_argument("--eco", help="the top's ECO report (table 1.1)")
     parser.add_argument("--signoff", required=True, help="folder of both levels' sign-off runs")
-    parser.add_argument("--record", required=True, help="recorded sign-off figures (runs/signoff.csv)")
-    parser.add_argument("--top", default="vsu")
-    parser.add_argument("--lane", default="vsu_lane")
+    parser.add_argument("--record", help="recorded sign-off figures, runs/signoff.csv (table 1.1)")
+    parser.add_argument("--top", default="vsu", help="top level name")
+    parser.add_argument("--lane", default="vsu_lane", help="lane level name, as in the record")
+    parser.add_argument("--top-run", help="top's run folder under --signoff (default: --top)")
+    parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
     args = parser.parse_args()
+    if args.table == "1.1" and (args.eco is None or args.record is None):
+        parser.error("table 1.1 needs --eco and --record")
+    args.top_run = args.top_run or args.top
+    args.lane_run = args.lane_run or args.lane
 
-    got, notes = figures_of(args)
-    missed = 0
-    print(f"{'target':28s} {'figure':>10s} {'bound':>10s}  result  what")
-    for name, what, comparison, bound in TARGETS:
-        if name not in got:
-            missed += 1
-            print(f"{name:28s} {'-':>10s} {comparison + ' ' + str(bound):>10s}  MISSED  {what}: {notes[name]}")
-            continue
-        value = got[name]
-        met = value <= bound if comparison == "<=" else value >= bound
-        missed += not met
-        shown = f"{value:.3f}" if isinstance(value, float) else str(value)
-        print(f"{name:28s} {shown:>10s} {comparison + ' ' + str(bound):>10s}  {'met   ' if met else 'MISSED'}  {what}")
+    targets, readers, decimals = TABLES[args.table]
+    missed = compare(targets, readers(args), decimals)
     if missed:
-        print(f"release targets: FAIL, {missed} of {len(TARGETS)} missed")
+        print(f"release targets: FAIL, {missed} of {len(targets)} missed")
         return 1
-    print(f"release targets: pass, all {len(TARGETS)} met")
+    print(f"release targets: pass, all {len(targets)} met")
     return 0
 
 
