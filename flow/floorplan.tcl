@@ -132,6 +132,36 @@ if {[info exists floorplan(register_macro)]} {
     place_pair_column $instructions $x $top
 }
 
+# Soft blockages keep the global placer out of the column channels between the
+# memory columns, whose mouths onto a short spine overflow once the placer
+# fills them. Drivers placed beside the macro pins may still stand there.
+if {[info exists floorplan(channel_blockages)] && $floorplan(channel_blockages)} {
+    set columns {}
+    foreach box $macro_boxes {
+        lassign $box llx lly urx ury
+        if {$lly > $core_lly + 1.0} {
+            dict lappend columns [format %.3f $llx] $box
+        }
+    }
+    set edges {}
+    foreach llx [lsort -real [dict keys $columns]] {
+        set boxes [dict get $columns $llx]
+        lappend edges [list $llx [lindex $boxes 0 2] \
+            [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+            [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+    }
+    foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+        set x1 [expr {[lindex $west 1] + $floorplan(macro_halo)}]
+        set x2 [expr {[lindex $east 0] - $floorplan(macro_halo)}]
+        set y1 [expr {max([lindex $west 2], [lindex $east 2])}]
+        set y2 [expr {min([lindex $west 3], [lindex $east 3])}]
+        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                          [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setSoft
+        puts [format "floorplan: soft blockage over the channel %.2f to %.2f um, %.2f to %.2f um" $x1 $x2 $y1 $y2]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Rows and taps
 # ------------------------------------------------------------------------------

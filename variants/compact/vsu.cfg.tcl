@@ -1,0 +1,82 @@
+# ==============================================================================
+# vsu.cfg.tcl: the top's floorplan in the compact variant
+# ==============================================================================
+
+# The shared settings of every stage first, then what this floorplan decides
+source [file join [file dirname [info script]] .. .. flow vsu.cfg.tcl]
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+
+# 3:2 with the long side east-west. The north band keeps release 1.0's
+# register block and channels, 963.74 um from the lower register row to the
+# upper row's north channel. The core's top edge (1,555.84 um, on the row
+# grid) lies 64.64 um above the upper row, whose top edge must lie 0.8 um
+# above a multiple of 6.9 um. Over the lanes (220.32 um) that leaves a spine
+# of 360.46 um.
+set floorplan(die)                  {2348.76 1565.84}
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+# Lanes 0 and 2 are mirrored, so that each pair's clock pins face each other
+# across the channels between lanes 0 and 1 and between lanes 2 and 3.
+set floorplan(lane_west_column)     180.0
+set floorplan(lane_orientations)    {MY R0 MY R0}
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+# The register block as in release 1.0, with the instruction macros east of
+# it. The strip east of the instruction macros, about 320 um wide, holds the
+# output buffer beside the east pins.
+set floorplan(sram_row_channel)     60.0
+set floorplan(sram_north_channel)   60.0
+set floorplan(sram_column_channel)  64.0
+set floorplan(sram_west_channel)    24.0
+set floorplan(instruction_channel)  64.0
+
+# The placer filled the column channels, whose mouths onto the 360 um spine
+# then overflowed after repair (trial C1), so they carry soft blockages.
+set floorplan(channel_blockages)    1
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# The spine lies between the lanes' top edge (231.2 um) and the lower register
+# row (591.7 um). Vertex inputs enter the spine's west end, and the results
+# leave beside the output buffer in the east strip.
+set floorplan(pin_regions) {
+    left    240-580   {in_*}
+    right   600-1100  {out_*}
+    bottom  15-185    {ahb_*}
+    left    15-150    {clk hclk rst_n hresetn scan_en test_mode scan_in* scan_out*}
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Two horizontal edges stayed one track over, at the mouth of the channel
+# between lanes 0 and 1, where both lanes' control pins meet, and under the
+# south-east corner of u_rf0 (trial C2), so global routing takes met1 whole.
+# Hold is repaired to 0.1 ns, which leaves the flat and sign-off hold at ff
+# above release 1.0's.
+set route(adjustments)              {met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
+set route(hold_margin)              0.1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The shared leaf clusters (40 sinks over 120 um) built a tree of 14 levels
+# here, and 5.389 ns of insertion once routed (trial C3). Clusters of 64 over
+# 160 um take 11 levels and 4.97 ns, and the ECO stage then delays the leaf
+# nets more than 0.50 ns early, which holds the skew at ff under 0.214 ns.
+set cts(cluster_size)               64
+set cts(cluster_diameter)           160
+set eco(skew_target)                0.50
