@@ -393,7 +393,7 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them.
-TEST_STEPS ?= function-check ci place-checks
+TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 test:
 	@passed=0; failed=0; \
@@ -419,7 +419,14 @@ function-check:
 place-checks:
 	$(MAKE) --no-print-directory CHECK_STAGE=place check-reset check-scan check-utilization check-threads6
 
-.PHONY: test function-check place-checks
+# Both variants through placement, each in its own build folder
+$(foreach variant,$(VARIANTS),ci-$(variant)):
+	$(MAKE) --no-print-directory VARIANT=$(patsubst ci-%,%,$@) ci
+
+$(foreach variant,$(VARIANTS),place-checks-$(variant)):
+	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
+
+.PHONY: test function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks
