@@ -30,6 +30,12 @@ BUILD        ?= $(BUILD_ROOT)/$(VARIANT)
 # variant that this names.
 export VSU_VARIANT := $(VARIANT)
 
+# The variant's own make settings
+include $(VARIANT_DIR)/variant.mk
+ifeq ($(filter database def,$(EXTRACTION)),)
+$(error $(VARIANT_DIR)/variant.mk sets EXTRACTION to database or def, not "$(EXTRACTION)")
+endif
+
 # Each variant's sign-off configurations include the same locked limits. The
 # base variant's stand in signoff/, the others' in signoff/NAME.
 SIGNOFF_CONFIGS := $(if $(filter base,$(VARIANT)),signoff,signoff/$(VARIANT))
@@ -737,6 +743,37 @@ $(LANE)_LATE_SETTINGS   := $($(LANE)_SETTINGS_FILES)
 $(TOP)_LATE_SETTINGS    := $(TOP_LATE_SETTINGS)
 
 # ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The ECO stage judges the routed database on an extraction made apart from
+# it. EXTRACTION=database extracts the saved database in the layout session.
+# EXTRACTION=def writes it as DEF and extracts that in OpenROAD, as sign-off
+# does, and the finish stage's parasitics are then made the same way.
+# $(call extract_from_def,LEVEL,DEF,SPEF_DIR,CORNERS,LOG)
+define extract_from_def
+FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_DEF=$(2) FLOW_SPEF=$(3) FLOW_RC_CORNERS="$(strip $(4))" \
+FLOW_MACRO_LEF="$($(1)_LATE_LEF)" \
+$(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/extract_def.tcl \
+    > $(BUILD)/$(1)/logs/$(5).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(5).log; exit 1; }
+endef
+
+# $(call extract_database,LEVEL,STAGE,SPEF_DIR,CORNERS,LOG)
+define extract_database
+FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_IN=$(BUILD)/$(1)/$(2).odb FLOW_SPEF=$(3) \
+FLOW_RC_CORNERS="$(4)" $(call layout,flow/extract.tcl,$(BUILD)/$(1)/logs/$(5).log)
+endef
+
+# $(call extract_def,LEVEL,STAGE,SPEF_DIR,CORNERS,LOG)
+define extract_def
+FLOW_THREADS=$(THREADS) FLOW_IN=$(BUILD)/$(1)/$(2).odb FLOW_DEF=$(BUILD)/$(1)/$(2).def \
+$(call layout,flow/write_def.tcl,$(BUILD)/$(1)/logs/$(2)_def.log)
+$(call extract_from_def,$(1),$(BUILD)/$(1)/$(2).def,$(3),$(4),$(5))
+endef
+
+EXTRACT_SCRIPTS := flow/extract.tcl flow/extract_def.tcl flow/write_def.tcl $(VARIANT_DIR)/variant.mk
+
+# ------------------------------------------------------------------------------
 # Stages 5 to 7 of one level
 # ------------------------------------------------------------------------------
 
@@ -769,18 +806,16 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
 
 # The ECO stage judges the routed database on its own extraction, made in a
 # session that writes no database, and fixes what is left on it.
-$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/extract.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
+$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
         $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/hash/eco.sha
-	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_SPEF=$$($(1)_DIR)/eco \
-	FLOW_RC_CORNERS="slow max fast min" \
-	$$(call layout,flow/extract.tcl,$$($(1)_DIR)/logs/6_eco_extract.log)
+	$$(call extract_$(EXTRACTION),$(1),6_route,$$($(1)_DIR)/eco,slow max fast min,6_eco_extract)
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_route.odb FLOW_OUT=$$@ FLOW_ECO_SPEF=$$($(1)_DIR)/eco \
 	$$(call layout,flow/eco.tcl,$$($(1)_DIR)/logs/6_eco.log)
 
-$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
+$$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) FORCE
 	$$(call content_hash,$(1))
 
@@ -789,6 +824,8 @@ $$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl $$($(1)_LAT
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/hash/finish.sha
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_eco.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/finish.tcl,$$($(1)_DIR)/logs/7_finish.log)
+	$$(if $$(filter def,$(EXTRACTION)),$$(call extract_from_def,$(1),$$($(1)_DIR)/final.def,$$($(1)_DIR)/spef,\
+	    $(SLOW_CORNER) max $(TYPICAL_CORNER) nom $(FAST_CORNER) min,7_finish_extract))
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb
 
