@@ -117,6 +117,31 @@ if {[info exists cts(leaf_buffer)]} {
     puts "cts: $resized leaf buffers resized to $cts(leaf_buffer)"
 }
 
+# Each leaf driver may instead take the weakest of cts(leaf_sizes) whose
+# sinks see at most cts(leaf_max_slew) at the slow corner, which spends less
+# clock power than the strongest size everywhere.
+if {[info exists cts(leaf_sizes)]} {
+    estimate_parasitics -placement
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "clkbuf_leaf_*" [$inst getName]]} {
+            continue
+        }
+        set cell  [get_cells [$inst getName]]
+        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+                       -filter "direction == input"]
+        foreach size $cts(leaf_sizes) {
+            replace_cell $cell $size
+            set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+            if {$slew <= $cts(leaf_max_slew)} {
+                break
+            }
+        }
+        dict incr counts $size
+    }
+    puts "cts: leaf drivers sized by slew: $counts"
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets after the tree
 # ------------------------------------------------------------------------------

@@ -51,24 +51,33 @@ puts $summary
 # the core clock. A hardened block's pin adds the block's own insertion, from
 # the file that its routed run wrote. Clock leaf nets whose pins come more
 # than eco(skew_target) before the latest one are delayed below, as the tree
-# builder's balance of gated and free branches moved apart once routed.
+# builder's balance of gated and free branches moved apart once routed. With
+# eco(skew_target_fast), a net whose pins come that much before the latest
+# early arrival at the fast corner is delayed too, because the branches part
+# by other amounts there.
 proc early_clock_nets {out} {
     upvar #0 eco eco skew_threshold threshold
     set internal {}
+    set internal_fast {}
     if {$::env(FLOW_PARTITION_INSERTION) ne ""} {
         set in [open $::env(FLOW_PARTITION_INSERTION)]
         foreach line [split [read $in] "\n"] {
             if {[lindex $line 0] eq "internal" && [lindex $line 2] eq "slow" && [lindex $line 3] eq "clk"} {
                 dict set internal [lindex $line 1] [list [lindex $line 4] [lindex $line 6]]
             }
+            if {[lindex $line 0] eq "internal" && [lindex $line 2] eq "fast" && [lindex $line 3] eq "clk"} {
+                dict set internal_fast [lindex $line 1] [list [lindex $line 4] [lindex $line 6]]
+            }
         }
         close $in
     }
 
     set ::skew_internal $internal
+    set fast_target [info exists eco(skew_target_fast)]
 
     set arrivals {}
     set latest -1e9
+    set latest_fast -1e9
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         set master  [get_property [get_cells -of_objects $pin] ref_name]
@@ -79,22 +88,41 @@ proc early_clock_nets {out} {
             set early [expr {$arrival + $least}]
             set late  [expr {$arrival + $largest}]
         }
-        lappend arrivals [list $pin $early]
+        set early_fast 0.0
+        if {$fast_target} {
+            set arrival_fast [get_property $pin arrival_min_rise]
+            set early_fast   $arrival_fast
+            set late_fast    $arrival_fast
+            if {[dict exists $internal_fast $master]} {
+                lassign [dict get $internal_fast $master] least largest
+                set early_fast [expr {$arrival_fast + $least}]
+                set late_fast  [expr {$arrival_fast + $largest}]
+            }
+            set latest_fast [expr {max($latest_fast, $late_fast)}]
+        }
+        lappend arrivals [list $pin $early $early_fast]
         set latest [expr {max($latest, $late)}]
     }
 
     set threshold [expr {$latest - $eco(skew_target)}]
+    set threshold_fast [expr {$fast_target ? $latest_fast - $eco(skew_target_fast) : -1e9}]
     set nets {}
     set earliest $latest
+    set earliest_fast $latest_fast
     foreach item $arrivals {
-        lassign $item pin early
+        lassign $item pin early early_fast
         set earliest [expr {min($earliest, $early)}]
-        if {$early < $threshold} {
+        set earliest_fast [expr {min($earliest_fast, $early_fast)}]
+        if {$early < $threshold || $early_fast < $threshold_fast} {
             dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
     set summary [format "eco: clock arrivals %.3f to %.3f ns, %d leaf nets with pins before %.3f ns" \
                      $earliest $latest [dict size $nets] $threshold]
+    if {$fast_target} {
+        append summary [format ", or before %.3f ns of %.3f to %.3f ns early at the fast corner" \
+                            $threshold_fast $earliest_fast $latest_fast]
+    }
     puts $out $summary
     puts $summary
     return $nets
@@ -175,9 +203,21 @@ if {$needed} {
                 set y [expr {$y + $pin_y}]
             }
             set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-            insert_buffer -buffer_cell $eco(skew_buffer) -load_pins $pins -location $location \
-                -buffer_name skew_buffer -net_name skew_net
-            puts $out "skew     round $round, $net, [llength $pins] pins buffered"
+            set buffer_cells [expr {[info exists eco(skew_buffers)] ? $eco(skew_buffers) : [list $eco(skew_buffer)]}]
+            set buffer [insert_buffer -buffer_cell [lindex $buffer_cells 0] -load_pins $pins -location $location \
+                            -buffer_name skew_buffer -net_name skew_net]
+            # With several sizes the buffer takes the weakest that keeps its
+            # pins within the slew limit.
+            set buffer_cell [lindex $buffer_cells 0]
+            foreach size [lrange $buffer_cells 1 end] {
+                set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+                if {$slew <= $eco(skew_max_slew)} {
+                    break
+                }
+                replace_cell $buffer $size
+                set buffer_cell $size
+            }
+            puts $out "skew     round $round, $net, [llength $pins] pins buffered by $buffer_cell"
             incr clock_changes
         }
         if {$round == $eco(skew_rounds)} {
