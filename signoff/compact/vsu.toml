@@ -67,7 +67,7 @@ reason = "the slave decodes ahb_haddr[15:0] only, takes a transfer on ahb_htrans
 # The derived outline, 2,348.76 x 1,565.84 um
 [[goal]]
 figure = "die_area_um2"
-max    = 3677782
+max    = 3677782.36
 
 # Release 1.0's power at the typical corner in the workload, and its clock
 # network's share

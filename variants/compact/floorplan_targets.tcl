@@ -2,7 +2,7 @@
 # floorplan_targets.tcl: the floorplan check's targets in the compact variant
 # ==============================================================================
 
-# Die of each level in um: the derived 3:2 outline of 3,677,782 um2 and the
+# Die of each level in um: the derived 3:2 outline of 3,677,782.36 um2 and the
 # lane's outline at 48% over 79 rows
 set target(vsu_die)             {2348.76 1565.84}
 set target(vsu_lane_die)        {514.28 220.32}

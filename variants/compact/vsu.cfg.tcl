@@ -64,10 +64,10 @@ set floorplan(pin_regions) {
 # Two horizontal edges stayed one track over, at the mouth of the channel
 # between lanes 0 and 1, where both lanes' control pins meet, and under the
 # south-east corner of u_rf0 (trial C2), so global routing takes met1 whole.
-# Hold is repaired to 0.1 ns, which leaves the flat and sign-off hold at ff
-# above release 1.0's.
+# Hold is repaired to 0.08 ns on sign-off's extraction, which leaves the flat
+# and sign-off hold at ff above release 1.0's.
 set route(adjustments)              {met1 0.0 met2 0.0 met3 0.0 met4 0.0 met5 0.0}
-set route(hold_margin)              0.1
+set route(hold_margin)              0.08
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -75,8 +75,29 @@ set route(hold_margin)              0.1
 
 # The shared leaf clusters (40 sinks over 120 um) built a tree of 14 levels
 # here, and 5.389 ns of insertion once routed (trial C3). Clusters of 64 over
-# 160 um take 11 levels and 4.97 ns, and the ECO stage then delays the leaf
-# nets more than 0.50 ns early, which holds the skew at ff under 0.214 ns.
+# 160 um take 11 levels and about 4.9 ns.
 set cts(cluster_size)               64
 set cts(cluster_diameter)           160
-set eco(skew_target)                0.50
+
+# Every leaf driver a clkbuf_16 spent 4.5 of the top's 5.2 mW of clock power
+# (C4), and the ECO stage's delays then took the clock power over release
+# 1.0's (C7: 5.98 mW). Each leaf takes the weakest size that keeps its sinks
+# at 0.18 ns at ss by the placement estimate, which is about 0.12 ns at tt.
+unset -nocomplain cts(leaf_buffer)
+set cts(leaf_sizes)                 {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(leaf_max_slew)              0.18
+
+# On sign-off's extraction the routed tree parted by 0.78 ns at ss, and the
+# skew at ff, not at ss, bounds the release (C5). The ECO stage delays each
+# leaf net whose pins come more than 0.60 ns before the latest pin at ss or
+# 0.17 ns before the latest early arrival at ff. A leaf net first takes a
+# weaker driver, as long as its pins see at most 0.20 ns at ss, which saves
+# clock power where a buffer would add it. Other nets get a buffer in front of
+# their early pins, the weakest that keeps them within that slew, over up to
+# six rounds. A clkbuf_8 for every net left up to 498 register clock pins over
+# 150 ps at tt (C9), and a clkbuf_16 for every net cost 0.4 mW (C10).
+set eco(skew_target)                0.60
+set eco(skew_target_fast)           0.17
+set eco(skew_resize_pins)           64
+set eco(skew_buffers)               {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set eco(skew_rounds)                6

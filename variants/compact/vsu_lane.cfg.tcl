@@ -42,3 +42,8 @@ set floorplan(pin_order) [list \
 # its centre was one track over after repair (trial C1), so met2 keeps a
 # quarter of its tracks in hand instead of 0.3.
 set route(adjustments)          {met1 0.3 met2 0.25 met3 0.1 met4 0.15}
+
+# Hold is repaired to 0.1 ns, which leaves the lane's sign-off hold at ff above
+# release 1.0's 0.081 ns. Layout C4 read 0.076 ns there, on operand inputs
+# into clock-gated registers.
+set route(hold_margin)          0.1
