@@ -201,7 +201,7 @@ $$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/hash/scan.sha
 	$$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/2_pdn.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/scan_swap.tcl,$$($(1)_DIR)/logs/3_scan.log)
 
-$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl $$($(1)_SETTINGS_FILES) \
+$$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/pins.tcl flow/spares.tcl $$($(1)_SETTINGS_FILES) \
         $(FLOW_SCRIPTS) $$($(1)_PARTITION_SCAN) FORCE
 	$$(call content_hash,$(1))
 
@@ -806,7 +806,7 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
 
 # The ECO stage judges the routed database on its own extraction, made in a
 # session that writes no database, and fixes what is left on it.
-$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
+$$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/pins.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
         $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 

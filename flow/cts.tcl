@@ -74,6 +74,20 @@ $diode createDefaultAntennaModel
 
 estimate_parasitics -placement
 
+# Buffers and drivers beside memory pins may be locked where placement left
+# them, so that the legalization of this stage and later ones cannot carry
+# them away from their pins.
+if {[info exists cts(lock_pin_buffers)] && $cts(lock_pin_buffers)} {
+    set locked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^pin_(drive|feed)[0-9]+$} [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
+    puts "cts: $locked buffers and drivers beside memory pins locked"
+}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -143,10 +143,39 @@ if {[info exists eco(skew_target)]} {
     set early_nets [early_clock_nets $out]
 }
 
+# Memory input pins named by eco(memory_feed_pins) that share their net with
+# another memory's pin get a driver of their own beside the pin, as such a net
+# runs far on met3 into a pin of little gate area.
+source [file join [file dirname [info script]] pins.tcl]
+set feed_pins {}
+if {[info exists eco(memory_feed_pins)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $route(memory_masters)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] \
+                    || ![regexp $eco(memory_feed_pins) [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set memories 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] in $route(memory_masters)} {
+                    incr memories
+                }
+            }
+            if {$memories > 1} {
+                lappend feed_pins [list $inst $iterm]
+            }
+        }
+    }
+}
+
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 \
                   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 \
                   || [dict get $before fanout] > 0 || [dict get $before antenna] > 0 \
-                  || [dict size $early_nets] > 0}]
+                  || [dict size $early_nets] > 0 || [llength $feed_pins] > 0}]
 
 # ------------------------------------------------------------------------------
 # Fixes
@@ -161,6 +190,16 @@ if {$needed} {
 
     remove_fillers
     global_route -start_incremental
+
+    foreach item $feed_pins {
+        lassign $item inst iterm
+        set name [[$iterm getMTerm] getName]
+        set buffer [insert_buffer -buffer_cell $place(pin_driver) -load_pins [get_pins [$inst getName]/$name] \
+                        -location [beside_pin $inst $iterm [expr {$floorplan(macro_halo) + 2.0}]] \
+                        -buffer_name pin_feed -net_name pin_feed]
+        [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+        puts $out "feed     [$inst getName]/$name"
+    }
 
     # A lightly loaded early net first takes a weaker driver, the strongest
     # that brings its pins past the threshold within the slew limit. Other
