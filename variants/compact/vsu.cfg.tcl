@@ -79,6 +79,14 @@ set route(hold_margin)              0.08
 set cts(cluster_size)               64
 set cts(cluster_diameter)           160
 
+# The channels of the short spine are crowded, and on layout C12 the clock
+# tree stage's legalization carried the buffer of u_imem_lo's dout1[0] 110 um
+# from its pin (28.7 fF on a 27.6 fF pin). The buffers and drivers beside the
+# memory pins are locked where placement left them before the tree is built.
+# Given their own drivers at placement instead (C13), the chip selects and
+# write enables moved the tree to 13 levels and 5.35 ns.
+set cts(lock_pin_buffers)           1
+
 # Every leaf driver a clkbuf_16 spent 4.5 of the top's 5.2 mW of clock power
 # (C4), and the ECO stage's delays then took the clock power over release
 # 1.0's (C7: 5.98 mW). Each leaf takes the weakest size that keeps its sinks
@@ -101,3 +109,10 @@ set eco(skew_target_fast)           0.17
 set eco(skew_resize_pins)           64
 set eco(skew_buffers)               {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set eco(skew_rounds)                6
+
+# On layout C12 a repair buffer drove the write enables of u_rf1 and u_rf3 over
+# a met3 route whose side area broke the antenna rule at the pin (ratio 2,195
+# of 400), which the layout session's own antenna check did not report. A
+# memory input pin whose net also reaches another memory pin gets a driver of
+# its own beside the pin.
+set eco(memory_feed_pins)           {^(csb0|csb1|web0)$}

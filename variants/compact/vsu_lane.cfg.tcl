@@ -43,7 +43,9 @@ set floorplan(pin_order) [list \
 # quarter of its tracks in hand instead of 0.3.
 set route(adjustments)          {met1 0.3 met2 0.25 met3 0.1 met4 0.15}
 
-# Hold is repaired to 0.1 ns, which leaves the lane's sign-off hold at ff above
-# release 1.0's 0.081 ns. Layout C4 read 0.076 ns there, on operand inputs
-# into clock-gated registers.
-set route(hold_margin)          0.1
+# Hold is repaired to 0.13 ns, which leaves the lane's sign-off hold at ff
+# above release 1.0's 0.081 ns. Layouts C4 and C12 read 0.076 and 0.074 ns
+# there, on operand inputs into clock-gated registers, where the flow's own
+# session read about 0.04 ns more, as it times both corners at once against
+# one reference register for the port budgets.
+set route(hold_margin)          0.13
