@@ -238,3 +238,71 @@ those of the clock tree records (CT1 to CT3) and of release 1.0.
        that makes release 1.1.
      - The release target comparison, run on release 1.0's layout, where it
        fails (runs records, release target comparison).
+
+3 Compact derivative findings
+=============================
+
+A review of the compact derivative (specification, section 12) against the
+requirements added four findings, numbered here as in the design review of
+the architecture, section 5 (findings 18 to 21). The runs named are those of
+the compact records (C1 and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 5.18
+     - The outline was to be fixed only after a trial at global route, with
+       nothing to stop a layout that missed from being given a larger die.
+       Read as exact, the locked outline of 4,860,000 um2 would also fail
+       one of the two variants.
+     - serious
+     - The specification derives the outline with its slack (2,348.76 x
+       1,565.84 um, 22,218 um2 under 3,700,000 um2), trials at global
+       route confirmed it, and it then stays fixed, a later miss being
+       recorded as a miss. The locked goal is a maximum, which both
+       outlines meet, and the compact sign-off adds a goal at the derived
+       area.
+     - Trials C1 to C3 (C3: no overflow after repair, +0.471 ns at ss). The
+       compact top's ``die_area_um2`` goal (at most 3,677,782 um2) and the
+       floorplan check's outline target, in CI.
+   * - 5.19
+     - Lane port budgets of the compact floorplan in a shared SDC, mirrored
+       lanes under a shared floorplan check that expects four lanes at R0,
+       and gate cloning or tree settings in a shared stage script would
+       each move ``base`` away from layout R9, and once ``compact`` is the
+       default nothing would show the drift.
+     - serious
+     - Everything the floorplan decides is in the variant's own files
+       (``variants/NAME``), the shared constraints read the budgets' values
+       by the variant's name, each variant builds in its own folder, and a
+       make target rebuilds ``base`` and compares its routed DEFs and the
+       netlists of both levels with R9's recorded checksums.
+     - ``make base-rebuild`` from a clean checkout before the compact work
+       changed shared scripts (run B1) and again later (run B2). The
+       floorplan check of each variant in CI.
+   * - 5.20
+     - Only die area and power were goals, and the own scripts judge the
+       specification's 6.0 ns, 0.7 ns and zero slack, so a build with 0.68
+       ns of skew or +0.01 ns of flat setup would pass.
+     - serious
+     - ``make release-2-targets`` compares every row of the release 2.0
+       table at the precision that RS4 recorded, prints each figure beside
+       its target and fails on a miss or a missing figure. It stays apart
+       from ``make signoff``.
+     - The comparison on layout R9, where it fails on the die area alone
+       (release 2.0 comparison record of R9), and on each compact build.
+   * - 5.21
+     - A cap of 3.6 mm2 left no slack: a 960 um north band, a 350 um spine,
+       a 222 um lane and 10 um margins give about 3.61 mm2, and R9's 65 um
+       register channels about 3.64 mm2.
+     - moderate
+     - The cap is 3,700,000 um2, and the specification derives the outline
+       from R9's measured channels and the row and memory grids, with the
+       spine the largest that fits under the cap (360.46 um).
+     - The specification's derivation (section 12.1) and trials C1 to C3.

@@ -705,3 +705,277 @@ released design stays as it is. The rules are the following:
 
 No change request exists yet, so ``eco/`` holds no patch and no change
 configuration.
+
+12 Compact derivative
+=====================
+
+The compact derivative is the same design, with the frozen RTL, the testbench,
+the macros, the constraints by mode and every limit of this specification,
+laid out in a smaller 3:2 outline of at most 3,700,000 um2 for release 2.0.
+Release 1.0's outline (2,700 x 1,800 um) holds about 2.2 mm2 of content,
+leaves the north band east of the instruction macros empty and gives the
+spine about 630 um for 242,018 um2 of the top's routed cells. The derivative
+is the layout variant ``compact``, and release 1.0's layout is the variant
+``base`` (section 12.7).
+
+12.1 Outline
+------------
+
+The outline is derived from three stacks measured on layout R9 and from the
+row and memory grids. The figures are listed below from south to north.
+
+==========================  ===========  =========================================================
+Item                        Height       Source
+==========================  ===========  =========================================================
+South margin and row grid   10.88 um     rows start on the first 2.72 um row line past 10 um
+Lane row                    220.32 um    79 rows of the reshaped lane (section 12.3)
+Spine                       360.46 um    the largest spine under the area cap (section 12.2)
+North band                  964.18 um    two register rows of 416.54 um, the 66.46 um row channel
+                                         and a north channel of 64.64 um to the core edge
+North margin                10.00 um     as release 1.0
+Die                         1,565.84 um
+==========================  ===========  =========================================================
+
+The north band keeps R9's register block: rows 416.54 um tall, a row channel
+of 66.46 um, and the upper row's top edge 0.8 um above a multiple of 6.9 um.
+The core's top edge lies on the 2.72 um row grid, so the two grids meet only
+at certain heights. R9's north channel is 63.96 um, and the nearest heights at
+which the compact north channel is at least as wide give 64.64 um (spine 360.46
+um) or 66.10 um (spine 353.56 um). The taller spine is taken.
+
+The 3:2 ratio then sets the width, 1.5 x 1,565.84 = 2,348.76 um, and the die
+is 2,348.76 x 1,565.84 um, 3,677,782 um2. Its slack against 3,700,000 um2 is
+22,218 um2 (0.6%). The next height on both grids (1,572.30 um) would give
+3,708,191 um2, over the cap. The width holds the lane row (section 12.3), the
+north band's 2,008.1 um from the core edge to the instruction macros' east
+edge, and an east strip of 325.5 um beside them.
+
+The outline was judged by trial layouts at global route before it was fixed
+(runs C1 to C3). The first two left one to three gcell edges a track over
+after repair, at the mouths of the register block's column channels and of
+the channel between lanes 0 and 1. C3, with the column channels under soft
+blockages and met1 taken whole by global routing, routed with no overflow
+and +0.471 ns of setup slack at ss after repair at global route. The outline
+is now fixed. A later miss of a target is recorded as a miss, and the die is
+not enlarged to meet it.
+
+12.2 Spine
+----------
+
+The spine's height comes from the horizontal tracks needed at its worst
+vertical cut. The long routes that cross a cut are the 384-bit broadcast and
+its 19 control signals, the products of the lanes on their way to the DP tree,
+the results and the write-back buses, the register read data on its way to
+the operand registers, control and scan, about 800 to 900 signals at the
+worst cut. The horizontal layers give the tracks per micron of height listed
+below, after the power that runs along them.
+
+=======  ========  ===============================================  ===========
+Layer    Pitch     Power along it                                   Tracks/um
+=======  ========  ===============================================  ===========
+met1     0.34 um   a 0.48 um rail every row, about 2 of 8 tracks    2.21
+met3     0.68 um   none                                             1.47
+met5     3.40 um   two 3.2 um straps per 60 um, about 4 of 17.6     0.23
+=======  ========  ===============================================  ===========
+
+At no more than 70% of these 3.91 tracks/um, 900 signals need 330 um. The
+area cap leaves at most 365 um (section 12.1), and the grids give 360.46 um,
+984 usable tracks. Local nets of the logic placed across a cut come on top
+of the long routes. On layout R9 the worst routed cut of the spine held 1,010
+nets (spine_cuts record of R9), and on the routed compact layout 1,153 nets
+with 1,180 wires on met1, met3 and met5 at x = 700 um, 3.3 tracks/um or 85%
+of the tracks left by power (run C4). It routes without overflow, but the
+spine has no room to spare, which is why the column channels carry soft
+blockages (section 12.5).
+
+12.3 Lane
+---------
+
+The lane is reshaped, not changed: the same netlist of synthesis, the same
+ports and the same settings of every stage but global routing's met2 reserve.
+The lane row sets its width. The core is 2,328.52 um wide, and the 180 um
+southwest column, four lanes and three channels of at most 40 um must fill it.
+A lane of 1,118 sites (514.28 um with two 2.76 um margins) leaves channels of
+30.4 um. Its height follows from release 1.0's routed cell area, 52,487 um2,
+at 48% over a core 508.76 um wide: 214.88 um, or 79 rows, and a lane of
+514.28 x 220.32 um. That area lies at 48.01% of the core, and half a row is
+48 x 1.36 / 214.88 = 0.30 point, so the routed lane must lie between 47.70%
+and 48.30%.
+
+The 474 ports stay on the north edge on met2, 1.07 um apart against a track
+pitch of 0.46 um, in the base lane's order with ``clk`` at the west end. Every
+lane takes the whole broadcast and returns its own products and results, so
+the same order serves a lane whether it is placed unmirrored (R0) or mirrored
+east to west (MY). Lanes 0 and 2 are mirrored. Their clock pins then face the
+clock pins of lanes 1 and 3 across the channels between lanes 0 and 1 and
+between lanes 2 and 3, 30 um apart, so the top's tree reaches the four lane
+pins at two points, about 0.7 mm and 1.8 mm east of the clock pin, instead of
+four points spread over 1.6 mm. A clock pin at the middle of the edge would
+keep four points, and any other end leaves a lane pin at the die's east edge.
+The mirrored lanes' control pins also meet at those channels, which made the
+channel between lanes 0 and 1 one of the spots that overflowed in trials C1
+and C2 (section 12.1).
+
+The narrower lane packs its logic more tightly. One met2 edge near its centre
+was a track over after repair in trial C1, so the compact lane keeps a
+quarter of met2 in reserve for global routing instead of 0.3.
+
+12.4 Lane port budgets
+----------------------
+
+The budgets are derived again from the compact floorplan, with the repeater
+figures of section 7.2 (about 1.0 ns/mm on met3 at ss). Each must hold for
+the lane in all four places, mirrored or not, so each is taken at the lane
+pin that lies farthest from the top's logic at the other end.
+
+* Operands: the broadcast registers lie at the spine's west end, about 0.5 mm
+  from the core edge in the placed top (run C4), and the farthest operand pin
+  is lane 3's, about 1.8 mm from them, against 2.4 mm in release 1.0. The
+  broadcast needs 0.5 ns of clock to output, 1.8 ns of route and 0.2 ns for
+  the taps, about 2.7 ns with OCV. The budget of 5.5 ns stands, with more
+  margin on the top's side.
+* Products: the placer puts the DP tree's first stage east of the centre,
+  over lane 3 at about x = 1.85 mm (run C4). The farthest product pins are
+  then lane 0's, mirrored to its west end, about 1.6 mm west of it, against
+  1.25 mm from lane 3 in release 1.0. The extra 0.35 mm costs about 0.35 ns
+  of the 9.5 ns budget's share of the top, which had 0.4 ns in hand at the
+  first placement of release 1.0 before skew. The budget stands, and the flat
+  timing check judges the path across both levels.
+* Results, reset and scan: the results go north to the write-back and the
+  register macros over the same or shorter distances, and the reset and scan
+  pins reach the lanes over the spine from the southwest column. Their
+  budgets stand.
+
+The values are therefore those of release 1.0. They stand in the compact
+variant's own file, which the lane's constraints read, and the sign-off of the
+compact lane holds the same budgets.
+
+12.5 Top
+--------
+
+The north band keeps release 1.0's register block, its orientations and its
+channels, with the instruction macros east of it. The output buffer sits in
+the east strip beside the instruction macros, and the result pins (``out_*``)
+are on the east edge between 600 and 1,100 um, beside it. The vertex input
+pins stay on the west edge, at the spine's height (240 to 580 um). The spine
+keeps its order from west to east: input buffer and operand registers,
+broadcast, and the DP tree, which the placer puts east of the centre, over
+lane 3 (section 12.4). The southwest column keeps the clock,
+reset, scan and AHB pins, the AHB slave and the synchronizers.
+
+The placer filled the register block's column channels, whose mouths onto the
+short spine then overflowed after repair (trial C1). The two column channels,
+between the register columns and between the register block and the
+instruction macros, carry soft blockages from the lower register row to the
+upper row's top edge, which keep the placer out and leave room for the
+drivers placed beside the macro pins. Global routing takes every layer whole,
+met1 included, because the last two edges over capacity in trial C2 were
+horizontal and one track over.
+
+The buffers at the memories' read data pins and the drivers at their address
+and mask pins are locked where placement left them before the clock tree is
+built, because the tree stage's legalization carried one of them 110 um from
+its pin in run C12, over the pin's 27.6 fF load limit. Each chip select and
+write enable whose net also reaches another memory gets a driver of its own
+beside the pin in the ECO stage, because a repair buffer that drove two write
+enables 750 um apart broke the antenna rule at the pin in run C12, which the
+layout session's own antenna check did not report.
+
+Spare cells keep their groups at both levels: 24 groups over the spine and
+two in the southwest column at the top, eight in the lane, about 1.5% of the
+cells. The power grid keeps its layers, widths and pitches, with the supply
+pins at the met5 strap ends on the west and east edges, and the 3% static
+drop is shared as before (2.0% top, 1.0% lane).
+
+12.6 Clock tree
+---------------
+
+The compact top keeps the tree builder's tree from the southwest pin, with
+the ECO stage's skew step, as in release 1.0. The planned trunk of section
+6.2 missed its aims in three attempts, because its routed nets were slower
+than the tree stage's estimates that it was balanced on and because its gate
+drivers reached leaves up to 1,100 um apart. The compact floorplan shortens
+the lanes' arms from about 2.1 mm to 0.7 and 1.8 mm (section 12.3), which the
+builder's tree takes without a trunk of its own.
+
+With release 1.0's leaf clusters of 40 sinks over 120 um, the builder made a
+tree of 14 levels in the compact outline, and the routed tree reached 5.389 ns
+at ss (run C3), over release 1.0's 5.161 ns. Clusters of 64 sinks over 160 um
+take 11 levels. Each leaf driver then takes the weakest of ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` that keeps its sinks at 0.18 ns at ss by the
+placement estimate, because a ``clkbuf_16`` at every leaf spent 4.5 of the
+top's 5.2 mW of clock power (run C4).
+
+The compact variant extracts its routed DEF in OpenROAD for the ECO and finish
+stages, as sign-off does. The layout session's own extraction agreed with
+sign-off's within 1% over all nets but gave some clock nets 30 to 46% less
+capacitance, which hid a hold miss at ff (run C4). On sign-off's extraction
+the routed tree parts by about 0.78 ns at ss. The ECO stage's skew step then
+delays each leaf net whose pins come more than 0.60 ns before the latest pin
+at ss or 0.17 ns before the latest early arrival at ff, because the skew at
+ff binds the release: the branches part by other amounts at the two corners.
+A leaf net first takes a weaker driver, as long as its pins see at most 0.20
+ns at ss, and otherwise gets the weakest buffer within that slew in front of
+its early pins, over up to six rounds. A ``clkbuf_8`` for every net left up
+to 498 register clock pins over the 150 ps limit at tt (run C9), and a
+``clkbuf_16`` for every net took the power over release 1.0's (run C10).
+Hold is repaired to 0.08 ns at the top and 0.13 ns in the lane, so that the
+flat and sign-off hold at ff stay above release 1.0's. The lane needs the
+larger margin because the flow's session times both corners at once against
+one reference register for the port budgets and read its worst hold paths,
+operand inputs into clock-gated registers, about 0.04 ns better than
+sign-off (runs C4 and C12). Run C14 gave 4.958 ns of insertion at ss, skew of
+0.593 ns at ss and 0.192 ns at ff, and 4.46 mW of clock power.
+
+12.7 Variants
+-------------
+
+The make variable ``VARIANT`` chooses the layout, ``base`` or ``compact``, and
+each variant builds in a folder of its own (``build/base``, ``build/compact``).
+Everything that the floorplan decides is in the variant's own files under
+``variants/``: the die and lane outlines, the lane's pin order and ``clk``
+position, the lanes' orientations, the macros' channels, the pin regions, the
+values of the lane's port budgets (which the lane's constraints read by the
+variant's name), the lane's sign-off modes and port budgets, the floorplan
+check's targets, and every stage setting that differs from the shared ones.
+The RTL, the testbench, the constraints by mode, the flow scripts and the
+checks are shared. The variant's settings file sources the shared settings
+first.
+
+``base`` rebuilds layout R9 exactly. ``make base-rebuild`` builds it and
+compares the synthesized and routed netlists and the routed DEFs of both
+levels with R9's checksums, which ``make base-record`` wrote once from R9's
+build. Both variants' sign-off configurations include the same locked
+limits. The compact ones add the goals ``die_area_um2`` at most 3,677,782
+um2, ``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release
+1.0's figures). ``base`` stays the default until release 2.0 is made.
+
+12.8 Release 2.0 targets
+------------------------
+
+Release 2.0 must meet every limit of this specification, with SIGNOFF PASS at
+both levels and every own check passing in one ``make signoff`` from a clean
+checkout, and with margins no smaller than release 1.0's. The targets are
+listed below, each compared with release 1.0's figure at the precision that
+run RS4 recorded.
+
+==========================================  ==========================  ================
+Figure                                      Release 1.0 (RS4)           Release 2.0
+==========================================  ==========================  ================
+``clk`` setup at ss, flat                   +0.256 ns                   at least that
+``clk`` hold at ff, flat                    +0.076 ns                   at least that
+``hclk`` port hold at ff, flat              +0.067 ns                   at least that
+Hold at ff in sign-off, top                 +0.058504 ns                at least that
+Hold at ff in sign-off, lane                +0.081346 ns                at least that
+Core clock insertion at ss                  5.161 ns                    at most that
+Core clock skew at ss                       0.625 ns                    at most that
+Core clock skew at ff                       0.214 ns                    at most that
+Power at tt in the workload                 77.1847 mW                  at most that
+Clock power                                 5.71119 mW                  at most that
+Die area                                    4,860,000 um2               at most 3,700,000
+==========================================  ==========================  ================
+
+``make release-2-targets`` compares a build with this table, prints each
+figure beside its target, and fails on a miss or on a figure that it cannot
+read. It is kept apart from ``make signoff``, whose bars stay this
+specification's. On layout R9 it fails on the die area alone.

@@ -12,7 +12,13 @@ derates and the uncertainty of the constraints, in ns. Figures at placement
 use ideal clocks and placement parasitics. Figures at a memory pin rest on the
 typical-only memory view and are estimates. Area is the standard-cell area in
 um2 (macros and lanes at the top not included). The records named in the last
-column give the cause and the fix.
+column give the cause and the fix. Rows marked "flat" give the flat timing
+check's ``clk`` figures across both levels. The planned clock tree attempts
+CT1 and CT2 kept no timing figure beyond the ECO stage's reading of CT1, and
+they were routed with an overflowing edge allowed. Runs B1 to B3 rebuilt the
+base variant to layout R9's checksums, and runs C1 to C14 are the compact
+variant's; C6 to C11 were judged by the clock tree and power checks alone
+(compact records).
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +254,183 @@ column give the cause and the fix.
      - 0
      - 242,018
      - closure
+   * - CT1
+     - top
+     - routed
+     - +0.356
+     -
+     - +0.072
+     - 1, allowed
+     -
+     -
+     - clock tree 1.1
+   * - CT2
+     - top
+     - routed
+     -
+     -
+     -
+     - allowed
+     -
+     -
+     - clock tree 1.1
+   * - CT3
+     - top
+     - final
+     - +0.270
+     - 0
+     - +0.068
+     - 0
+     -
+     -
+     - clock tree 1.1
+   * - B1
+     - both
+     - rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact
+   * - C1
+     - lane
+     - global route
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - compact
+   * - C1
+     - top
+     - global route
+     - -1.260
+     - -39.749
+     -
+     - 3
+     -
+     -
+     - compact
+   * - C2
+     - top
+     - global route
+     - -1.260
+     - -24.134
+     -
+     - 2
+     -
+     -
+     - compact
+   * - C3
+     - top
+     - final, flat
+     - +0.525
+     - 0
+     - +0.115
+     - 0
+     - 0
+     -
+     - compact
+   * - C4
+     - lane
+     - sign-off
+     - +0.686
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 50,433
+     - compact
+   * - C4
+     - top
+     - sign-off
+     - +0.731
+     - 0
+     - -0.019
+     - 0
+     - 0
+     - 240,768
+     - compact
+   * - C5
+     - top
+     - final, flat
+     - +0.505
+     - 0
+     - +0.141
+     - 0
+     -
+     -
+     - compact
+   * - B2
+     - both
+     - rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact
+   * - C12
+     - top
+     - final, flat
+     - +0.685
+     - 0
+     - +0.139
+     - 0
+     -
+     -
+     - compact
+   * - C12
+     - lane
+     - sign-off
+     - +0.684
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 50,437
+     - compact
+   * - C12
+     - top
+     - sign-off
+     - +0.729
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 255,077
+     - compact
+   * - C13
+     - top
+     - final, flat
+     - +0.436
+     - 0
+     - +0.122
+     - 0
+     -
+     -
+     - compact
+   * - B3
+     - both
+     - rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact
+   * - C14
+     - top
+     - final, flat
+     - +0.407
+     - 0
+     - +0.082
+     - 0
+     -
+     -
+     - compact
