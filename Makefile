@@ -12,13 +12,13 @@ SHELL        := /bin/bash
 # same layout.
 THREADS      ?= 8
 
-# The layout variant: base, release 1.0's floorplan (layout R9), or compact,
-# the smaller outline of release 2.0. Each builds in a folder of its own, and
-# what its floorplan decides lies in variants/NAME: the die, the lanes'
-# outline, orientations and pins, the macros' channels, the values of the
-# lane's port budgets and the floorplan check's targets.
+# The layout variant: compact, the outline of release 2.0 (the default), or
+# base, release 1.0's floorplan (layout R9). Each builds in a folder of its
+# own, and what its floorplan decides lies in variants/NAME: the die, the
+# lanes' outline, orientations and pins, the macros' channels, the values of
+# the lane's port budgets and the floorplan check's targets.
 VARIANTS     := base compact
-VARIANT      ?= base
+VARIANT      ?= compact
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
 endif

@@ -16,6 +16,23 @@ vsu,setup_slack_ns,0.435285
 vsu,synth_cells,15559
 vsu,timed_endpoints,19181
 vsu,wire_length_um,3.47688e+06
+vsu-compact,bench_slot_cycles,2
+vsu-compact,bench_steady_end_ns,143322
+vsu-compact,bench_steady_start_ns,33498.2
+vsu-compact,bench_vertex_cycles,10
+vsu-compact,cell_area_um2,240980
+vsu-compact,core_area_um2,3.59747e+06
+vsu-compact,die_area_um2,3.67778e+06
+vsu-compact,excepted_endpoints,339
+vsu-compact,exceptions,13
+vsu-compact,hold_slack_ns,0.082861
+vsu-compact,max_delays_ns,57
+vsu-compact,period_ns,12
+vsu-compact,power_mw,76.365
+vsu-compact,setup_slack_ns,0.387213
+vsu-compact,synth_cells,15554
+vsu-compact,timed_endpoints,19181
+vsu-compact,wire_length_um,3.35577e+06
 vsu_lane,bench_slot_cycles,2
 vsu_lane,bench_steady_end_ns,143322
 vsu_lane,bench_steady_start_ns,33498.2
@@ -32,3 +49,19 @@ vsu_lane,setup_slack_ns,0.77847
 vsu_lane,synth_cells,4820
 vsu_lane,timed_endpoints,2374
 vsu_lane,wire_length_um,175305
+vsu_lane-compact,bench_slot_cycles,2
+vsu_lane-compact,bench_steady_end_ns,143322
+vsu_lane-compact,bench_steady_start_ns,33498.2
+vsu_lane-compact,bench_vertex_cycles,10
+vsu_lane-compact,cell_area_um2,50487.2
+vsu_lane-compact,core_area_um2,109322
+vsu_lane-compact,die_area_um2,113306
+vsu_lane-compact,excepted_endpoints,0
+vsu_lane-compact,exceptions,4
+vsu_lane-compact,hold_slack_ns,0.088384
+vsu_lane-compact,period_ns,12
+vsu_lane-compact,power_mw,1.84595
+vsu_lane-compact,setup_slack_ns,0.679637
+vsu_lane-compact,synth_cells,4820
+vsu_lane-compact,timed_endpoints,2374
+vsu_lane-compact,wire_length_um,173906
