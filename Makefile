@@ -837,6 +837,11 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb scripts/stream_gds.py $$($(1)_GDS
 	    --pin-layers $(PIN_LAYERS) --min-holes $(MIN_HOLES) --out $$@ > $$($(1)_DIR)/logs/8_gds.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/logs/8_gds.log; exit 1; }
 
+$$($(1)_DIR)/$(1)_clock.png: $$($(1)_DIR)/final.odb scripts/picture_clock.tcl
+	PICTURE_DEF=$$($(1)_DIR)/final.def PICTURE_PNG=$$@ PICTURE_MACRO_LEF="$$($(1)_LATE_LEF)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_init -no_splash scripts/picture_clock.tcl \
+	    > $$($(1)_DIR)/logs/picture_clock.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/picture_clock.log; exit 1; }
+
 $$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/final.odb scripts/picture_routed.tcl
 	PICTURE_DEF=$$($(1)_DIR)/final.def PICTURE_PNG=$$@ PICTURE_MACRO_LEF="$$($(1)_LATE_LEF)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_init -no_splash scripts/picture_routed.tcl \
@@ -1063,9 +1068,10 @@ top-gds:         $(TOP_DIR)/final.gds
 
 gds:             lane-gds top-gds
 routed-picture:  $(LANE_DIR)/$(LANE)_routed.png $(TOP_DIR)/$(TOP)_routed.png
+clock-picture:   $(TOP_DIR)/$(TOP)_clock.png
 
 .PHONY: lane-cts lane-route lane-eco top-eco lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
-        gds views routed-picture
+        gds views routed-picture clock-picture
 
 # ------------------------------------------------------------------------------
 # Sign-off
