@@ -269,7 +269,7 @@ the compact records (C1 and later).
        outlines meet, and the compact sign-off adds a goal at the derived
        area.
      - Trials C1 to C3 (C3: no overflow after repair, +0.471 ns at ss). The
-       compact top's ``die_area_um2`` goal (at most 3,677,782 um2) and the
+       compact top's ``die_area_um2`` goal (at most 3,677,782.36 um2) and the
        floorplan check's outline target, in CI.
    * - 5.19
      - Lane port budgets of the compact floorplan in a shared SDC, mirrored
@@ -284,7 +284,8 @@ the compact records (C1 and later).
        make target rebuilds ``base`` and compares its routed DEFs and the
        netlists of both levels with R9's recorded checksums.
      - ``make base-rebuild`` from a clean checkout before the compact work
-       changed shared scripts (run B1) and again later (run B2). The
+       changed shared scripts (run B1), after each set of shared changes
+       (runs B2 and B3) and on the release 2.0 commit (run B4). The
        floorplan check of each variant in CI.
    * - 5.20
      - Only die area and power were goals, and the own scripts judge the
@@ -296,7 +297,8 @@ the compact records (C1 and later).
        its target and fails on a miss or a missing figure. It stays apart
        from ``make signoff``.
      - The comparison on layout R9, where it fails on the die area alone
-       (release 2.0 comparison record of R9), and on each compact build.
+       (release 2.0 comparison record of R9), and on the release build of
+       run RS6, where it meets all 12 targets.
    * - 5.21
      - A cap of 3.6 mm2 left no slack: a 960 um north band, a 350 um spine,
        a 222 um lane and 10 um margins give about 3.61 mm2, and R9's 65 um

@@ -6,8 +6,10 @@
 Chongqing-VSU integration notes
 ===============================
 
-Chongqing-VSU is delivered as one hard block, ``vsu``, of 2,700 x 1,800 um in
-sky130 (sky130_fd_sc_hd and sky130_sram_macros). Its core runs on ``clk`` at
+Chongqing-VSU is delivered as one hard block, ``vsu``, in sky130
+(sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in release
+2.0 (section 11) and 2,700 x 1,800 um in release 1.0, which the sections
+before section 11 describe. Its core runs on ``clk`` at
 83.3 MHz and its AHB-Lite port on ``hclk`` at 50 MHz. The block contains six
 SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
 routes on met1 to met5 and is supplied at the ends of its met5 straps on the
@@ -769,7 +771,85 @@ and the flat hold at ff (+0.067 ns, from ``ahb_haddr`` into the AHB slave)
 pass no memory. The memory power in both the sign-off figure and the drop
 reports is the specification's stated figure, not a measurement.
 
-11 Known limits
+11 Compact layout of release 2.0
+================================
+
+Release 2.0 is the same block laid out in the compact variant (Chongqing-VSU
+specification, section 12). Its ports, pin layers, resets, budgets at the
+top's ports, constraint sets and scan chains are those of the sections above.
+What differs is listed here, from the compact layout that sign-off run RS6
+built and signed off (commit 01ee7e9). The views are written to
+``build/compact/views/`` by ``make views``, with the same files and reports
+as section 2.
+
+11.1 Outline and pins
+---------------------
+
+The block is 2,348.76 x 1,565.84 um (3,677,782 um2), with the core from
+(10.12, 10.88) to (2338.64, 1555.84) um. The signal pins are placed as listed
+below. The supply pins are the ends of the met5 straps on the west and east
+edges, as in section 4.
+
+=========  ======  ==========================================  ===================
+Edge       Layer   Pins                                        Span (um)
+=========  ======  ==========================================  ===================
+west       met3    ``in_*`` (139 pins)                         y 241.06 to 542.98
+east       met3    ``out_*`` (142 pins)                        y 600.10 to 791.86
+south      met2    ``ahb_*`` (113 pins)                        x 15.41 to 184.69
+west       met3    ``clk``, ``hclk``, resets, scan and test    y 15.30 to 149.94
+=========  ======  ==========================================  ===================
+
+``clk`` stays at 149.94 um above the southwest corner and ``hclk`` at 148.58
+um, as in section 3.2. The result pins moved north to the east strip beside
+the instruction macros, where the output buffer lies.
+
+11.2 Lane
+---------
+
+The lane's abstract is 514.28 x 220.32 um, with its 474 ports on met2 along
+the north edge in the order of section 3.3 and ``clk`` at x = 3.91 um, its
+west end. Lanes 0 and 2 are mirrored east to west, so that their clock pins
+lie at their east ends, facing those of lanes 1 and 3. The placements are
+listed below.
+
+===============  ======================  ===========  ========================
+Instance         Origin (um)             Orientation  ``clk`` pin (um)
+===============  ======================  ===========  ========================
+``u_lane0``      (189.98, 10.88)         MY (FN)      (700.35, 230.70)
+``u_lane1``      (734.62, 10.88)         N            (738.53, 230.70)
+``u_lane2``      (1279.26, 10.88)        MY (FN)      (1789.63, 230.70)
+``u_lane3``      (1823.90, 10.88)        N            (1827.81, 230.70)
+===============  ======================  ===========  ========================
+
+The lane's port budgets are those of section 6.4. Inside the lane, ``clk``
+reaches the 553 flops in 1.596 to 1.746 ns at ss (mean 1.637 ns).
+
+11.3 Clock
+----------
+
+The insertion and skew of ``clk`` that the SoC's clock spine sees are listed
+below. The own clock tree check links the lanes flat on sign-off's extraction
+and applies the late derate.
+
+===========================================  ===============  ===============  ======================
+Figure                                       ss_100C_1v60     ff_n40C_1v95     Source
+===========================================  ===============  ===============  ======================
+mean at the top's registers                  4.347 ns                          sign-off, RS6
+top's 3,426 flops and clock gates            4.365 to         1.586 to         own clock tree check
+                                             4.958 ns         1.778 ns
+memory clock pins                            4.476 to         1.606 to         own clock tree check
+                                             4.691 ns         1.724 ns
+lane flops                                   4.461 to         1.609 to         own clock tree check
+                                             4.653 ns         1.691 ns
+skew across top and lanes                    0.593 ns         0.192 ns         own clock tree check
+===========================================  ===============  ===============  ======================
+
+The top's clock network draws 4.46 mW on the sign-off workload at tt, and each
+lane's tree 0.44 mW, about 6.2 mW in all. The register clock pins see at most
+146 ps of slew at tt. The ECO stage's skew step delays leaf nets against 0.60
+ns at ss and 0.17 ns of early arrival at ff (specification, section 12.6).
+
+12 Known limits
 ===============
 
 The known limits of the hand-off are listed below.

@@ -946,9 +946,10 @@ first.
 compares the synthesized and routed netlists and the routed DEFs of both
 levels with R9's checksums, which ``make base-record`` wrote once from R9's
 build. Both variants' sign-off configurations include the same locked
-limits. The compact ones add the goals ``die_area_um2`` at most 3,677,782
+limits. The compact ones add the goals ``die_area_um2`` at most 3,677,782.36
 um2, ``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release
-1.0's figures). ``base`` stays the default until release 2.0 is made.
+1.0's figures). ``base`` was the default until release 2.0 was made, and the
+commit that made it made ``compact`` the default.
 
 12.8 Release 2.0 targets
 ------------------------

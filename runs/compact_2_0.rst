@@ -22,13 +22,14 @@ checks on the finished layout. The sign-off power check was run on its own
 lanes' own power out of its total, so the totals below add the lane's
 sign-off figure (1.845 mW) four times.
 
-B1 to B3
+B1 to B4
 ========
 
 ``make base-rebuild`` from a clean checkout, with the variants in place but
 before any compact change to a shared script (B1, commit e71add2), after the
 extraction, ECO, tree and floorplan options were added (B2, commit 7bdc2ff),
-and after the memory pin options (B3, commit c3c8c6d). Both rebuilt the synthesized and routed netlists and the routed
+after the memory pin options (B3, commit c3c8c6d), and on the release 2.0
+commit (B4, commit 01ee7e9). Both rebuilt the synthesized and routed netlists and the routed
 DEFs of both levels to layout R9's checksums::
 
     base-rebuild: vsu/final.def: OK
@@ -198,3 +199,31 @@ Not checked
 C5 to C12 had no whole sign-off run. The clock-pin slew of C5 to C12 is the
 project's own reading of the register clock pins on the OpenROAD extraction,
 which matched sign-off's on C4 (149.57 ps at ``u_operand.injected[60]``).
+
+RS5 and RS6: release 2.0
+========================
+
+*RS5.* One ``make signoff`` of C14 from a clean checkout of c3c8c6d with
+``VARIANT=compact SIGNOFF_OPTIONS=--record``: SIGNOFF PASS for
+``vsu_lane-compact`` (27 checks, record written) and ``vsu-compact`` (30
+checks, record written), and every own check passed. Its recorded figures
+went into ``runs/signoff.csv`` with the commit that made ``compact`` the
+default (01ee7e9).
+
+*RS6.* One ``make signoff`` from a clean checkout of 01ee7e9, the release
+commit: the same routed DEFs and netlist as RS5, SIGNOFF PASS for the lane
+(28 checks) and the top (31 checks) with their records compared, and every
+own check passed (clock tree and flat timing at every corner and mode, lane
+utilization 47.85%, scan shift through every chain, the reset simulation,
+six threads and the hand-off check). ``make release-2-targets`` on that build
+met all 12 targets (release 2.0 comparison record of RS6)::
+
+    insertion_ss                             4.958             <= 5.161  met
+    skew_ff                                  0.192             <= 0.214  met
+    release targets: pass, all 12 met
+
+RS6 took 23 minutes on eight threads. On that build, ``signoff run
+signoff/compact/vsu_lane.toml --release`` and ``signoff run
+signoff/compact/vsu.toml --release`` gave SIGNOFF PASS (28 and 31 checks), and
+``make base-rebuild`` on the same commit (run B4) rebuilt layout R9 exactly.
+

@@ -434,3 +434,53 @@ variant's; C6 to C11 were judged by the clock tree and power checks alone
      -
      -
      - compact
+   * - RS5
+     - lane
+     - sign-off
+     - +0.680
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 50,487
+     - compact
+   * - RS5
+     - top
+     - sign-off
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - compact
+   * - RS6
+     - lane
+     - sign-off
+     - +0.680
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 50,487
+     - compact
+   * - RS6
+     - top
+     - sign-off
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - compact
+   * - B4
+     - both
+     - rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact
