@@ -29,8 +29,8 @@ B1 to B4
 before any compact change to a shared script (B1, commit e71add2), after the
 extraction, ECO, tree and floorplan options were added (B2, commit 7bdc2ff),
 after the memory pin options (B3, commit c3c8c6d), and on the release 2.0
-commit (B4, commit 01ee7e9). Both rebuilt the synthesized and routed netlists and the routed
-DEFs of both levels to layout R9's checksums::
+commit (B4, commit 01ee7e9). Each rebuilt the synthesized and routed
+netlists and the routed DEFs of both levels to layout R9's checksums::
 
     base-rebuild: vsu/final.def: OK
     base-rebuild: pass, build/base is layout R9
