@@ -227,3 +227,13 @@ signoff/compact/vsu_lane.toml --release`` and ``signoff run
 signoff/compact/vsu.toml --release`` gave SIGNOFF PASS (28 and 31 checks), and
 ``make base-rebuild`` on the same commit (run B4) rebuilt layout R9 exactly.
 
+RS7: the base variant on main
+=============================
+
+One ``make VARIANT=base signoff`` from a clean checkout of f5f92ba, with the
+base variant's sign-off configurations as they now read (lane modes and
+budgets from the variant's file, files under ``build/base``): it rebuilt
+layout R9 (the six checksums equal), gave SIGNOFF PASS for ``vsu_lane`` (28
+checks) and ``vsu`` (31 checks) with their records compared, and every own
+check passed. It took 25 minutes on eight threads.
+

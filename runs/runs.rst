@@ -484,3 +484,23 @@ variant's; C6 to C11 were judged by the clock tree and power checks alone
      -
      -
      - compact
+   * - RS7
+     - lane
+     - sign-off, base
+     - +0.778
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 50,631
+     - compact
+   * - RS7
+     - top
+     - sign-off, base
+     - +0.435
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 242,018
+     - compact
