@@ -1091,6 +1091,9 @@ clock-picture:   $(TOP_DIR)/$(TOP)_clock.png
 .PHONY: lane-cts lane-route lane-eco top-eco lane-finish lane-gds lane-views top-cts top-route top-finish top-gds top-views \
         gds views routed-picture clock-picture
 
+# Change request 1 on release 2.0
+include eco/cr1/change.mk
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
