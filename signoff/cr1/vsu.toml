@@ -78,3 +78,25 @@ max    = 77.2
 [[goal]]
 figure = "clock_power_mw"
 max    = 5.711
+
+# ------------------------------------------------------------------------------
+# Change in metal
+# ------------------------------------------------------------------------------
+
+# Everything but the wiring of the changed nets stays as released: cells,
+# places, fill, clock tree, pins and outline, and every metal and via layer.
+# The exceptions are the nets whose pins the change moved, each routed again:
+#   ahb_hprot[1]       the privilege bit, now into spare_24_1 (inv_2)
+#   net4966            ahb_haddr[0]'s buffer, now into spare_24_5 (mux2_2) in place of the word check
+#   net5020            ahb_hwrite's buffer, tapped by spare_24_3 (nand2_2)
+#   cr1_hprot_n        new, spare_24_1 to spare_24_3
+#   cr1_write_allowed  new, spare_24_3 to spare_24_5's select
+#   cr1_haddr0         new, spare_24_5 to the word check _13681_
+#   spare_24_low       the used group's low tie, which left the three used cells
+#   spare_24_high      the used group's high tie, new, into spare_24_5's A0
+[frozen]
+start  = "build/compact/vsu/final.def"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+except = ["ahb_hprot[1]", "net4966", "net5020", "cr1_hprot_n", "cr1_write_allowed", "cr1_haddr0", "spare_24_low", "spare_24_high"]
+reason = "change request 1 joins spare cells of group 24 into the slave's word check; ahb_hprot[1] gains its spare inverter, the buffered ahb_haddr[0] and ahb_hwrite nets gain the spare mux and nand, three new nets join the spares and the word check, and the group's low tie loses the used inputs while its high tie feeds the mux; these nets alone are routed again"
