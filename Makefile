@@ -463,7 +463,7 @@ $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 # folder, so that a run of the flow can't change the files under a check.
 CHECK_STAGE  ?= final
 CHECK_BUILD  ?= $(BUILD)
-CHECK_DIR    := $(BUILD)/checks
+CHECK_DIR    ?= $(BUILD)/checks
 CHECK_LOGS   := $(CHECK_DIR)/logs
 STA_EXE      ?= sta
 
@@ -502,7 +502,9 @@ CHECK_SPEF := $(if $(filter place,$(CHECK_STAGE)),$(call check_spef,$(LANE)) $(c
 
 # Both resets from X on the RTL and the netlists, then each reset alone from
 # random start states. The testbench prints PASS only when it reached its end.
+# CHECK_RTL can name a patched copy of the RTL.
 RESET_SEEDS ?= 1 2 3
+CHECK_RTL   ?= $(TOP_RTL)
 
 # $(call reset_files,NAME,SOURCES)
 define reset_files
@@ -522,7 +524,7 @@ $(call $(5),$(CHECK_DIR)/reset/$(1).f,vsu_reset_tb,$(4),$(CHECK_LOGS)/reset_$(1)
 endef
 
 check-reset: tb/vsu_reset_tb.sv $(MACRO_MODELS)
-	$(call reset_files,rtl,$(TOP_RTL))
+	$(call reset_files,rtl,$(CHECK_RTL))
 	$(call reset_run,rtl_both,rtl,both,1,simulate_cells)
 	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_core_$(seed),rtl,core,$(seed),simulate_random_start))
 	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_fabric_$(seed),rtl,fabric,$(seed),simulate_random_start))
@@ -574,13 +576,16 @@ CLOCK_MAX_SKEW      ?= 0.7
 
 CHECK_SDC_DIR ?= constraints
 
+# Ports whose worst setup and hold paths the flat timing lists apart
+CHECK_PORTS   ?=
+
 # $(call flat_env,CORNER,MODE)
 flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(CHECK_SDC_DIR)/$(TOP)_$(2).sdc \
     FLAT_LIBERTY="$(CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBERTY)" \
     FLAT_TOP_NETLIST=$(call check_netlist,$(TOP)) FLAT_LANE_NETLIST=$(call check_netlist,$(LANE)) \
     FLAT_TOP_SPEF=$(call check_spef,$(TOP),$(1)) FLAT_LANE_SPEF=$(call check_spef,$(LANE),$(1)) \
     FLAT_PARASITICS=$(CHECK_PARASITICS) FLAT_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
-    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW)
+    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) FLAT_PORTS="$(CHECK_PORTS)"
 
 # Every corner and mode runs in a session of its own, and the target fails
 # after all of them if any failed.
@@ -1100,16 +1105,18 @@ include eco/cr1/change.mk
 
 # Both levels from the committed files to GDS and views, then the sign-off
 # command on the lane and on the top, one run at a time, and the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# own checks, and the same for change request 1 on the compact variant.
+# Every step runs, and the target fails if any of them failed.
 # SIGNOFF_OPTIONS passes options to both runs, such as --record to renew the
 # recorded figures from this run.
 SIGNOFF_OPTIONS ?=
 
-signoff: gds views
+signoff: gds views $(CR1_BUILT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIGS)/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(SIGNOFF_CONFIGS)/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(CR1_SIGNOFF) \
 	exit $$status
 
 .PHONY: signoff

@@ -696,15 +696,18 @@ released design stays as it is. The rules are the following:
   change there, with the spare cells (section 5.5) wherever the change can be
   made in metal alone, and routes it incrementally as the ECO stage does.
 * The change has its own sign-off configuration and make targets. The
-  configuration includes the same locked limits, names the patched netlist
-  for equivalence, and holds a ``[frozen]`` table whose start is the released
-  database. The table keeps the ports, pins, pin order and outline, and for a
-  metal-only change also the base layers, with the changed metal and via
-  layers listed and the used spare cells named as exceptions, each with its
-  reason.
+  configuration includes the same locked limits, names the patched copy's
+  files in a design file of its own, takes the synthesis of the patched RTL
+  as the netlist for equivalence, and holds a ``[frozen]`` table whose start
+  is the released routed DEF. The table names what must stay unchanged. It
+  keeps the ports, pins, pin order and outline, and for a metal-only change
+  also the placement, the base layers and the clock tree. Its layers are
+  every metal and via layer, all held, and its exceptions are exactly the
+  nets that the change routes again (the changed nets and the tie nets of
+  the used spare groups), each with its reason. A used spare cell is no
+  exception, since a metal-only change moves no cell.
 
-No change request exists yet, so ``eco/`` holds no patch and no change
-configuration.
+Change request 1 (section 13) is the first change made this way.
 
 12 Compact derivative
 =====================

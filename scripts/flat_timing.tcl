@@ -79,6 +79,28 @@ if {$slack eq ""} {
     puts [format "%s: hclk port hold %8.3f ns at %s" $check $slack $endpoint]
 }
 
+# Ports whose paths are listed on their own, such as those of a change
+if {[info exists ::env(FLAT_PORTS)]} {
+    foreach port $::env(FLAT_PORTS) {
+        if {[llength [get_ports -quiet $port]] != 1} {
+            puts "$check: FAIL no port $port"
+            incr failures
+            continue
+        }
+        foreach {side name} {max setup min hold} {
+            lassign [worst_path_slack -path_delay $side -from [get_ports $port]] slack endpoint
+            if {$slack eq ""} {
+                puts "$check: FAIL no $name path from $port"
+                incr failures
+                continue
+            }
+            puts [format "%s: port %s %-5s %8.3f ns at %s" $check $port $name $slack $endpoint]
+        }
+        report_checks -path_delay min_max -from [get_ports $port] -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3
+    }
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 

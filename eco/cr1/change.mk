@@ -114,3 +114,126 @@ cr1-finish: $(CR1_TOP_DIR)/final.odb
 cr1-gds:    $(CR1_TOP_DIR)/final.gds
 
 .PHONY: cr1-finish cr1-gds
+
+# ------------------------------------------------------------------------------
+# Views of the changed top
+# ------------------------------------------------------------------------------
+
+# The same views as the released top's, one session a corner. The lane's are
+# release 2.0's, copied beside them.
+CR1_ROUTED  := $(CR1_TOP_DIR)/routed
+CR1_VIEWS   := $(CR1_ROUTED)/$(TOP).lef $(CR1_ROUTED)/$(TOP)_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(CR1_ROUTED)/$(TOP)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(CR1_ROUTED)/$(TOP)_$(mode).sdc)
+CR1_VIEW_ENV = FLOW_LEVEL=$(TOP) FLOW_THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) FLOW_SETTINGS=$($(TOP)_SETTINGS) \
+	FLOW_REPORTS=$(CR1_TOP_DIR)/reports FLOW_IN=$(CR1_TOP_DIR)/final.odb FLOW_SPEF=$(CR1_TOP_DIR)/spef
+
+$(CR1_VIEWS) &: $(CR1_TOP_DIR)/final.odb flow/views.tcl flow/sdc_view.tcl
+	@mkdir -p $(CR1_ROUTED)
+	$(foreach corner,$(VIEW_CORNERS),\
+	    $(CR1_VIEW_ENV) FLOW_ABSTRACT=$(CR1_ROUTED) KIT_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$(corner).lib \
+	    FLOW_MACRO_LIBERTY="$(call $(TOP)_corner_liberty,$(corner))" FLOW_CORNER=$(corner) \
+	    $(call layout,flow/views.tcl,$(CR1_TOP_DIR)/logs/8_views_$(corner).log) &&) true
+	$(foreach mode,$(VIEW_MODES),\
+	    $(CR1_VIEW_ENV) FLOW_MACRO_LIBERTY="$(call $(TOP)_corner_liberty,$(SLOW_CORNER))" \
+	    FLOW_MODE_SDC=constraints/$(TOP)_$(mode).sdc FLOW_MODE_OUT=$(CR1_ROUTED)/$(TOP)_$(mode).sdc \
+	    $(call layout,flow/sdc_view.tcl,$(CR1_TOP_DIR)/logs/8_sdc_$(mode).log) &&) true
+
+CR1_HAND_OFF := $(CR1_BUILD)/views
+
+cr1-views: $(CR1_VIEWS) $(CR1_TOP_DIR)/final.gds
+	rm -rf $(CR1_HAND_OFF) && mkdir -p $(CR1_HAND_OFF)/$(TOP) $(CR1_HAND_OFF)/$(LANE)
+	cp $(CR1_VIEWS) $(CR1_TOP_DIR)/final.gds $(CR1_HAND_OFF)/$(TOP)/
+	mv $(CR1_HAND_OFF)/$(TOP)/final.gds $(CR1_HAND_OFF)/$(TOP)/$(TOP).gds
+	cp $(CR1_TOP_DIR)/final.v $(CR1_HAND_OFF)/$(TOP)/$(TOP).v
+	$(foreach corner,$(VIEW_CORNERS),cp $(CR1_TOP_DIR)/spef/$(TOP)_$(corner).spef $(CR1_HAND_OFF)/$(TOP)/ &&) true
+	cp -r $(BUILD_ROOT)/compact/views/$(LANE)/. $(CR1_HAND_OFF)/$(LANE)/
+
+# ------------------------------------------------------------------------------
+# Checks of the change
+# ------------------------------------------------------------------------------
+
+# The project's own checks read a build folder with both levels, so the
+# change's folder links the released lane and copies the top's scan report,
+# whose chains the change keeps.
+$(CR1_BUILD)/$(LANE):
+	ln -sfn ../compact/$(LANE) $@
+
+$(CR1_TOP_DIR)/reports/scan_chains.rpt: $(CR1_START)/reports/scan_chains.rpt $(CR1_TOP_DIR)/final.odb
+	cp $< $@
+
+cr1-checks: $(CR1_BUILD)/$(LANE) $(CR1_TOP_DIR)/reports/scan_chains.rpt
+	$(MAKE) --no-print-directory -k CHECK_BUILD=$(CR1_BUILD) CHECK_DIR=$(CR1_BUILD)/checks \
+	    CHECK_RTL="$(CR1_RTL)" CHECK_PORTS=ahb_hprot[1] \
+	    check-reset check-scan check-clock-tree check-flat-timing cr1-user-mode
+
+# The new tests on the changed routed netlist, in gate-level simulation from X
+CR1_USER_MODE := $(CR1_BUILD)/checks/user_mode
+
+cr1-user-mode: $(CR1_TREE)/patched $(MACRO_MODELS)
+	@mkdir -p $(CR1_USER_MODE)
+	@for file in $(CR1_TOP_DIR)/final.v $(CR1_LANE)/final.v; do \
+	    [ -f $$file ] || { echo "cr1-user-mode: FAIL $$file: no such file"; exit 1; }; done
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
+	    $(CR1_LANE)/final.v $(CR1_TOP_DIR)/final.v $(CR1_TREE)/tb/vsu_tb.sv +test=user_mode +seed=9 \
+	    > $(CR1_USER_MODE)/files.f
+	$(call simulate_cells,$(CR1_USER_MODE)/files.f,vsu_tb,9,$(CR1_USER_MODE)/user_mode.log)
+	@grep -q '^BENCH PASS' $(CR1_USER_MODE)/user_mode.log \
+	    || { grep -m 5 '^BENCH FAIL' $(CR1_USER_MODE)/user_mode.log; echo "cr1-user-mode: FAIL"; exit 1; }
+	@echo "cr1-user-mode: pass on the changed routed netlist, $$(grep -m 1 '^run ' $(CR1_USER_MODE)/user_mode.log)"
+
+# Mutants of the changed logic, each caught by the user-mode run on the RTL.
+# Sign-off's draw over the whole design need not reach these few lines.
+CR1_MUTANTS := $(CR1_BUILD)/checks/mutants
+
+# $(call cr1_rtl_run,DIR,SLAVE): the user-mode run on the patched RTL with SLAVE
+define cr1_rtl_run
+printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
+    $(filter-out %/vsu_ahb_slave.v,$(CR1_RTL)) $(2) $(CR1_TREE)/tb/vsu_tb.sv +test=user_mode +seed=9 > $(1)/files.f; \
+( $(call simulate,$(1)/files.f,vsu_tb,9,$(1)/run.log) ) > /dev/null 2>&1 && grep -q '^BENCH PASS' $(1)/run.log
+endef
+
+cr1-mutants: $(CR1_TREE)/patched $(CR1_DIR)/mutants.txt $(MACRO_MODELS)
+	@rm -rf $(CR1_MUTANTS) && mkdir -p $(CR1_MUTANTS)/none
+	@$(call cr1_rtl_run,$(CR1_MUTANTS)/none,$(CR1_TREE)/rtl/vsu_ahb_slave.v) \
+	    || { echo "cr1-mutants: FAIL the user-mode run fails with no mutant, see $(CR1_MUTANTS)/none/run.log"; exit 1; }
+	@count=0; survivors=0; \
+	while IFS=$$'\t' read -r name expression; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    count=$$((count + 1)); dir=$(CR1_MUTANTS)/$$name; mkdir -p $$dir; \
+	    sed -e "$$expression" $(CR1_TREE)/rtl/vsu_ahb_slave.v > $$dir/vsu_ahb_slave.v || exit 1; \
+	    if cmp -s $$dir/vsu_ahb_slave.v $(CR1_TREE)/rtl/vsu_ahb_slave.v; then \
+	        echo "cr1-mutants: FAIL $$name changes nothing"; survivors=$$((survivors + 1)); \
+	    elif $(call cr1_rtl_run,$$dir,$$dir/vsu_ahb_slave.v); then \
+	        echo "cr1-mutants: FAIL $$name survives"; survivors=$$((survivors + 1)); \
+	    else \
+	        echo "cr1-mutants: $$name caught: $$(grep -m 1 -E 'BENCH FAIL|watchdog|rror' $$dir/run.log)"; \
+	    fi; \
+	done < $(CR1_DIR)/mutants.txt; \
+	[ $$count -gt 0 ] || { echo "cr1-mutants: FAIL no mutant in $(CR1_DIR)/mutants.txt"; exit 1; }; \
+	echo "cr1-mutants: $$((count - survivors)) of $$count caught"; \
+	[ $$survivors -eq 0 ]
+
+# GDS layers that differ between release 2.0 and the change, for the mask
+# order. A base layer that differs fails it.
+CR1_MASKS := $(CR1_BUILD)/reports/masks.rpt
+
+cr1-masks: $(CR1_START)/final.gds $(CR1_TOP_DIR)/final.gds scripts/mask_layers.py
+	@mkdir -p $(dir $(CR1_MASKS))
+	$(PYTHON_EXE) scripts/mask_layers.py --before $(CR1_START)/final.gds --after $(CR1_TOP_DIR)/final.gds \
+	    --map $(LAYER_MAP) --out $(CR1_MASKS)
+	@cat $(CR1_MASKS)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the change
+# ------------------------------------------------------------------------------
+
+# make signoff builds the change with the released levels, and runs its
+# sign-off and checks after theirs.
+ifeq ($(VARIANT),compact)
+CR1_BUILT   := cr1-synth cr1-gds cr1-views
+CR1_SIGNOFF := signoff run signoff/cr1/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
+               $(MAKE) --no-print-directory -k cr1-checks cr1-mutants cr1-masks || status=1;
+endif
+
+.PHONY: cr1-views cr1-checks cr1-user-mode cr1-mutants cr1-masks
