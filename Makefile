@@ -417,7 +417,8 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them.
-TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant)) \
+              cr1-function cr1-mutants cr1-frozen
 
 test:
 	@passed=0; failed=0; \

@@ -228,6 +228,14 @@ cr1-masks: $(CR1_START)/final.gds $(CR1_TOP_DIR)/final.gds scripts/mask_layers.p
 # Sign-off of the change
 # ------------------------------------------------------------------------------
 
+# In CI: the function checks of the patched copy, and the change's stage on
+# the released layout judged by sign-off's frozen and equivalence checks
+cr1-function: $(CR1_TREE)/patched
+	signoff run signoff/cr1/vsu.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/ci/cr1_function
+
+cr1-frozen: $(CR1_BUILD)/synth/netlist.v $(CR1_TOP_DIR)/final.odb
+	signoff run signoff/cr1/vsu.toml --only frozen,equiv --out $(BUILD_ROOT)/ci/cr1_frozen
+
 # make signoff builds the change with the released levels, and runs its
 # sign-off and checks after theirs.
 ifeq ($(VARIANT),compact)
@@ -236,4 +244,4 @@ CR1_SIGNOFF := signoff run signoff/cr1/vsu.toml $(SIGNOFF_OPTIONS) || status=1; 
                $(MAKE) --no-print-directory -k cr1-checks cr1-mutants cr1-masks || status=1;
 endif
 
-.PHONY: cr1-views cr1-checks cr1-user-mode cr1-mutants cr1-masks
+.PHONY: cr1-views cr1-checks cr1-user-mode cr1-mutants cr1-masks cr1-function cr1-frozen
