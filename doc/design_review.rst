@@ -308,3 +308,85 @@ the compact records (C1 and later).
        from R9's measured channels and the row and memory grids, with the
        spine the largest that fits under the cap (360.46 um).
      - The specification's derivation (section 12.1) and trials C1 to C3.
+
+4 Change request 1 findings
+===========================
+
+A review of change request 1 (specification, section 13) read the slave's
+RTL, the testbench's AHB driver, the port constraints, the spare cells of the
+released layout and sign-off's rules for ``[frozen]``, equivalence and ECOs.
+Its five findings are numbered as in the design review of the architecture,
+section 6 (findings 22 to 26). The runs named are those of the release 2.1
+record (E1 and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 6.22
+     - The testbench draws ``ahb_hprot`` at random for every transfer, so
+       with the change about half of its program, constant and register
+       writes get ERROR and every run fails in its first load.
+     - serious
+     - The testbench patch makes the existing traffic privileged
+       (``ahb_hprot[1]`` = 1, the other bits still random) and changes no
+       check or case. The new run ``user_mode`` sets the bit itself.
+     - The change's function checks (lock, design, bench, coverage and
+       mutants of the patched copy) in CI and in run E2. ``make
+       cr1-mutants``: 13 of 13 mutants of the changed logic caught by
+       ``user_mode``. ``make cr1-user-mode``: ``user_mode`` passes on the
+       changed routed netlist and fails on release 2.0's.
+   * - 6.23
+     - On a routed database the router also moves neighbouring nets and
+       clock trunks, whatever their wire type, and the pin and spares lie
+       beside the ``clk`` and ``hclk`` pins, with 22 ps of skew to spare
+       at ff.
+     - serious
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every other routed net held as special wiring, and their wiring
+       is spliced into the changed DEF.
+     - Sign-off's ``[frozen]`` check: ``nets_rerouted`` 8, exactly the
+       listed nets, no clock net (CI and run E2). The own clock tree check
+       on the changed layout (run E2).
+   * - 6.24
+     - ``[frozen]`` names what stays unchanged, so listing the layers that
+       the change routes on fails on the new nets and leaves the other
+       layers unchecked, and a spare cell named as an exception matches no
+       change.
+     - serious
+     - Every metal and via layer is held, with exactly the rerouted nets
+       (the changed nets and the used group's tie nets) as exceptions, each
+       with its reason. The specification's change-request rules (section
+       11.2) are corrected to match.
+     - Sign-off's ``[frozen]`` check on the changed top, whose item
+       ``listed`` fails on an exception that matches no change (CI and run
+       E2).
+   * - 6.25
+     - The hold plan counted insertion that cancels, and offered a gate
+       ahead of an input that a register captures (``ahb_hwrite``,
+       ``ahb_haddr[15:2]``), which fails equivalence and can serve a user
+       write as a read, and long routes as delay, which break the antenna
+       rule at small spare inputs. An unbuffered port on a gate input is
+       also unlike every other port.
+     - serious
+     - The need is read at the cut pin of the released database against the
+       mean ``hclk`` arrival (section 13.3: none at either corner), the port
+       enters through a spare inverter, ``ahb_hwrite`` is only tapped, and
+       the change's mux sits on ``ahb_haddr[0]``, which feeds only the word
+       check. No route is lengthened and no diode is added.
+     - The own flat timing with the ``ahb_hprot[1]`` paths listed at every
+       corner and mode, and sign-off's hold, antenna and equivalence checks
+       (run E2).
+   * - 6.26
+     - The plan stopped the release on a miss, against the requirements.
+     - moderate
+     - The specification adopts the requirements' rule (section 13.5): a
+       target that three well-founded attempts miss stays pending with its
+       best figure and cause, and the release goes on from the best routed
+       database with the README saying that it is not signed off.
+     - None unless a target is missed.

@@ -7,9 +7,9 @@ Chongqing-VSU integration notes
 ===============================
 
 Chongqing-VSU is delivered as one hard block, ``vsu``, in sky130
-(sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in release
-2.0 (section 11) and 2,700 x 1,800 um in release 1.0, which the sections
-before section 11 describe. Its core runs on ``clk`` at
+(sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in releases
+2.0 and 2.1 (sections 11 and 12) and 2,700 x 1,800 um in release 1.0, which
+the sections before section 11 describe. Its core runs on ``clk`` at
 83.3 MHz and its AHB-Lite port on ``hclk`` at 50 MHz. The block contains six
 SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
 routes on met1 to met5 and is supplied at the ends of its met5 straps on the
@@ -849,7 +849,57 @@ lane's tree 0.44 mW, about 6.2 mW in all. The register clock pins see at most
 146 ps of slew at tt. The ECO stage's skew step delays leaf nets against 0.60
 ns at ss and 0.17 ns of early arrival at ff (specification, section 12.6).
 
-12 Known limits
+12 Release 2.1
+==============
+
+Release 2.1 is release 2.0's compact layout with change request 1 made in
+metal (Chongqing-VSU specification, section 13). The slave refuses every
+write made in user mode: a write with ``HPROT[1]`` at 0 gets the two-cycle
+ERROR response and has no effect, and reads are served whatever ``HPROT``
+holds (Chongqing-VSU interface, sections 4.1 and 4.3). The SoC's privileged
+masters must therefore drive ``HPROT[1]`` = 1 on every write to the block. A
+master without protection control drives ``HPROT`` = 0b0011, which is
+privileged. The outline, pins, pin layers, lane, clock tree, port budgets,
+constraint sets and scan chains are those of section 11, and
+``ahb_hprot[1]`` keeps the budgets of the other AHB inputs (11.0 ns at most
+and 0 ns at least after the mean ``hclk`` register arrival).
+
+The figures below come from the build of run E2 (commit f5f7ad6). ``make
+cr1-views`` writes the views into ``build/cr1/views/``: the changed top's
+GDS, LEF, Liberty at three corners, netlists with and without supply pins,
+SPEF and SDC, made as in section 2.1, beside release 2.0's lane views. The
+timing, clock and drop reports of section 2.2 are not written for the
+changed top. Its sign-off run and the project's own checks stand in for them.
+
+The masks that differ from release 2.0 are listed below, from ``make
+cr1-masks``, which compares the two GDS files cell by cell and fails if a
+base layer differs.
+
+=========  ===========  ==============================================
+Layer      GDS          Change
+=========  ===========  ==============================================
+li1        67/20        landings of the new mcon cuts at cell pins
+mcon       67/44        new cuts onto the spare cells' and the word
+                        check's pins
+met1       68/20        new and removed wiring of the eight nets
+via        68/44        new and removed cuts
+met2       69/20        new and removed wiring
+via2       69/44        new and removed cuts
+met3       70/20        new and removed wiring
+=========  ===========  ==============================================
+
+met4, via3, via4, met5, the pin and label datatypes and every base layer are
+as in release 2.0. The new ``ahb_hprot[1]`` net runs on met3 along the south
+edge from its pin at x = 33.8 um, below the core, to the spare inverter at
+(99.4, 62.6) um. The picture below (``make cr1-picture``, from the build of
+run E2) shows the changed area with every other net hidden: the used spare
+cells and the word check ``_13681_`` in yellow and the eight rerouted nets
+in magenta, the south edge at the bottom.
+
+.. image:: images/vsu_cr1_change.png
+   :width: 480
+
+13 Known limits
 ===============
 
 The known limits of the hand-off are listed below.
@@ -872,7 +922,11 @@ The known limits of the hand-off are listed below.
   checked by it (section 5.4).
 * Capture in test mode is not timed (section 8).
 * ``ahb_haddr[31:16]``, ``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` are
-  not read, as the memory map of the Chongqing-VSU interface, section 4.1,
-  states. The lane's ``test_mode`` is not read.
+  not read in releases 1.0 and 2.0, as the memory map of the Chongqing-VSU
+  interface, section 4.1, states. Release 2.1 reads ``ahb_hprot[1]`` and
+  leaves ``ahb_hprot[0]``, ``[2]`` and ``[3]`` unread. The lane's
+  ``test_mode`` is not read.
+* Release 2.1's views carry no timing, clock or drop reports of their own
+  (section 12).
 * The function's mutant check passes its bar with survivors that no test has
   been found to catch (Chongqing-VSU, section 2).

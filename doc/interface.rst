@@ -264,7 +264,23 @@ The AHB-Lite slave decodes ``ahb_haddr[15:0]`` and ignores bits 31:16. Only
 aligned word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) to the ranges
 below are served. Any other size or address gets an ERROR response with no
 effect. Bursts are served as
-single transfers, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+single transfers, and ``ahb_hburst`` is ignored. Releases 1.0 and 2.0 ignore
+``ahb_hprot``.
+
+Release 2.1 also reads ``ahb_hprot[1]``. A write that the slave takes with
+``ahb_hprot[1]`` at 0 (user mode) gets an ERROR response and has no effect,
+whatever its address and size. This holds for every range below, ``THREADS``
+included, and for addresses that are refused anyway. Reads are served
+whatever ``ahb_hprot`` holds, and ``ahb_hprot[0]``, ``[2]`` and ``[3]`` stay
+unread. The outcomes in release 2.1 are listed below.
+
+===========================================  ==================================
+Transfer                                     Outcome in release 2.1
+===========================================  ==================================
+read, any ``ahb_hprot``                      as in release 2.0
+write, ``ahb_hprot[1]`` = 1                  as in release 2.0
+write, ``ahb_hprot[1]`` = 0                  ERROR, no effect
+===========================================  ==================================
 
 =================  ======  ====================================================
 Address            Access  Content
@@ -288,17 +304,17 @@ is answered during a core reset too.
 
 The registers are listed below. Unused bits read 0 and ignore writes.
 
-=============  ====  =====  ====================================================
-Register       Bits  Reset  Meaning
-=============  ====  =====  ====================================================
-``PROG_START`` 7:0   0      address of a vertex's first instruction
-``PROG_END``   7:0   0      address of a vertex's last instruction
-``STATUS``     0     1      IDLE (read only): input buffer empty, every thread
-                            FREE and no issue slot in flight
-``STATUS``     1     0      BAD_THREAD: an attribute with ``in_thread`` >=
-                            ``THREADS`` was dropped; write 1 to clear
-``THREADS``    3:0   8      number of threads, the build parameter
-=============  ====  =====  ====================================================
+===============  ====  =====  ====================================================
+Register         Bits  Reset  Meaning
+===============  ====  =====  ====================================================
+``PROG_START``   7:0   0      address of a vertex's first instruction
+``PROG_END``     7:0   0      address of a vertex's last instruction
+``STATUS``       0     1      IDLE (read only): input buffer empty, every thread
+                              FREE and no issue slot in flight
+``STATUS``       1     0      BAD_THREAD: an attribute with ``in_thread`` >=
+                              ``THREADS`` was dropped; write 1 to clear
+``THREADS``      3:0   8      number of threads, the build parameter
+===============  ====  =====  ====================================================
 
 A vertex runs the instructions from ``PROG_START`` up to ``PROG_END``. The
 address wraps from 255 to 0, so a program always has between 1 and 256
@@ -312,7 +328,9 @@ The slave takes a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and
 phase until the core has done it, and then ends with OKAY. Writes are not
 posted: a write's OKAY means that it has taken effect. An ERROR response takes
 two cycles, the first with ``ahb_hreadyout`` 0 and the second with 1, both with
-``ahb_hresp`` 1. A read of ``THREADS`` ends with OKAY in its first data-phase
+``ahb_hresp`` 1. In release 2.1 a user-mode write is refused in its address
+phase, like a transfer to an unmapped address, so its ERROR has the same two
+cycles, also during a core reset. A read of ``THREADS`` ends with OKAY in its first data-phase
 cycle. ``ahb_hrdata`` is 0 after a fabric reset and then holds the data of the
 last read that ended with OKAY until the next such read ends.
 
@@ -486,14 +504,14 @@ away from zero).
 The results for special operands are listed below. A denormal operand is a
 zero (section 5.1).
 
-=====  =========  =========  =========  =========  ==========================
-Op     +0, -0     +inf       -inf       NaN        other
-=====  =========  =========  =========  =========  ==========================
-RCP    +inf, -inf +0         -0         NaN        section 8.3
-RSQ    +inf, -inf +0         NaN        NaN        NaN if s < 0, else 8.3
-EX2    1.0, 1.0   +inf       +0         NaN        section 8.3
-LG2    -inf, -inf +inf       NaN        NaN        NaN if s < 0, else 8.3
-=====  =========  =========  =========  =========  ==========================
+=====  ==========  =========  =========  =========  ==========================
+Op     +0, -0      +inf       -inf       NaN        other
+=====  ==========  =========  =========  =========  ==========================
+RCP    +inf, -inf  +0         -0         NaN        section 8.3
+RSQ    +inf, -inf  +0         NaN        NaN        NaN if s < 0, else 8.3
+EX2    1.0, 1.0    +inf       +0         NaN        section 8.3
+LG2    -inf, -inf  +inf       NaN        NaN        NaN if s < 0, else 8.3
+=====  ==========  =========  =========  =========  ==========================
 
 8.3 Functions
 -------------

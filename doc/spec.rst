@@ -983,3 +983,133 @@ Die area                                    4,860,000 um2               at most 
 figure beside its target, and fails on a miss or on a figure that it cannot
 read. It is kept apart from ``make signoff``, whose bars stay this
 specification's. On layout R9 it fails on the die area alone.
+
+13 Change request 1
+===================
+
+13.1 Rule
+---------
+
+Change request 1 makes the AHB-Lite slave refuse every write made in user
+mode, because the instrument cluster's safety concept lets only privileged
+software change the shader program, the constants and the control registers.
+A write that the slave takes with ``ahb_hprot[1]`` at 0 ends with the
+two-cycle ERROR response and has no effect, whatever its address and size.
+Reads are served as before, and ``ahb_hprot[0]``, ``[2]`` and ``[3]`` stay
+unread. The refusal is decided in the address phase with the slave's other
+refusals, so a refused write keeps their response timing and no register is
+added. The interface specification gives the rule for release 2.1 (sections
+4.1 and 4.3).
+
+The change is made after release 2.0 by the rules of section 11.2. The RTL
+patch changes the slave alone. The testbench patch makes the existing traffic
+privileged (``ahb_hprot[1]`` at 1, the other bits still random), changes no
+existing check or case, and adds the run ``user_mode``. The released tree is
+not edited, so ``make compact-rebuild`` and ``make base-rebuild`` still
+rebuild releases 2.0 and 1.0.
+
+13.2 Netlist change
+-------------------
+
+Release 2.0's slave decides the word check in one gate. The buffered
+``ahb_haddr[0]`` (net ``net4966``, from ``input4965``) feeds only the B input
+of ``_13681_`` (``nor4_1``, with ``ahb_hsize[0]``, ``ahb_hsize[2]`` and
+``ahb_haddr[1]``), whose output leads only to the refusal. A user write is
+made to look misaligned at that pin, which changes the refusal and nothing
+else. ``ahb_hwrite`` is only tapped, after its input buffer, because a gate
+ahead of it would change ``pending_write``, which captures it. The change
+uses three cells and the tie cell of spare group 24, the lower group of the
+southwest column, about 70 um from the ``ahb_hprot[1]`` pin and 50 um from
+``_13681_``. The connections are listed below.
+
+==================  ===========  ==========================================  =============================
+Cell                Master       Inputs                                      Output
+==================  ===========  ==========================================  =============================
+``spare_24_1``      ``inv_2``    ``ahb_hprot[1]``                            ``cr1_hprot_n``
+``spare_24_3``      ``nand2_2``  ``net5020`` (buffered ``ahb_hwrite``),      ``cr1_write_allowed``
+                                 ``cr1_hprot_n``
+``spare_24_5``      ``mux2_2``   A0 ``spare_24_high``, A1 ``net4966``,       ``cr1_haddr0``, to
+                                 S ``cr1_write_allowed``                     ``_13681_`` B
+``spare_24_tie``    ``conb_1``   none                                        HI to ``spare_24_high``
+==================  ===========  ==========================================  =============================
+
+``cr1_write_allowed`` is 0 only for a write with ``ahb_hprot[1]`` at 0, and
+the mux then gives the word check a 1 in place of address bit 0. The port
+enters through the spare inverter, as every switching port has a driver. No
+spare flip-flop is used, so the clock tree is untouched. Group 24 keeps one
+``inv_2``, the ``nor2_2``, the ``buf_4`` and both flip-flops, group 25 is
+untouched, and the top keeps 231 of its 234 spare cells. The proof is
+sign-off's equivalence of the changed netlist with the synthesis of the
+patched RTL, and its RTL check against the patched Verilog.
+
+13.3 Hold
+---------
+
+The AHB input delays are set against the mean ``hclk`` register arrival, so
+the insertion cancels out of a port path's hold, and the need is read at the
+cut pin of the released database with that reference. The worst hold path
+through ``_13681_`` B has +1.167 ns at ss and +0.301 ns at ff, of which the
+path from ``ahb_haddr[0]`` to the pin takes 0.131 and 0.046 ns. The new path
+from ``ahb_hprot[1]`` therefore needs more than -1.036 ns at ss and -0.255 ns
+at ff from the port to the pin, so it needs no delay, and the inverter, the
+nand and the mux's select add about 0.2 ns. No route is lengthened as delay.
+The flat figures of the changed layout are in the run record of release 2.1.
+
+13.4 Routing and masks
+----------------------
+
+The change's stage reads the released routed database, joins the cells and
+removes the wiring of the eight nets whose pins changed: the three new nets,
+``ahb_hprot[1]``, ``net4966``, ``net5020`` and the group's two tie nets
+(``spare_24_low``, which loses the six used inputs, and ``spare_24_high``).
+The router also moves neighbouring nets and clock trunks on a routed
+database, so the eight nets are routed in a scratch session read from the
+changed DEF, in which every other routed net is held as special wiring, on
+met1 to met3 only. Their wiring is then spliced into the changed DEF, the
+database is read back from it, and the released finish stage and extraction
+from the DEF make the final database, netlist and parasitics. An antenna
+would be mended by moving a wire up a layer next to its gate, never by a
+diode, which is a base-layer cell. None was found.
+
+A sky130 cell's pins are on li1, so every new connection adds an mcon and a
+li1 landing. The masks that differ are li1, mcon, met1, via, met2, via2 and
+met3. met4, via3, via4, met5 and every base layer stay as released, and the
+mask list of the hand-off report fails if a base layer differs.
+
+13.5 Sign-off and targets
+-------------------------
+
+The change has its own sign-off configuration of the top (name ``vsu-cr1``)
+with the same locked limits and compact's goals, a design file that names
+the patched copy, the patched synthesis as the netlist for equivalence, the
+unread-input list narrowed to ``ahb_hprot[0]``, ``[2]`` and ``[3]``, and a
+``[frozen]`` table (section 11.2) whose start is the released routed DEF. The
+lane keeps release 2.0's layout, views and configuration. ``make signoff``
+builds and signs off the change after the released levels, and runs the
+project's own checks on the changed layout: flat timing at every corner and
+mode with the ``ahb_hprot[1]`` paths listed, the clock tree, scan shift, the
+reset simulation, the run ``user_mode`` on the changed routed netlist in
+gate-level simulation, the mutants of the changed logic and the mask list.
+The targets of release 2.1 are listed below.
+
+==========================  =================================================================
+Figure                      Release 2.1
+==========================  =================================================================
+Sign-off                    SIGNOFF PASS for the lane and the changed top, ``[frozen]`` and
+                            equivalence included
+Cells                       ``cells_added``, ``cells_removed``, ``cells_resized`` and
+                            ``cells_moved`` all 0
+Nets                        only the changed nets and the used group's tie nets routed
+                            again, no clock net
+Masks                       metal and via layers only, each listed
+Release 2.0 targets         ``make release-2-targets`` met on the changed build
+``hclk`` paths              setup and hold met at every corner, flat, with the
+                            ``ahb_hprot[1]`` paths listed, port hold at least +0.067 ns
+Function                    the new tests pass on the patched RTL and on the changed routed
+                            netlist, and no mutant of the changed logic survives
+==========================  =================================================================
+
+A target that three different, well-founded attempts miss stays in the
+pending list with its best figure and cause, and release 2.1 then goes on
+from the best routed database with the README saying that it is not signed
+off.
