@@ -646,10 +646,12 @@ release-targets: scripts/compare_targets.py
 # ask for release 1.0's margins or better and the compact outline. Like the
 # 1.1 comparison it stays out of make signoff.
 SIGNOFF_RUN_SUFFIX := $(if $(filter base,$(VARIANT)),,-$(VARIANT))
+TARGET_TOP_RUN     ?= $(TOP)$(SIGNOFF_RUN_SUFFIX)
+TARGET_LANE_RUN    ?= $(LANE)$(SIGNOFF_RUN_SUFFIX)
 
 release-2-targets: scripts/compare_targets.py
 	$(PYTHON_EXE) scripts/compare_targets.py --table 2.0 --logs $(TARGET_LOGS) --signoff $(TARGET_SIGNOFF) \
-	    --top-run $(TOP)$(SIGNOFF_RUN_SUFFIX) --lane-run $(LANE)$(SIGNOFF_RUN_SUFFIX)
+	    --top-run $(TARGET_TOP_RUN) --lane-run $(TARGET_LANE_RUN)
 
 .PHONY: clock-chain release-targets release-2-targets
 

@@ -18,7 +18,9 @@ CT1 and CT2 kept no timing figure beyond the ECO stage's reading of CT1, and
 they were routed with an overflowing edge allowed. Runs B1 to B3 rebuilt the
 base variant to layout R9's checksums, and runs C1 to C14 are the compact
 variant's; C6 to C11 were judged by the clock tree and power checks alone
-(compact records).
+(compact records). Runs E1 and later are those of change request 1 for
+release 2.1 (release 2.1 records), the top's change being a metal-only ECO
+on release 2.0's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +506,43 @@ variant's; C6 to C11 were judged by the clock tree and power checks alone
      - 0
      - 242,018
      - compact
+   * - E1
+     - both
+     - rebuilt, compact
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 2.1
+   * - E2
+     - lane
+     - sign-off
+     - +0.680
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 50,487
+     - release 2.1
+   * - E2
+     - top
+     - sign-off, compact
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - release 2.1
+   * - E2
+     - top
+     - sign-off, change
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - release 2.1

@@ -33,6 +33,23 @@ vsu-compact,setup_slack_ns,0.387213
 vsu-compact,synth_cells,15554
 vsu-compact,timed_endpoints,19181
 vsu-compact,wire_length_um,3.35577e+06
+vsu-cr1,bench_slot_cycles,2
+vsu-cr1,bench_steady_end_ns,143322
+vsu-cr1,bench_steady_start_ns,33498.2
+vsu-cr1,bench_vertex_cycles,10
+vsu-cr1,cell_area_um2,240980
+vsu-cr1,core_area_um2,3.59747e+06
+vsu-cr1,die_area_um2,3.67778e+06
+vsu-cr1,excepted_endpoints,339
+vsu-cr1,exceptions,13
+vsu-cr1,hold_slack_ns,0.082738
+vsu-cr1,max_delays_ns,57
+vsu-cr1,period_ns,12
+vsu-cr1,power_mw,76.3655
+vsu-cr1,setup_slack_ns,0.386944
+vsu-cr1,synth_cells,15696
+vsu-cr1,timed_endpoints,19181
+vsu-cr1,wire_length_um,3.35603e+06
 vsu_lane,bench_slot_cycles,2
 vsu_lane,bench_steady_end_ns,143322
 vsu_lane,bench_steady_start_ns,33498.2

@@ -149,6 +149,18 @@ cr1-views: $(CR1_VIEWS) $(CR1_TOP_DIR)/final.gds
 	$(foreach corner,$(VIEW_CORNERS),cp $(CR1_TOP_DIR)/spef/$(TOP)_$(corner).spef $(CR1_HAND_OFF)/$(TOP)/ &&) true
 	cp -r $(BUILD_ROOT)/compact/views/$(LANE)/. $(CR1_HAND_OFF)/$(LANE)/
 
+# The changed area: the used spares and the word check, with every net that
+# the change routed again
+CR1_PICTURE := $(CR1_TOP_DIR)/$(TOP)_cr1_change.png
+
+$(CR1_PICTURE): $(CR1_TOP_DIR)/final.odb scripts/picture_change.tcl
+	PICTURE_DEF=$(CR1_TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_MACRO_LEF="$($(TOP)_LATE_LEF)" \
+	PICTURE_INSTANCES="spare_24_tie spare_24_1 spare_24_3 spare_24_5 _13681_" PICTURE_NETS="$$(cat $(CR1_NETS))" \
+	PICTURE_MARGIN=15 QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_init -no_splash scripts/picture_change.tcl \
+	    > $(CR1_TOP_DIR)/logs/picture_change.log 2>&1 || { tail -20 $(CR1_TOP_DIR)/logs/picture_change.log; exit 1; }
+
+cr1-picture: $(CR1_PICTURE)
+
 # ------------------------------------------------------------------------------
 # Checks of the change
 # ------------------------------------------------------------------------------
@@ -224,6 +236,11 @@ cr1-masks: $(CR1_START)/final.gds $(CR1_TOP_DIR)/final.gds scripts/mask_layers.p
 	    --map $(LAYER_MAP) --out $(CR1_MASKS)
 	@cat $(CR1_MASKS)
 
+# The release 2.0 comparison on the changed top, from its checks and its
+# sign-off run, with release 2.0's lane
+cr1-release-2-targets:
+	$(MAKE) --no-print-directory release-2-targets TARGET_LOGS=$(CR1_BUILD)/checks/logs TARGET_TOP_RUN=$(TOP)-cr1
+
 # ------------------------------------------------------------------------------
 # Sign-off of the change
 # ------------------------------------------------------------------------------
@@ -244,4 +261,4 @@ CR1_SIGNOFF := signoff run signoff/cr1/vsu.toml $(SIGNOFF_OPTIONS) || status=1; 
                $(MAKE) --no-print-directory -k cr1-checks cr1-mutants cr1-masks || status=1;
 endif
 
-.PHONY: cr1-views cr1-checks cr1-user-mode cr1-mutants cr1-masks cr1-function cr1-frozen
+.PHONY: cr1-release-2-targets cr1-picture cr1-views cr1-checks cr1-user-mode cr1-mutants cr1-masks cr1-function cr1-frozen
