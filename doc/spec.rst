@@ -948,7 +948,9 @@ first.
 ``base`` rebuilds layout R9 exactly. ``make base-rebuild`` builds it and
 compares the synthesized and routed netlists and the routed DEFs of both
 levels with R9's checksums, which ``make base-record`` wrote once from R9's
-build. Both variants' sign-off configurations include the same locked
+build. In the same way ``make compact-rebuild`` compares ``compact`` with
+the checksums of release 2.0's build in run RS6, which ``make
+compact-record`` wrote once from that build. Both variants' sign-off configurations include the same locked
 limits. The compact ones add the goals ``die_area_um2`` at most 3,677,782.36
 um2, ``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release
 1.0's figures). ``base`` was the default until release 2.0 was made, and the
@@ -1067,9 +1069,10 @@ database, so the eight nets are routed in a scratch session read from the
 changed DEF, in which every other routed net is held as special wiring, on
 met1 to met3 only. Their wiring is then spliced into the changed DEF, the
 database is read back from it, and the released finish stage and extraction
-from the DEF make the final database, netlist and parasitics. An antenna
-would be mended by moving a wire up a layer next to its gate, never by a
-diode, which is a base-layer cell. None was found.
+from the DEF make the final database, netlist and parasitics. The stage
+fails on an antenna violation of the changed nets, which is then to be
+mended by moving the wire up a layer next to its gate, never by a diode,
+which is a base-layer cell. The scratch session found none.
 
 A sky130 cell's pins are on li1, so every new connection adds an mcon and a
 li1 landing. The masks that differ are li1, mcon, met1, via, met2, via2 and

@@ -61,8 +61,11 @@ Every own check passed on the changed layout. The lines of the
     cr1-mutants: 13 of 13 caught
     summary: 7 layers differ (li1 67/20, mcon 67/44, met1 68/20, via 68/44, met2 69/20, via2 69/44, met3 70/20), pass
 
-The first two hold lines are at ss and ff in ``func``, the ``shift`` mode
-giving the same. ``make cr1-release-2-targets`` on E2's build met all 12
+The two hold lines are at ss and ff in ``func``, the ``shift`` mode giving
+the same. Sign-off's own mutant draw on the patched copy caught 29 of 30 and
+19 of 20 (the two survivors of release 2.0 again) and drew no mutant from
+the two changed lines of the slave, which the project's mutant check of the
+changed logic covers. ``make cr1-release-2-targets`` on E2's build met all 12
 targets of release 2.0. The figures before and after the change are listed
 below.
 
@@ -111,3 +114,31 @@ E2 on the same machine::
     PASS  frozen       19 of 19 items passed, 44 s
     test: cr1-frozen passed
     8 passed, 0 failed
+
+E3: release 2.1
+===============
+
+``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of commit
+add8566, which holds the change, its documents and E2's records, ran as E2
+did and took 39 min 24 s. It gave SIGNOFF PASS for the lane (27 checks),
+the released top (30) and the changed top (31), and every own check passed
+on both tops. Its ``--record`` rewrote ``runs/signoff.csv`` with the same
+bytes as E2's, and the changed top's final DEF, routed netlist and patched
+synthesis were byte for byte E2's. ``make cr1-release-2-targets`` on its
+build met all 12 targets of release 2.0 with the figures of E2. The release
+runs of the sign-off command on the same build, one at a time, gave::
+
+    SIGNOFF PASS vsu_lane-compact: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vsu-cr1: 32 passed; not applicable: rebuilt, faults
+
+with the recorded figures compared at both levels.
+
+E4: releases 1.0 and 2.0 rebuilt
+================================
+
+``make base-rebuild compact-rebuild`` from a clean checkout of commit add8566
+rebuilt layout R9 and release 2.0's layout to their checksums in 5 min 15 s,
+beside run E3::
+
+    base-rebuild: pass, build/base is layout R9 (release 1.0)
+    compact-rebuild: pass, build/compact is release 2.0's layout, as run RS6 built it

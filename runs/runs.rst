@@ -546,3 +546,43 @@ on release 2.0's routed top.
      - 0
      - 240,980
      - release 2.1
+   * - E3
+     - lane
+     - sign-off, release
+     - +0.680
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 50,487
+     - release 2.1
+   * - E3
+     - top
+     - sign-off, compact
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - release 2.1
+   * - E3
+     - top
+     - sign-off, change, release
+     - +0.387
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 240,980
+     - release 2.1
+   * - E4
+     - both
+     - rebuilt, base and compact
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 2.1
