@@ -101,6 +101,29 @@ through the new gates on their own, which the flat and sign-off totals
 cover. The views of the changed top got no timing, clock or drop reports of
 their own.
 
+Checks of the change on bad inputs
+==================================
+
+Each of the change's own checks and scripts was seen to fail once on a bad
+input, on the build of E2's layout:
+
+* ``make cr1-user-mode`` failed before the testbench patch existed (``BENCH
+  FAIL ... unknown test user_mode``), and the run ``user_mode`` on release
+  2.0's routed netlist fails (``user write of 00000000 with size 2 answered
+  OKAY, ERROR expected``).
+* ``make cr1-mutants`` sees each of its 13 mutants fail the run and fails on
+  a mutant whose expression changes nothing or that survives.
+* The change's stage, pointed at the changed database as its start, stops
+  at its first structure check (``the loads of ahb_hprot[1] is
+  {spare_24_1/A}, not {}: the database is not release 2.0's``).
+* ``scripts/splice_nets.py`` with the unrouted DEF as the routes fails
+  (``net ahb_hprot[1] has no route``).
+* The flat timing with an unread port listed (``CHECK_PORTS=ahb_hprot[0]``)
+  fails every session (``FAIL no setup path from ahb_hprot[0]``).
+* ``scripts/mask_layers.py`` fails on a copy of release 2.0's GDS with a
+  poly shape added or a cell moved by one site, and on a truncated file,
+  and lists met1 and via alone for a copy with one rectangle added on each.
+
 CI7: CI of the change
 =====================
 
@@ -142,3 +165,6 @@ beside run E3::
 
     base-rebuild: pass, build/base is layout R9 (release 1.0)
     compact-rebuild: pass, build/compact is release 2.0's layout, as run RS6 built it
+
+CI8 on the records of release 2.1 (commit 998fea2), alone on the machine,
+passed the same eight steps in 12 min 43 s.
