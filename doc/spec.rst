@@ -1053,9 +1053,11 @@ cut pin of the released database with that reference. The worst hold path
 through ``_13681_`` B has +1.167 ns at ss and +0.301 ns at ff, of which the
 path from ``ahb_haddr[0]`` to the pin takes 0.131 and 0.046 ns. The new path
 from ``ahb_hprot[1]`` therefore needs more than -1.036 ns at ss and -0.255 ns
-at ff from the port to the pin, so it needs no delay, and the inverter, the
-nand and the mux's select add about 0.2 ns. No route is lengthened as delay.
-The flat figures of the changed layout are in the run record of release 2.1.
+at ff from the port to the pin, so it needs no delay. No route is lengthened
+as delay. In run E3 the flat hold of the ``ahb_hprot[1]`` paths was +1.727
+ns at ss and +0.481 ns at ff, at ``u_ahb_slave.state[1]``, so the inverter,
+the nand, the mux's select and their wires take about 0.23 ns at ff from the
+port to the pin.
 
 13.4 Routing and masks
 ----------------------
