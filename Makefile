@@ -12,12 +12,13 @@ SHELL        := /bin/bash
 # same layout.
 THREADS      ?= 8
 
-# The layout variant: compact, the outline of release 2.0 (the default), or
-# base, release 1.0's floorplan (layout R9). Each builds in a folder of its
-# own, and what its floorplan decides lies in variants/NAME: the die, the
+# The layout variant: compact, the outline of release 2.0 (the default),
+# base, release 1.0's floorplan (layout R9), or bin91, the 90.9 MHz speed bin
+# in release 2.0's outline. Each builds in a folder of its own, and what its
+# floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
-VARIANTS     := base compact
+VARIANTS     := base compact bin91
 VARIANT      ?= compact
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
@@ -31,9 +32,16 @@ BUILD        ?= $(BUILD_ROOT)/$(VARIANT)
 export VSU_VARIANT := $(VARIANT)
 
 # The variant's own make settings
+TREE_PATCHES :=
 include $(VARIANT_DIR)/variant.mk
 ifeq ($(filter database def,$(EXTRACTION)),)
 $(error $(VARIANT_DIR)/variant.mk sets EXTRACTION to database or def, not "$(EXTRACTION)")
+endif
+
+# The core period, which the constraints read from the same file
+CORE_PERIOD  := $(shell sed -n 's/^set core_period  *\([0-9.]*\) *$$/\1/p' $(VARIANT_DIR)/clock_period.sdc)
+ifeq ($(CORE_PERIOD),)
+$(error $(VARIANT_DIR)/clock_period.sdc sets no core_period)
 endif
 
 # Each variant's sign-off configurations include the same locked limits. The
@@ -99,8 +107,21 @@ SDC_FILES    := $(wildcard constraints/*.sdc) $(wildcard $(VARIANT_DIR)/*.sdc)
 # The SDC's port budgets come from the sign-off installation's procedures.
 SDC_LIBRARY_DIR ?= /opt/signoff
 
-LANE_RTL     := $(sort $(wildcard rtl/vsu_lane*.v)) rtl/vsu_clock_gate.v
-TOP_RTL      := $(sort $(wildcard rtl/*.v))
+# A variant with patches builds a patched copy of the RTL and testbench, in
+# its build folder.
+TREE_RTL     := $(sort $(wildcard rtl/*.v))
+TREE_TB      := $(sort $(wildcard tb/*.sv))
+ifeq ($(TREE_PATCHES),)
+RTL_DIR      := rtl
+TB_DIR       := tb
+else
+TREE         := $(BUILD)/tree
+RTL_DIR      := $(TREE)/rtl
+TB_DIR       := $(TREE)/tb
+endif
+
+LANE_RTL     := $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/vsu_lane*.v)) rtl/vsu_clock_gate.v)
+TOP_RTL      := $(patsubst rtl/%,$(RTL_DIR)/%,$(TREE_RTL))
 
 # The lane is hardened once, so the top sees it as its abstract and the timing
 # view of the placed lane. The typical and fast views serve sign-off.
@@ -130,6 +151,26 @@ $(TOP)_SETTINGS_FILES  := $(VARIANT_DIR)/$(TOP).cfg.tcl flow/$(TOP).cfg.tcl
 
 # The lane's chain length comes with its placement
 $(LANE_DIR)/reports/scan_chains.rpt: $(LANE_DIR)/4_place.odb
+
+# ------------------------------------------------------------------------------
+# Patched tree
+# ------------------------------------------------------------------------------
+
+# The patches apply in their order to a fresh copy of rtl/ and tb/.
+ifneq ($(TREE_PATCHES),)
+$(TREE)/patched: $(TREE_PATCHES) $(TREE_RTL) $(TREE_TB)
+	rm -rf $(TREE) && mkdir -p $(TREE)
+	cp -r rtl tb $(TREE)/
+	for patch in $(TREE_PATCHES); do \
+	    patch -d $(TREE) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; done
+	touch $@
+
+$(TOP_RTL) $(patsubst tb/%,$(TB_DIR)/%,$(TREE_TB)): $(TREE)/patched ;
+endif
+
+tree: $(TOP_RTL) $(patsubst tb/%,$(TB_DIR)/%,$(TREE_TB))
+
+.PHONY: tree
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -503,28 +544,34 @@ CHECK_SPEF := $(if $(filter place,$(CHECK_STAGE)),$(call check_spef,$(LANE)) $(c
 
 # Both resets from X on the RTL and the netlists, then each reset alone from
 # random start states. The testbench prints PASS only when it reached its end.
-# CHECK_RTL can name a patched copy of the RTL.
+# CHECK_RTL can name a patched copy of the RTL. A variant whose testbench takes
+# the core period as a plusarg sets CHECK_PERIOD_PRINTED, and each run must
+# then print that period.
 RESET_SEEDS ?= 1 2 3
 CHECK_RTL   ?= $(TOP_RTL)
+CHECK_PERIOD_PRINTED ?=
+PRINTED_PERIOD := $(shell printf '%.2f' $(CORE_PERIOD))
 
 # $(call reset_files,NAME,SOURCES)
 define reset_files
 @mkdir -p $(CHECK_DIR)/reset $(CHECK_LOGS)
-@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG) $(MACRO_MODELS) $(2) tb/vsu_reset_tb.sv \
+@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG) $(MACRO_MODELS) $(2) $(TB_DIR)/vsu_reset_tb.sv \
     > $(CHECK_DIR)/reset/$(1).f
 endef
 
 # $(call reset_run,NAME,FILES,RESET,SEED,RECIPE)
 define reset_run
-@printf '%s\n' "-f $(CHECK_DIR)/reset/$(2).f" "+reset=$(3)" > $(CHECK_DIR)/reset/$(1).f
+@printf '%s\n' "-f $(CHECK_DIR)/reset/$(2).f" "+reset=$(3)" "+period_ns=$(CORE_PERIOD)" > $(CHECK_DIR)/reset/$(1).f
 $(call $(5),$(CHECK_DIR)/reset/$(1).f,vsu_reset_tb,$(4),$(CHECK_LOGS)/reset_$(1).log,vsu)
 @grep -q '^RESET PASS' $(CHECK_LOGS)/reset_$(1).log \
     || { tail -5 $(CHECK_LOGS)/reset_$(1).log; echo "check-reset: FAIL $(1)"; exit 1; }
+$(if $(CHECK_PERIOD_PRINTED),@grep -q 'clk period $(PRINTED_PERIOD) ns' $(CHECK_LOGS)/reset_$(1).log \
+    || { echo "check-reset: FAIL $(1) did not run at $(PRINTED_PERIOD) ns"; exit 1; })
 @echo "check-reset: $(1): $$(grep '^RESET PASS' $(CHECK_LOGS)/reset_$(1).log)"
 
 endef
 
-check-reset: tb/vsu_reset_tb.sv $(MACRO_MODELS)
+check-reset: $(TB_DIR)/vsu_reset_tb.sv $(CHECK_RTL) $(MACRO_MODELS)
 	$(call reset_files,rtl,$(CHECK_RTL))
 	$(call reset_run,rtl_both,rtl,both,1,simulate_cells)
 	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_core_$(seed),rtl,core,$(seed),simulate_random_start))
@@ -548,7 +595,7 @@ define scan_run
 @mkdir -p $(CHECK_DIR)/scan $(CHECK_LOGS)
 @for file in $(2) $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt; do \
     [ -f $$file ] || { echo "check-scan: FAIL $$file: no such file"; exit 1; }; done
-@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(3) $(KIT_VERILOG) $(2) tb/vsu_scan_tb.sv \
+@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(3) $(KIT_VERILOG) $(2) $(TB_DIR)/vsu_scan_tb.sv \
     > $(CHECK_DIR)/scan/$(1).f
 tclsh scripts/scan_plusargs.tcl $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt >> $(CHECK_DIR)/scan/$(1).f
 $(call simulate_cells,$(CHECK_DIR)/scan/$(1).f,vsu_scan_tb,1,$(CHECK_LOGS)/scan_$(1).log)
@@ -557,10 +604,10 @@ $(call simulate_cells,$(CHECK_DIR)/scan/$(1).f,vsu_scan_tb,1,$(CHECK_LOGS)/scan_
     || { tail -5 $(CHECK_LOGS)/scan_$(1).log; echo "check-scan: FAIL $(1)"; exit 1; }
 endef
 
-check-scan-lane: tb/vsu_scan_tb.sv scripts/scan_plusargs.tcl
+check-scan-lane: $(TB_DIR)/vsu_scan_tb.sv scripts/scan_plusargs.tcl
 	$(call scan_run,$(LANE),$(call check_netlist,$(LANE)),-DSCAN_LANE)
 
-check-scan-top: tb/vsu_scan_tb.sv scripts/scan_plusargs.tcl $(MACRO_MODELS)
+check-scan-top: $(TB_DIR)/vsu_scan_tb.sv scripts/scan_plusargs.tcl $(MACRO_MODELS)
 	$(call scan_run,$(TOP),$(MACRO_MODELS) $(call check_netlist,$(LANE)) $(call check_netlist,$(TOP)),)
 
 check-scan: check-scan-lane check-scan-top
@@ -687,21 +734,23 @@ THREADS6_DIR := $(CHECK_DIR)/threads6
 
 # $(call threads6_run,TEST,SEED)
 define threads6_run
-@printf '%s\n' "-f $(THREADS6_DIR)/files.f" "+test=$(1)" "+seed=$(2)" > $(THREADS6_DIR)/$(1).f
+@printf '%s\n' "-f $(THREADS6_DIR)/files.f" "+test=$(1)" "+seed=$(2)" "+period_ns=$(CORE_PERIOD)" > $(THREADS6_DIR)/$(1).f
 $(call simulate,$(THREADS6_DIR)/$(1).f,vsu_tb,$(2),$(CHECK_LOGS)/threads6_$(1).log)
 @grep -q '^BENCH PASS' $(CHECK_LOGS)/threads6_$(1).log \
     || { grep -m 5 '^BENCH FAIL' $(CHECK_LOGS)/threads6_$(1).log; echo "check-threads6: FAIL $(1)"; exit 1; }
+@grep -q '^run .* clk period $(PRINTED_PERIOD) ns' $(CHECK_LOGS)/threads6_$(1).log \
+    || { echo "check-threads6: FAIL $(1) did not run at $(PRINTED_PERIOD) ns"; exit 1; }
 @echo "check-threads6: $(1) $$(grep -E '^(run .*cycles|FIGURE slot_cycles)' $(CHECK_LOGS)/threads6_$(1).log | tr '\n' ' ')"
 
 endef
 
-check-threads6: rtl/vsu.v $(TOP_RTL) tb/vsu_tb.sv $(MACRO_MODELS)
+check-threads6: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 	@mkdir -p $(THREADS6_DIR) $(CHECK_LOGS)
-	sed -E 's/^(\s*parameter\s+THREADS\s*=\s*)8\b/\16/' rtl/vsu.v > $(THREADS6_DIR)/vsu.v
+	sed -E 's/^(\s*parameter\s+THREADS\s*=\s*)8\b/\16/' $(RTL_DIR)/vsu.v > $(THREADS6_DIR)/vsu.v
 	@grep -Eq '^\s*parameter\s+THREADS\s*=\s*6\b' $(THREADS6_DIR)/vsu.v \
-	    || { echo "check-threads6: FAIL no THREADS default of 8 in rtl/vsu.v"; exit 1; }
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb $(KIT_VERILOG) $(MACRO_MODELS) \
-	    $(filter-out rtl/vsu.v,$(TOP_RTL)) $(THREADS6_DIR)/vsu.v tb/vsu_tb.sv > $(THREADS6_DIR)/files.f
+	    || { echo "check-threads6: FAIL no THREADS default of 8 in $(RTL_DIR)/vsu.v"; exit 1; }
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
+	    $(filter-out $(RTL_DIR)/vsu.v,$(TOP_RTL)) $(THREADS6_DIR)/vsu.v $(TB_DIR)/vsu_tb.sv > $(THREADS6_DIR)/files.f
 	$(call threads6_run,threads,3)
 	$(call threads6_run,workload,1)
 

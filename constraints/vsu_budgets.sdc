@@ -6,7 +6,9 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 12.0 [get_ports clk]
+# The core period is the variant's (vsu_period.sdc).
+source constraints/vsu_period.sdc
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.36 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
@@ -48,7 +50,7 @@ set_output_delay {*}$fabric -min  0.0 $ahb_outputs
 
 # hresetn leaves the fabric's flop 11 ns into the hclk cycle, so its path into
 # the core's synchronizer is bounded at one core period after that.
-set_max_delay 23.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {11.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # Scan chains, 0 to 6 on clk and 7 on hclk
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -70,5 +72,5 @@ set_output_delay {*}$fabric -min  0.0 [get_ports {scan_out[7]}]
 # beside its pin. A zero input delay starts its paths, one core period bounds
 # them, and hold does not apply.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

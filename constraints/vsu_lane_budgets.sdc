@@ -6,7 +6,9 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 12.0 [get_ports clk]
+# The core period is the variant's (vsu_period.sdc).
+source constraints/vsu_period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.36 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

@@ -49,9 +49,9 @@ set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min  0.0 $fabric_outputs
 
 # hresetn and rst_n each reach the other domain's synchronizer, which takes
-# one core period after the tester's share.
-set_max_delay 22.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-set_max_delay 22.0 -ignore_clock_latency -from [get_ports rst_n]   -to [get_clocks hclk]
+# one functional core period after the tester's share.
+set_max_delay [expr {10.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {10.0 + $core_period}] -ignore_clock_latency -from [get_ports rst_n]   -to [get_clocks hclk]
 
 # Scan chains, 0 to 6 on clk and 7 on hclk
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -1,18 +1,9 @@
 # ==============================================================================
-# vsu.timing.toml: top modes, crossings, port budgets and memory pins
+# vsu.timing.toml: top crossings, port budgets and memory pins
 # ==============================================================================
 
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vsu_shift.sdc"]
+# The modes read the core period from the layout variant, so each variant
+# gives them (variants/NAME/vsu.signoff.toml).
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -2,7 +2,7 @@
 # vsu.toml: sign-off configuration of the top level, base variant
 # ==============================================================================
 
-include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml"]
+include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml", "variants/base/vsu.signoff.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------

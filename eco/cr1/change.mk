@@ -14,7 +14,7 @@ CR1_PATCHES := $(CR1_DIR)/rtl.patch $(wildcard $(CR1_DIR)/tb.patch)
 # Patched tree
 # ------------------------------------------------------------------------------
 
-$(CR1_TREE)/patched: $(CR1_PATCHES) $(TOP_RTL) tb/vsu_tb.sv
+$(CR1_TREE)/patched: $(CR1_PATCHES) $(TREE_RTL) tb/vsu_tb.sv
 	rm -rf $(CR1_TREE) && mkdir -p $(CR1_TREE)
 	cp -r rtl tb $(CR1_TREE)/
 	for patch in $(CR1_PATCHES); do \
@@ -25,7 +25,7 @@ cr1-tree: $(CR1_TREE)/patched
 
 # Synthesis of the patched top, the netlist that the change is proved
 # against. It runs as the released top's did, on the patched sources.
-CR1_RTL := $(patsubst rtl/%,$(CR1_TREE)/rtl/%,$(TOP_RTL))
+CR1_RTL := $(patsubst rtl/%,$(CR1_TREE)/rtl/%,$(TREE_RTL))
 
 $(CR1_BUILD)/synth/netlist.v: $(CR1_TREE)/patched $(TOP_SDC) $(SDC_FILES) tools/synth.tcl $(KIT_LIBERTY) \
         $($(TOP)_MACRO_LIBERTY) $($(TOP)_MACRO_LEF)

@@ -2,7 +2,7 @@
 # vsu.toml: sign-off configuration of the compact top level
 # ==============================================================================
 
-include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml"]
+include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml", "variants/compact/vsu.signoff.toml"]
 name    = "vsu-compact"
 design  = "design.json"
 

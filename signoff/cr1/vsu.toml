@@ -2,7 +2,7 @@
 # vsu.toml: sign-off configuration of change request 1 on the compact top
 # ==============================================================================
 
-include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml"]
+include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml", "variants/compact/vsu.signoff.toml"]
 name    = "vsu-cr1"
 design  = "eco/cr1/design.json"
 
