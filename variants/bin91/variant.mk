@@ -1,0 +1,12 @@
+# ==============================================================================
+# variant.mk: make settings of the bin91 speed bin
+# ==============================================================================
+
+# The ECO and finish stages extract the routed DEF, as in the compact variant.
+EXTRACTION := def
+
+# Release 2.1's function: change request 1's patches, then the bin's own
+TREE_PATCHES := eco/cr1/rtl.patch eco/cr1/tb.patch $(wildcard variants/bin91/rtl.patch variants/bin91/tb.patch)
+
+# The patched testbenches take the core period as a plusarg and print it.
+CHECK_PERIOD_PRINTED := 1
