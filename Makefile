@@ -32,7 +32,9 @@ BUILD        ?= $(BUILD_ROOT)/$(VARIANT)
 export VSU_VARIANT := $(VARIANT)
 
 # The variant's own make settings
-TREE_PATCHES :=
+TREE_PATCHES        :=
+vsu_FLOORPLAN_FILES :=
+VARIANT_CHECKS      :=
 include $(VARIANT_DIR)/variant.mk
 ifeq ($(filter database def,$(EXTRACTION)),)
 $(error $(VARIANT_DIR)/variant.mk sets EXTRACTION to database or def, not "$(EXTRACTION)")
@@ -219,7 +221,7 @@ $(1)_FLOW_ENV = FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$$($(1)_SDC) \
 	FLOW_PARTITION_SCAN=$$($(1)_PARTITION_SCAN)
 
 $$($(1)_DIR)/hash/floorplan.sha: $$($(1)_DIR)/synth/netlist.v $$($(1)_SDC) $(SDC_FILES) flow/floorplan.tcl \
-        $$($(1)_SETTINGS_FILES) $(FLOW_SCRIPTS) $$($(1)_MACRO_LEF) $$($(1)_MACRO_LIBERTY) FORCE
+        $$($(1)_SETTINGS_FILES) $(FLOW_SCRIPTS) $$($(1)_MACRO_LEF) $$($(1)_MACRO_LIBERTY) $$($(1)_FLOORPLAN_FILES) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/hash/floorplan.sha
@@ -459,7 +461,7 @@ all: lane-place lane-abstract top-place picture
 # The README's test command. Each step is a make target; the summary line
 # counts them.
 TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant)) \
-              cr1-function cr1-mutants cr1-frozen
+              cr1-function cr1-mutants cr1-frozen bin91-function
 
 test:
 	@passed=0; failed=0; \
@@ -483,7 +485,8 @@ function-check:
 # X, scan shift through every chain, lane utilization and six threads. It
 # follows the ci step, which builds those netlists.
 place-checks:
-	$(MAKE) --no-print-directory CHECK_STAGE=place check-reset check-scan check-utilization check-threads6
+	$(MAKE) --no-print-directory CHECK_STAGE=place check-reset check-scan check-utilization check-threads6 \
+	    $(VARIANT_CHECKS)
 
 # Both variants through placement, each in its own build folder
 $(foreach variant,$(VARIANTS),ci-$(variant)):
@@ -662,6 +665,15 @@ check-clock-tree: scripts/check_clock_tree.tcl scripts/flat_design.tcl $(SRAM_LI
 check-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
 	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl,$(SLOW_CORNER) $(FAST_CORNER))
 
+# Worst setup slack of each pipeline stage at ss in func, and each chain's sum,
+# from the flat design. A report for closure, not a check: it fails only when
+# a stage has no path.
+chain-slack: scripts/chain_slack.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_LOGS)
+	$(call flat_env,$(SLOW_CORNER),func) $(STA_EXE) -no_init -no_splash -exit scripts/chain_slack.tcl \
+	    > $(CHECK_LOGS)/chain_slack_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	grep -E '^chain_slack: ' $(CHECK_LOGS)/chain_slack_$(CHECK_STAGE).log; exit $$status
+
 # ------------------------------------------------------------------------------
 # Clock buffer chain and release 1.1 targets
 # ------------------------------------------------------------------------------
@@ -758,9 +770,10 @@ check-threads6: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 # All checks
 # ------------------------------------------------------------------------------
 
-checks: check-reset check-scan check-clock-tree check-flat-timing check-utilization check-threads6
+checks: check-reset check-scan check-clock-tree check-flat-timing check-utilization check-threads6 $(VARIANT_CHECKS)
 
-.PHONY: checks check-reset check-scan check-scan-lane check-scan-top check-clock-tree check-flat-timing check-utilization check-threads6
+.PHONY: checks check-reset check-scan check-scan-lane check-scan-top check-clock-tree check-flat-timing check-utilization check-threads6 \
+        chain-slack
 
 # ==============================================================================
 # Clock tree, routing and hand-off
@@ -1150,6 +1163,9 @@ clock-picture:   $(TOP_DIR)/$(TOP)_clock.png
 
 # Change request 1 on release 2.0
 include eco/cr1/change.mk
+
+# The speed bin's pins, checks and targets
+include variants/bin91/bin.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

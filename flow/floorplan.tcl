@@ -221,6 +221,34 @@ if {[info exists floorplan(pin_order)]} {
         incr index
     }
     puts [format "floorplan: %d pins on the north edge, pitch %.2f um" [llength $names] $pitch]
+} elseif {[info exists floorplan(pin_file)]} {
+    # Every signal pin at the layer and box of a released layout, so that the
+    # SoC's routing to it stays. The supply pins come with the grid.
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set in    [open $floorplan(pin_file)]
+    set placed {}
+    foreach line [split [read $in] "\n"] {
+        if {[lindex $line 0] ne "pin" || [lindex $line 2] ne "SIGNAL"} {
+            continue
+        }
+        lassign $line - name use layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [lsearch -exact $placed $name] >= 0} {
+            error "floorplan: $floorplan(pin_file) gives a pin $name that is no port or is given twice"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        lappend placed $name
+    }
+    close $in
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0} {
+            error "floorplan: $floorplan(pin_file) places no pin [$bterm getName]"
+        }
+    }
+    puts "floorplan: [llength $placed] pins placed as in $floorplan(pin_file)"
 } else {
     foreach {edge interval patterns} $floorplan(pin_regions) {
         set names {}

@@ -325,7 +325,12 @@ if {[info exists floorplan(lane_master)]} {
             if {$channel > $lane_channel_max} {
                 lappend bad_macros [format "channel west of %s is %.1f um" $name $channel]
             }
+            lappend channels $channel
         }
+    }
+    if {[info exists channels]} {
+        puts [format "check_floorplan: lane channels %.1f um at most, limit %.1f" \
+            [tcl::mathfunc::max {*}$channels] $lane_channel_max]
     }
 }
 

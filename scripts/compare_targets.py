@@ -4,13 +4,15 @@
 # ==============================================================================
 """Print each figure of a build beside its release target.
 
-Two tables are kept. Release 1.1's holds the aims of its clock tree job and is
-the default, as make release-targets uses it. Release 2.0's bounds are release
-1.0's own figures, with a smaller die. The figures come from the project's own
-clock tree and flat timing checks (every mode, at ss, tt and ff), the ECO
-stage's report (table 1.1 only) and both levels' sign-off reports. These
-targets are not the specification's, whose limits stay the bars of make
-signoff. A figure that cannot be read counts as missed, never as met.
+Three tables are kept. Release 1.1's holds the aims of its clock tree job and
+is the default, as make release-targets uses it. Release 2.0's bounds are
+release 1.0's own figures, with a smaller die. Release 3.0's are the speed
+bin's, at its period. The figures come from the project's own clock tree,
+flat timing, utilization and pin checks (every mode, at ss, tt and ff), the
+ECO stage's report (table 1.1 only), the hand-off drop reports (table 3.0)
+and both levels' sign-off reports. These targets are not the specification's,
+whose limits stay the bars of make signoff. A figure that cannot be read
+counts as missed, never as met.
 """
 
 import argparse
@@ -61,6 +63,32 @@ TARGETS_2_0 = [
     ("clock_power_mw", "top sign-off clock_power_mw (mW)", "<=", 5.711189731042345),
     ("die_area_um2", "top sign-off die_area_um2 (um2)", "<=", 3700000),
     ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
+]
+
+# The speed bin at 11.0 ns. Lane utilization is compared with 48% within the
+# tolerance that its check prints, half a row of the lane.
+TARGETS_3_0 = [
+    ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
+    ("period_signoff", "sign-off period_ns, both levels (ns)", "==", 11.0),
+    ("period_flat", "clk period of the flat timing, every corner and mode (ns)", "==", 11.0),
+    ("clk_setup_flat_ss", "clk setup, flat, ss, worst of func and shift (ns)", ">=", 0.0),
+    ("clk_hold_flat_ff", "clk hold, flat, ff, worst mode (ns)", ">=", 0.0),
+    ("hclk_hold_flat_ff", "hclk hold, flat, ff, worst mode (ns)", ">=", 0.0),
+    ("hclk_port_hold_flat_ff", "hclk port hold from ahb_*, flat, ff, worst mode (ns)", ">=", 0.0),
+    ("insertion_ss", "clk insertion, flat, ss, worst mode (ns)", "<=", 6.0),
+    ("skew_ss", "clk skew, flat, ss, worst mode (ns)", "<=", 0.7),
+    ("skew_ff", "clk skew, flat, ff, worst mode (ns)", "<=", 0.7),
+    ("clock_slew_ps", "register clock-pin slew at tt, sign-off clock_slew_ps, both levels (ps)", "<=", 150.0),
+    ("drop_top_pct", "static drop of the top, worst net, strap-end report (%)", "<=", 2.0),
+    ("drop_lane_pct", "static drop of the lane, worst net (%)", "<=", 1.0),
+    ("lane_utilization_pct", "routed lane utilization (%)", "within", 48.0),
+    ("lane_channel_um", "widest channel between lanes, placed top (um)", "<=", 40.0),
+    ("power_mw", "top sign-off power_mw, tt workload (mW)", "<=", 83.3),
+    ("clock_power_mw", "top sign-off clock_power_mw (mW)", "<=", 5.711),
+    ("die_area_um2", "top sign-off die_area_um2 (um2)", "<=", 3677782.36),
+    ("top_pins", "top pin shapes or outline off release 2.0's, routed top", "<=", 0),
+    ("slot_cycles", "top sign-off bench_slot_cycles (cycles)", "<=", 2.0),
+    ("vertex_cycles", "top sign-off bench_vertex_cycles (cycles)", "<=", 10.0),
 ]
 
 MODES = ("func", "shift")
@@ -117,6 +145,58 @@ def flat_timing(logs, corner, mode):
         if key not in figures:
             raise Missing(f"no {key} in {path}")
     return figures
+
+
+def flat_periods(logs, corners):
+    periods = []
+    for corner in corners:
+        for mode in MODES:
+            path = os.path.join(logs, f"flat_timing_{corner}_{mode}.log")
+            text = read(path)
+            periods.append(float(one(r"^flat_timing: clk period ([0-9.]+) ns", text, path)[0]))
+    return periods
+
+
+def period_equal(values, want):
+    """The values when all equal want, else the first that differs."""
+    for value in values:
+        if abs(value - want) > 1e-6:
+            return value
+    return values[0]
+
+
+def utilization(logs):
+    path = os.path.join(logs, "utilization.log")
+    text = read(path)
+    if not re.search(r"^check_utilization: .*/final\.def,", text, re.M):
+        raise Missing(f"{path} is not of the routed lane")
+    value, tolerance = one(r"^check_utilization: utilization ([0-9.]+)%, target 48% within ([0-9.]+) points",
+                           text, path)[0]
+    return float(value), float(tolerance)
+
+
+def lane_channel(path):
+    text = read(path)
+    return float(one(r"^check_floorplan: lane channels ([0-9.]+) um at most", text, path)[0])
+
+
+def worst_drop(path):
+    text = read(path)
+    drops = re.findall(r"^(VDD|VSS)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+\S+\s*$", text, re.M)
+    if {net for net, _ in drops} != {"VDD", "VSS"}:
+        raise Missing(f"no drop of VDD and VSS in {path}")
+    return max(float(value) for _, value in drops)
+
+
+def pin_differences(logs):
+    path = os.path.join(logs, "pins.log")
+    text = read(path)
+    if re.search(r"^top_pins: pass, .*/final\.def$", text, re.M):
+        return 0
+    found = re.search(r"^top_pins: FAIL (\d+) recorded shapes missing and (\d+) not recorded", text, re.M)
+    if not found:
+        raise Missing(f"no verdict on the routed top in {path}")
+    return int(found.group(1)) + int(found.group(2))
 
 
 def tree_worst(logs, corner, key):
@@ -248,10 +328,38 @@ def readers_2_0(args):
     }
 
 
+def readers_3_0(args):
+    runs = (args.lane_run, args.top_run)
+    return {
+        "signoff_pass": lambda: verdicts_failed(args.signoff, runs),
+        "period_signoff": lambda: period_equal([report_figure(args.signoff, run, "period_ns") for run in runs], 11.0),
+        "period_flat": lambda: period_equal(flat_periods(args.logs, (args.slow, args.fast)), 11.0),
+        "clk_setup_flat_ss": lambda: flat_worst(args.logs, args.slow, "clk_setup"),
+        "clk_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "clk_hold"),
+        "hclk_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "hclk_hold"),
+        "hclk_port_hold_flat_ff": lambda: flat_worst(args.logs, args.fast, "hclk_port_hold"),
+        "insertion_ss": lambda: tree_worst(args.logs, args.slow, "insertion"),
+        "skew_ss": lambda: tree_worst(args.logs, args.slow, "skew"),
+        "skew_ff": lambda: tree_worst(args.logs, args.fast, "skew"),
+        "clock_slew_ps": lambda: max(report_figure(args.signoff, run, "clock_slew_ps") for run in runs),
+        "drop_top_pct": lambda: worst_drop(os.path.join(args.views, f"ir_{args.top}.rpt")),
+        "drop_lane_pct": lambda: worst_drop(os.path.join(args.views, f"ir_{args.lane}.rpt")),
+        "lane_utilization_pct": lambda: utilization(args.logs),
+        "lane_channel_um": lambda: lane_channel(args.floorplan),
+        "power_mw": lambda: report_figure(args.signoff, args.top_run, "power_mw"),
+        "clock_power_mw": lambda: report_figure(args.signoff, args.top_run, "clock_power_mw"),
+        "die_area_um2": lambda: report_figure(args.signoff, args.top_run, "die_area_um2"),
+        "top_pins": lambda: pin_differences(args.logs),
+        "slot_cycles": lambda: report_figure(args.signoff, args.top_run, "bench_slot_cycles"),
+        "vertex_cycles": lambda: report_figure(args.signoff, args.top_run, "bench_vertex_cycles"),
+    }
+
+
 # targets, readers, decimals shown (None prints the figure as read)
 TABLES = {
     "1.1": (TARGETS_1_1, readers_1_1, 3),
     "2.0": (TARGETS_2_0, readers_2_0, None),
+    "3.0": (TARGETS_3_0, readers_3_0, 3),
 }
 
 
@@ -271,7 +379,16 @@ def compare(targets, readers, decimals):
             missed += 1
             rows.append((name, "-", limit, "MISSED", f"{what}: {error}"))
             continue
-        met = value <= bound if comparison == "<=" else value >= bound
+        if comparison == "within":
+            value, tolerance = value
+            limit = f"{bound} +- {tolerance}"
+            met = abs(value - bound) <= tolerance
+        elif comparison == "==":
+            met = abs(value - bound) <= 1e-6
+        elif comparison == "<=":
+            met = value <= bound
+        else:
+            met = value >= bound
         missed += not met
         if isinstance(value, float) and decimals is not None:
             shown = f"{value:.{decimals}f}"
@@ -299,11 +416,15 @@ def main():
     parser.add_argument("--lane", default="vsu_lane", help="lane level name, as in the record")
     parser.add_argument("--top-run", help="top's run folder under --signoff (default: --top)")
     parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
+    parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (table 3.0)")
+    parser.add_argument("--floorplan", help="the placed top's floorplan check report (table 3.0)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")
+    if args.table == "3.0" and (args.views is None or args.floorplan is None):
+        parser.error("table 3.0 needs --views and --floorplan")
     args.top_run = args.top_run or args.top
     args.lane_run = args.lane_run or args.lane
 

@@ -24,6 +24,8 @@ read_sdc $::env(FLAT_SDC)
 
 puts "$check: $mode at $corner, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks, $parasitics parasitics"
 puts "$check: netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_LANE_NETLIST), lanes [join $lanes {, }] flat"
+puts [format "%s: clk period %.3f ns, hclk period %.3f ns" $check \
+    [get_property [get_clocks clk] period] [get_property [get_clocks hclk] period]]
 if {$parasitics ne "extracted"} {
     puts "$check: placement estimate, not a sign-off figure"
 }

@@ -10,3 +10,11 @@ TREE_PATCHES := eco/cr1/rtl.patch eco/cr1/tb.patch $(wildcard variants/bin91/rtl
 
 # The patched testbenches take the core period as a plusarg and print it.
 CHECK_PERIOD_PRINTED := 1
+
+# The top's signal pins are placed from release 2.0's record.
+vsu_FLOORPLAN_FILES := variants/bin91/top_pins.txt
+
+# Checks of the bin beside the shared ones, on the placed and the final
+# layout: the top's pins against release 2.0's, and change request 1's
+# user-mode run on the netlists
+VARIANT_CHECKS := check-pins bin91-user-mode

@@ -1,5 +1,5 @@
 # ==============================================================================
-# vsu.cfg.tcl: the top's floorplan in the compact variant
+# vsu.cfg.tcl: the top's floorplan in the bin91 speed bin
 # ==============================================================================
 
 # The shared settings of every stage first, then what this floorplan decides
@@ -47,9 +47,10 @@ set floorplan(channel_blockages)    1
 # Pins
 # ------------------------------------------------------------------------------
 
-# The spine lies between the lanes' top edge (231.2 um) and the lower register
-# row (591.7 um). Vertex inputs enter the spine's west end, and the results
-# leave beside the output buffer in the east strip.
+# Every signal pin stands at its place, layer and size in release 2.0's
+# routed DEF, so the SoC's floorplan and routing stay. The regions remain the
+# floorplan check's groups.
+set floorplan(pin_file) variants/bin91/top_pins.txt
 set floorplan(pin_regions) {
     left    240-580   {in_*}
     right   600-1100  {out_*}
