@@ -55,8 +55,14 @@ read_sdc {*}$read_dirs $env(SYNTH_SDC)
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# A variant may ask for more effort on delay (SYNTH_EFFORT, from tools.mk).
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+}
+
 file mkdir $env(SYNTH_STAGES)
-synthesize -stages $env(SYNTH_STAGES)
+synthesize -stages $env(SYNTH_STAGES) {*}$effort
 
 # ------------------------------------------------------------------------------
 # Results

@@ -17,6 +17,12 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The speed bin maps at high effort, which its trial B3 took from -0.44 ns to
+# +0.31 ns of flat setup at 11.0 ns. The other variants keep the default.
+SYNTH_EFFORT_bin91 := high
+SYNTH_EFFORT       ?= $(SYNTH_EFFORT_$(VARIANT))
+export SYNTH_EFFORT
+
 # $(call synthesize,LOG): the SYNTH_* variables are exported by the caller.
 # gatesyn only warns (SDC-002) on an SDC line that it could not run, which
 # would drop that constraint, so such a warning fails the stage.
