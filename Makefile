@@ -202,7 +202,7 @@ $(1)_DIR := $(BUILD)/$(1)
 
 $$($(1)_DIR)/hash/synth.sha: $$($(1)_RTL) $$($(1)_SDC) $(SDC_FILES) tools/synth.tcl $(KIT_LIBERTY) \
         $$($(1)_MACRO_LIBERTY) $$($(1)_MACRO_LEF) FORCE
-	$$(call content_hash,$(1) $$($(1)_BLACKBOXES) $(DONT_USE))
+	$$(call content_hash,$(1) $$($(1)_BLACKBOXES) $(DONT_USE)$$(if $$(SYNTH_EFFORT), effort $$(SYNTH_EFFORT)))
 
 $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/hash/synth.sha
 	@mkdir -p $$(@D)/stages $$($(1)_DIR)/reports $$($(1)_DIR)/logs

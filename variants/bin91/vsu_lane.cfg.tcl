@@ -1,5 +1,5 @@
 # ==============================================================================
-# vsu_lane.cfg.tcl: the lane's outline and pins in the compact variant
+# vsu_lane.cfg.tcl: the lane's outline and pins in the bin91 speed bin
 # ==============================================================================
 
 # The shared settings of every stage first, then what this floorplan decides
@@ -9,12 +9,12 @@ source [file join [file dirname [info script]] .. .. flow vsu_lane.cfg.tcl]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The lane row sets the width: four lanes of 1,118 sites and the 180 um
-# southwest column leave channels of 30.5 um in the 2,327.6 um core. The
-# routed lane of layout R9 held 52,487 um2 of cells, which lies at 48.0% over
-# 79 rows of that width.
+# The lane row sets the width, as in release 2.0: four lanes of 1,118 sites
+# and the 180 um southwest column leave channels of 30.5 um in the 2,327.6 um
+# core. The lane routed at 11.0 ns in trial B3 held 53,091 um2 of cells,
+# which lies at 48.0% over 79 rows of that width.
 set floorplan(width)            514.28
-set floorplan(routed_cell_area) 52487
+set floorplan(routed_cell_area) 53091
 
 # ------------------------------------------------------------------------------
 # Pins
