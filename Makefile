@@ -435,13 +435,15 @@ define layout_record_gds
 $(call gds_record,$(1)-record-gds,$($(1)_RECORD_FROM),$(LAYOUT_GDS),$($(1)_DIGESTS),$($(1)_LAYOUT),$(1)-rebuild,$(GDS_SOURCE))
 endef
 
-# $(call layout_compare,TARGET,FOLDER,SUMS,DIGESTS,TITLE)
+# The paths of a record are taken from FOLDER, and the pass or FAIL line names
+# SUBJECT, or FOLDER if there is none.
+# $(call layout_compare,TARGET,FOLDER,SUMS,DIGESTS,TITLE,SUBJECT)
 define layout_compare
 @cd $(2) || { echo "$(1): FAIL $(2): no such folder"; exit 1; }; status=0; \
 { grep -v '^#' $(CURDIR)/$(3) | sha256sum --strict -c -; } 2>&1 | sed 's/^/$(1): /' || status=1; \
 $(GDS_DIGEST) --check $(CURDIR)/$(4) 2>&1 | sed 's/^/$(1): /' || status=1; \
-if [ $$status -eq 0 ]; then echo "$(1): pass, $(2) is $(5)"; \
-else echo "$(1): FAIL, $(2) differs from $(5)"; exit 1; fi
+if [ $$status -eq 0 ]; then echo "$(1): pass, $(or $(6),$(2)) is $(5)"; \
+else echo "$(1): FAIL, $(or $(6),$(2)) differs from $(5)"; exit 1; fi
 endef
 
 # $(call layout_rebuild,VARIANT)

@@ -298,6 +298,6 @@ cr1-rebuild:
 	    || { echo "cr1-rebuild: FAIL, release 2.0's layout was not rebuilt, so the change was not made"; exit 1; }
 	$(MAKE) --no-print-directory VARIANT=compact cr1-synth cr1-finish cr1-gds \
 	    || { echo "cr1-rebuild: FAIL, the build of $(CR1_BUILD) stopped"; exit 1; }
-	$(call layout_compare,cr1-rebuild,$(BUILD_ROOT),$(CR1_SUMS),$(CR1_DIGESTS),release 2.1)
+	$(call layout_compare,cr1-rebuild,$(BUILD_ROOT),$(CR1_SUMS),$(CR1_DIGESTS),release 2.1,$(CR1_BUILD) on $(BUILD_ROOT)/compact)
 
 .PHONY: cr1-record cr1-rebuild
