@@ -426,9 +426,10 @@ mv $(4).new $(4)
 @cat $(4)
 endef
 
+GDS_SOURCE := a build whose DEFs and netlists matched its checksums
+
 # The folder's checksums are checked first, as the GDS record also runs alone.
 # $(call layout_record_gds,VARIANT)
-GDS_SOURCE := a build whose DEFs and netlists matched its checksums
 define layout_record_gds
 @cd $($(1)_RECORD_FROM) && grep -v '^#' $(CURDIR)/$($(1)_SUMS) | sha256sum --strict --quiet -c - \
     || { echo "$(1)-record-gds: FAIL $($(1)_RECORD_FROM) is not $($(1)_LAYOUT)"; exit 1; }
