@@ -66,6 +66,44 @@ if {$::env(FLOW_PARTITION_LEF) ne ""} {
     puts "cts: antenna values on $pins block pins"
 }
 
+# Sign-off's antenna check counts a block pin's gate area on the pin's own
+# layer, where the abstract may give it on a higher one that the block reaches
+# inside. With cts(block_gate_on_pin_layer), such a pin gets the same gate area
+# on its own layer too, so that repair sees the top's wire into the pin as
+# sign-off does.
+if {[info exists cts(block_gate_on_pin_layer)] && $cts(block_gate_on_pin_layer)} {
+    set tech  [ord::get_db_tech]
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [info exists gate_layers_done([$master getName])]} {
+            continue
+        }
+        set gate_layers_done([$master getName]) 1
+        foreach mterm [$master getMTerms] {
+            set model [$mterm getDefaultAntennaModel]
+            if {[$mterm getIoType] ne "INPUT" || $model eq "NULL"} {
+                continue
+            }
+            set pin_layers {}
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend pin_layers [[$box getTechLayer] getName]
+                }
+            }
+            set pin_layer [lindex [lsort -unique $pin_layers] 0]
+            foreach entry [$model getGateArea] {
+                lassign $entry value layer
+                if {$layer ne "NULL" && [$layer getName] ne $pin_layer} {
+                    $model addGateAreaEntry $value [$tech findLayer $pin_layer]
+                    incr added
+                }
+            }
+        }
+    }
+    puts "cts: gate area added on the pin layer of $added block pins"
+}
+
 # The kit's LEF gives the antenna diode a gate area beside its diffusion, so
 # every diode counted as a gate and repair stopped short of what sign-off's
 # check asks. The diode keeps its diffusion alone.

@@ -1,11 +1,11 @@
 # ==============================================================================
-# floorplan_targets.tcl: the floorplan check's targets in the compact variant
+# floorplan_targets.tcl: the floorplan check's targets in the bin91 speed bin
 # ==============================================================================
 
-# Die of each level in um: the derived 3:2 outline of 3,677,782.36 um2 and the
-# lane's outline at 48% over 79 rows
+# Die of each level in um: release 2.0's outline of 3,677,782.36 um2 and the
+# lane's outline at 48% over 80 rows
 set target(vsu_die)             {2348.76 1565.84}
-set target(vsu_lane_die)        {514.28 220.32}
+set target(vsu_lane_die)        {512.44 223.04}
 
 # The lanes from west to east, lanes 0 and 2 mirrored, and the end of the
 # lane's own port edge that holds its clock pin

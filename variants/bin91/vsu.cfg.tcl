@@ -117,3 +117,13 @@ set eco(skew_rounds)                6
 # memory input pin whose net also reaches another memory pin gets a driver of
 # its own beside the pin.
 set eco(memory_feed_pins)           {^(csb0|csb1|web0)$}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Sign-off found three top nets into lane input pins over the met2 side-area
+# ratio (trial B4, up to 624 of 400), which the layout session's own check
+# passed, as the lane abstract gives those pins' gate area on met3 only. The
+# pins take it on their own layer too.
+set cts(block_gate_on_pin_layer)    1

@@ -9,12 +9,15 @@ source [file join [file dirname [info script]] .. .. flow vsu_lane.cfg.tcl]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The lane row sets the width, as in release 2.0: four lanes of 1,118 sites
-# and the 180 um southwest column leave channels of 30.5 um in the 2,327.6 um
-# core. The lane routed at 11.0 ns in trial B3 held 53,091 um2 of cells,
-# which lies at 48.0% over 79 rows of that width.
-set floorplan(width)            514.28
-set floorplan(routed_cell_area) 53091
+# Four lanes of 1,114 sites and the 180 um southwest column leave channels of
+# about 32.9 um in the 2,327.6 um core. The lane routed at 11.0 ns in trial B4
+# held 52,801 um2 of cells, which lies at 47.9% over 80 rows of that width.
+# Release 2.0's width of 1,118 sites gave 47.69% over 80 rows, outside half a
+# row of 48%, and would give 48.30% over 79, on the band's edge. At 1,111
+# sites (trial B5) the lane met 48.14%, but the top's detailed route took
+# 615 s instead of 24 s and its routed tree came 0.5 ns later.
+set floorplan(width)            512.44
+set floorplan(routed_cell_area) 52801
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -38,10 +41,11 @@ set floorplan(pin_order) [list \
 # Routing
 # ------------------------------------------------------------------------------
 
-# The narrower lane packs the same logic into 79 rows, and one met2 edge near
-# its centre was one track over after repair (trial C1), so met2 keeps a
-# quarter of its tracks in hand instead of 0.3.
-set route(adjustments)          {met1 0.3 met2 0.25 met3 0.1 met4 0.15}
+# Release 2.0's lane kept a quarter of the met2 tracks in hand after one met2
+# edge near its centre was one track over (trial C1). At 1,114 sites one
+# horizontal edge west of the centre was one track over after repair (trial
+# B6, 15 of 14), so met1 keeps a quarter in hand too.
+set route(adjustments)          {met1 0.25 met2 0.25 met3 0.1 met4 0.15}
 
 # Hold is repaired to 0.13 ns, which leaves the lane's sign-off hold at ff
 # above release 1.0's 0.081 ns. Layouts C4 and C12 read 0.076 and 0.074 ns
