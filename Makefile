@@ -35,6 +35,8 @@ export VSU_VARIANT := $(VARIANT)
 TREE_PATCHES        :=
 vsu_FLOORPLAN_FILES :=
 VARIANT_CHECKS      :=
+SIGNOFF_PREREQS     :=
+SIGNOFF_CHECKS      :=
 include $(VARIANT_DIR)/variant.mk
 ifeq ($(filter database def,$(EXTRACTION)),)
 $(error $(VARIANT_DIR)/variant.mk sets EXTRACTION to database or def, not "$(EXTRACTION)")
@@ -1236,11 +1238,11 @@ include variants/bin91/bin.mk
 # recorded figures from this run.
 SIGNOFF_OPTIONS ?=
 
-signoff: gds views $(CR1_BUILT)
+signoff: gds views $(CR1_BUILT) $(SIGNOFF_PREREQS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIGS)/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(SIGNOFF_CONFIGS)/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
 	$(CR1_SIGNOFF) \
 	exit $$status
 

@@ -18,6 +18,10 @@ bin91-pins: scripts/top_pins.py
 	    || { echo "bin91-pins: FAIL $(RELEASE_2_0_DEF) is not release 2.0's routed DEF"; exit 1; }
 	$(PYTHON_EXE) scripts/top_pins.py --def $(RELEASE_2_0_DEF) --pins $(BIN91_PINS) --record
 
+# Release 2.0's routed top, as the compact variant builds it
+release-2-0-def:
+	$(MAKE) --no-print-directory VARIANT=compact top-finish
+
 # The placed or routed top against the record: every shape of every pin and
 # the outline, in either direction
 check-pins: scripts/top_pins.py $(BIN91_PINS)
@@ -25,7 +29,7 @@ check-pins: scripts/top_pins.py $(BIN91_PINS)
 	$(PYTHON_EXE) scripts/top_pins.py --def $(call check_def,$(TOP)) --pins $(BIN91_PINS) \
 	    | tee $(CHECK_LOGS)/pins.log | tail -12
 
-.PHONY: bin91-pins check-pins
+.PHONY: bin91-pins check-pins release-2-0-def
 
 # ------------------------------------------------------------------------------
 # Function

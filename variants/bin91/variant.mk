@@ -18,3 +18,9 @@ vsu_FLOORPLAN_FILES := variants/bin91/top_pins.txt
 # layout: the top's pins against release 2.0's, and change request 1's
 # user-mode run on the netlists
 VARIANT_CHECKS := check-pins bin91-user-mode
+
+# make signoff also builds release 2.0's routed top, against which sign-off's
+# [frozen] holds the bin's pins and outline, and runs the floorplan checks,
+# whose report the release 3.0 comparison reads.
+SIGNOFF_PREREQS := release-2-0-def
+SIGNOFF_CHECKS  := lane-check top-check
