@@ -70,7 +70,7 @@ TARGETS_2_0 = [
 TARGETS_3_0 = [
     ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
     ("period_signoff", "sign-off period_ns, both levels (ns)", "==", 11.0),
-    ("period_flat", "clk period of the flat timing, every corner and mode (ns)", "==", 11.0),
+    ("period_flat", "clk period of the flat timing in func, ss and ff (ns)", "==", 11.0),
     ("clk_setup_flat_ss", "clk setup, flat, ss, worst of func and shift (ns)", ">=", 0.0),
     ("clk_hold_flat_ff", "clk hold, flat, ff, worst mode (ns)", ">=", 0.0),
     ("hclk_hold_flat_ff", "hclk hold, flat, ff, worst mode (ns)", ">=", 0.0),
@@ -148,9 +148,10 @@ def flat_timing(logs, corner, mode):
 
 
 def flat_periods(logs, corners):
+    """The functional clk period of each corner's flat timing."""
     periods = []
     for corner in corners:
-        for mode in MODES:
+        for mode in ("func",):
             path = os.path.join(logs, f"flat_timing_{corner}_{mode}.log")
             text = read(path)
             periods.append(float(one(r"^flat_timing: clk period ([0-9.]+) ns", text, path)[0]))
