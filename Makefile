@@ -12,14 +12,14 @@ SHELL        := /bin/bash
 # same layout.
 THREADS      ?= 8
 
-# The layout variant: compact, the outline of release 2.0 (the default),
-# base, release 1.0's floorplan (layout R9), or bin91, the 90.9 MHz speed bin
-# in release 2.0's outline. Each builds in a folder of its own, and what its
+# The layout variant: bin91, the 90.9 MHz speed bin of release 3.0 in
+# release 2.0's outline (the default), compact, the outline of release 2.0,
+# or base, release 1.0's floorplan (layout R9). Each builds in a folder of its own, and what its
 # floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
 VARIANTS     := base compact bin91
-VARIANT      ?= compact
+VARIANT      ?= bin91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
 endif
@@ -518,7 +518,7 @@ all: lane-place lane-abstract top-place picture
 # ------------------------------------------------------------------------------
 
 # The README's test command. Each step is a make target; the summary line
-# counts them.
+# counts them. Change request 1's steps are made on the compact variant.
 TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant)) \
               cr1-function cr1-mutants cr1-frozen bin91-function
 
@@ -526,7 +526,8 @@ test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	    echo "test: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    case $$step in cr1-*) variant=VARIANT=compact;; *) variant=;; esac; \
+	    if $(MAKE) --no-print-directory $$variant $$step; then \
 	        passed=$$((passed + 1)); echo "test: $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); echo "test: $$step FAILED"; \

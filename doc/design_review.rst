@@ -390,3 +390,101 @@ record (E1 and later).
        best figure and cause, and the release goes on from the best routed
        database with the README saying that it is not signed off.
      - None unless a target is missed.
+
+5 Speed bin findings
+====================
+
+A review of the speed bin (specification, section 14) against the
+requirements added five findings, numbered as in the design review of the
+architecture, section 7 (findings 27 to 31). The runs named are the bin's
+trial layouts B1 to B7, which are not the rebuild runs B1 to B4 of finding
+5.19, and the rebuilds of the run record "Rebuilds of releases 1.0, 2.0 and
+2.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 7.27
+     - The plan judged the bin on release 2.1's netlist, synthesized at
+       12.0 ns and timed at 11.0 ns. A shorter period takes 1.0 ns from
+       every stage, and slack moves between the stages of a chain only by
+       skew or by moving logic across a register, so the loss adds up along
+       a chain. The plan's chain sums of -0.86 and -0.60 ns called for an
+       RTL change that a netlist synthesized at 11.0 ns does not need.
+     - serious
+     - ``make chain-slack`` gives each stage's worst setup slack flat at ss
+       and the sum of the operand and product chains. Whether the RTL must
+       change is decided on a netlist synthesized at 11.0 ns. The lane's
+       ``prod`` budget gives the lane 0.3 ns of DP tree stage A (9.2 ns).
+     - ``make chain-slack`` in trials B1 to B4. B1: sums +4.602 and +4.423
+       ns at placement, +1.109 and +2.956 ns routed. B2: -0.439 ns at stage
+       B after the ECO stage's skew step. B3: +0.309 ns flat. B4: sums
+       +1.280 and +2.336 ns, every stage positive, worst +0.209 ns. B7:
+       +1.003 and +2.413 ns, worst +0.275 ns. No RTL change was made.
+   * - 7.28
+     - The clock power cap was release 2.1's 4.465 mW, the figure of the
+       unchanged tree at 12.0 ns. Frequency alone raises it to 4.871 mW at
+       11.0 ns, so the bin would fail the cap with that same tree.
+     - serious
+     - Both caps are derived from release 2.1's figures at 11.0 ns with an
+       allowance: ``power_mw`` at most 83.3 mW (80.6 mW and about 2.7 mW for
+       faster cells) and ``clock_power_mw`` at most 5.711 mW (4.871 mW and
+       about 0.84 mW for added gates and buffers), release 1.0's figure.
+       The specification states that sign-off's power counts the memories
+       twice, so releases are compared in the same accounting.
+     - The goals ``power_mw`` at most 83.3 and ``clock_power_mw`` at most
+       5.711 in ``vsu-bin91``'s sign-off (80.39 mW and 4.574 mW in trial B7).
+   * - 7.29
+     - The period of 11.0 ns was set in the design file only. The
+       constraints kept 12.0 ns in ``create_clock``, the crossing bounds and
+       the reset bounds, so the bin would have been built and timed at
+       12.0 ns under a design file that named 11.0 ns.
+     - serious
+     - The core period is a value of the layout variant, read by every
+       constraint that holds it. The shared period file fails when
+       ``VSU_VARIANT`` is unset or the variant gives no period, the top's
+       sign-off modes name the variant, and the flat timing prints the
+       periods that it timed at.
+     - The period rows of ``make release-3-targets`` (``period_ns`` 11.0 in
+       both sign-off reports, 11.0 ns in the functional flat timing at ss
+       and ff), met on trial B7 and seen failing on B7's layout timed at
+       12.0 ns, whose flat setup of +1.275 ns the setup row passed. ``make
+       base-rebuild`` and ``make compact-rebuild`` pass after the move, so
+       ``base`` and ``compact`` still build at 12.0 ns to their checksums.
+   * - 7.30
+     - The plan promised release 2.0's pins but placed them by region, and
+       no check compared them. In trial B1 230 of the 418 pins moved, which
+       would break the SoC's routing to the block.
+     - serious
+     - ``make bin91-pins`` records every pin shape of release 2.0's routed
+       top, supply pins and outline included, after checking the DEF
+       against RS6's checksum. The bin's floorplan places every signal pin
+       from the record. ``make check-pins`` compares the placed or routed
+       top with the record both ways, and the ``[frozen]`` table of
+       ``vsu-bin91`` holds ports, pins, pin order and outline against
+       release 2.0's routed DEF.
+     - ``make check-pins``: all 571 shapes of 418 pins as recorded from
+       trial B2 on, and seen failing on a pin moved by 0.28 um, a pin on
+       another layer, a changed outline and a truncated DEF. Sign-off's
+       ``[frozen]`` check passed on trial B7's routed top.
+   * - 7.31
+     - Release 2.1 had no rebuild target, and no rebuild compared a GDS. A
+       GDS holds the date of its writing, so its checksum never repeats,
+       and a rebuild could not show that any release's mask data comes
+       again from the committed files.
+     - moderate
+     - ``make cr1-rebuild`` builds release 2.1 on release 2.0's rebuild and
+       compares its patched synthesis and changed routed DEF and netlist
+       with checksums recorded from run E3's build. Every rebuild target
+       compares the GDS of both levels by a digest of their shapes by layer
+       and of the hierarchy.
+     - ``make base-rebuild``, ``compact-rebuild`` and ``cr1-rebuild`` pass
+       from an empty build folder (1 min 56 s, 4 min 17 s and 5 min 33 s),
+       and each new check was seen failing on bad inputs (run record
+       "Rebuilds of releases 1.0, 2.0 and 2.1").

@@ -8,9 +8,10 @@ Chongqing-VSU integration notes
 
 Chongqing-VSU is delivered as one hard block, ``vsu``, in sky130
 (sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in releases
-2.0 and 2.1 (sections 11 and 12) and 2,700 x 1,800 um in release 1.0, which
-the sections before section 11 describe. Its core runs on ``clk`` at
-83.3 MHz and its AHB-Lite port on ``hclk`` at 50 MHz. The block contains six
+2.0, 2.1 and 3.0 (sections 11 to 13) and 2,700 x 1,800 um in release 1.0,
+which the sections before section 11 describe. Its core runs on ``clk`` at
+83.3 MHz, or 90.9 MHz in release 3.0, and its AHB-Lite port on ``hclk`` at
+50 MHz. The block contains six
 SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
 routes on met1 to met5 and is supplied at the ends of its met5 straps on the
 west and east edges. Its ports, registers and results are given in the
@@ -899,7 +900,167 @@ in magenta, the south edge at the bottom.
 .. image:: images/vsu_cr1_change.png
    :width: 480
 
-13 Known limits
+13 Release 3.0
+==============
+
+Release 3.0 is the speed bin ``bin91`` of release 2.1. It has release 2.1's
+function at a core clock of 11.0 ns (90.9 MHz), and both levels are built
+again at that period in release 2.0's outline and with release 2.0's pins
+(Chongqing-VSU specification, section 14). The SoC's floorplan and routing for
+releases 2.0 and 2.1 therefore stay. The figures of the release come from the
+build of trial B7. ``make views`` with ``VARIANT=bin91`` writes the
+views into ``build/bin91/views/``, with the files and reports of section 2.
+
+13.1 Clocks and crossing
+------------------------
+
+``clk`` runs at 11.0 ns in ``func`` and 50.0 ns in ``shift``, and ``hclk`` at
+20.0 ns and 50.0 ns as before. The uncertainties and derates are those of
+section 5.1. The crossing keeps its scheme, and its bounds follow the core
+period. The exceptions of the top in release 3.0 are listed below.
+
+======================================  ==========================================  ==============
+Paths                                   Bound                                       Modes
+======================================  ==========================================  ==============
+``hclk`` to ``clk``                     11.0 ns maximum, clock latency ignored,     all
+                                        hold cut
+``clk`` to ``hclk``                     11.0 ns maximum, clock latency ignored,     all
+                                        hold cut
+``hresetn`` to ``clk``                  22.0 ns maximum                             ``func``, flow
+``hresetn`` to ``clk``                  21.0 ns maximum                             ``shift``
+``rst_n`` to ``hclk``                   21.0 ns maximum                             ``shift``
+``rst_n``                               zero input delay on ``clk``, 11.0 ns        ``func``, flow
+                                        maximum, hold cut
+======================================  ==========================================  ==============
+
+The clocks stand in a ratio of 20:11, and the crossing stays safe at it. The
+core copies the address, direction and write data no earlier than two ``clk``
+edges after the request reaches its first stage, 22 ns at least, and the read
+data stands for two ``hclk`` edges, 40 ns, before the fabric copies it. Each
+is therefore stable for at least one core period before it is copied. The
+minimum reset lengths stay 16 ``clk`` cycles, 176 ns at 11.0 ns, and 8
+``hclk`` cycles.
+
+13.2 Port budgets
+-----------------
+
+Every budget at the top's ports keeps its value in ns (section 6.2) and
+counts, as before, from the mean clock arrival at the registers of its clock.
+The SoC's side of each budget is unchanged, and the block's own share of a
+``clk`` cycle is 1.0 ns smaller. The budgets in ``func`` are listed below
+with the block's share, which is the period less the budget and the setup
+uncertainty.
+
+========================================  ====  =====  =======  ===========  ===========
+Ports                                     Dir   Clock  Budget   Share, 2.1   Share, 3.0
+========================================  ====  =====  =======  ===========  ===========
+``in_*`` inputs                           in    clk    4.8 ns   6.84 ns      5.84 ns
+``in_ready``                              out   clk    6.0 ns   5.64 ns      4.64 ns
+``out_*`` outputs                         out   clk    6.0 ns   5.64 ns      4.64 ns
+``out_ready``                             in    clk    4.8 ns   6.84 ns      5.84 ns
+``scan_in[6:0]``, ``scan_out[6:0]``       both  clk    2.4 ns   9.24 ns      8.24 ns
+``ahb_*`` and ``hresetn``                 both  hclk   11.0 ns  8.40 ns      8.40 ns
+``scan_in[7]``, ``scan_out[7]``           both  hclk   4.0 ns   15.40 ns     15.40 ns
+========================================  ====  =====  =======  ===========  ===========
+
+Every minimum delay stays 0, and every port keeps 10 ns in ``shift``. Inside
+the block the lane's ``prod`` budget is 9.2 ns in place of 9.5 ns, and the
+lane's other budgets are those of section 6.4.
+
+13.3 Outline and pins
+---------------------
+
+The outline of 2,348.76 x 1,565.84 um and all 418 pins, drawn as 571 shapes
+with the supply pins, are release 2.0's (section 11.1). The signal pins are
+placed from a record of release 2.0's routed DEF, and the project's pin check
+and sign-off's ``[frozen]`` table hold the routed top to it, with the layer
+and box of every shape and the outline. The met5 straps keep their pitch and
+offset, so the supply pins are the same strap ends on the west and east
+edges. The SoC's floorplan, supply connections and routing to the block
+therefore stay as for releases 2.0 and 2.1, and the abstract obstructs the
+whole outline as before.
+
+Inside the block the lanes are 512.44 x 223.04 um (1,114 sites, 80 rows), in
+the orientations of section 11.2, with channels of 32.7 um between
+them.
+
+13.4 Function
+-------------
+
+The function is release 2.1's (section 12). The slave refuses every write
+made in user mode, so the SoC must drive ``HPROT[1]`` = 1 on every privileged
+write to the block. A master without protection control drives ``HPROT`` =
+0b0011, which is privileged. The cycle counts are unchanged. A MAD and a DP4
+complete in 8 cycles, an issue slot takes 2, and a transform of one attribute
+load and four DP4 takes 10, so the block runs about 9% more vertices per
+second than release 2.1.
+
+13.5 Power
+----------
+
+The top's power on the sign-off workload at tt is capped at 83.3 mW, and its
+clock network's at 5.711 mW, release 1.0's figure. Release 2.1 drew 76.37 mW
+and 4.465 mW (run E3). At 11.0 ns frequency alone takes these to about
+80.6 mW and 4.871 mW, as the stated memory power of 30 mW does not scale. The
+caps leave about 2.7 mW for faster cells and 0.84 mW for clock gates and
+buffers that the tree may add (Chongqing-VSU specification, section 14.7).
+
+13.6 What sign-off's power figure holds
+---------------------------------------
+
+Sign-off's ``power_mw`` of the top is not the block's power as an SoC budget
+would count it. For the memories and the lanes it holds the parts listed
+below, with their figures in run E3.
+
+===============================  =============  ====================================================
+Part                             Power          Basis
+===============================  =============  ====================================================
+memories' Liberty power          about 24.9 mW  typical view, drawn at every clock edge whatever
+                                                the select
+stated memory power              30 mW          locked limits, 6.0 mW for each 2 kbyte and 3.0 mW
+                                                for each 1 kbyte memory, added on top of the view
+lanes                            7.4 mW         the lanes' own runs
+``macro_power_mw``               62.29 mW       of the top's 76.37 mW
+===============================  =============  ====================================================
+
+The memories therefore count twice, once by their view and once by the
+stated figure. An SoC budget that counts each memory once must take either
+the stated 30 mW or the views' 24.9 mW off sign-off's figure. Releases must be
+compared in the same accounting, as release 3.0's figure and release 2.1's
+76.37 mW are.
+
+13.7 Release figures
+--------------------
+
+The figures of trial B7 are listed below beside release 2.1's and the
+targets of release 3.0 (Chongqing-VSU specification, section 14.8). Slack is
+in ns, setup at ss_100C_1v60 with OCV and hold at ff_n40C_1v95, flat across
+the top and the lanes unless stated.
+
+===========================================  ==========================  ==================  ================
+Figure                                       Target                      Release 2.1 (E3)    Release 3.0 (B7)
+===========================================  ==========================  ==================  ================
+sign-off, both levels                        PASS, ``period_ns`` 11.0    PASS at 12.0 ns     PASS at 11.0 ns
+``clk`` setup, both modes                    at least 0                  +0.406              +0.275
+``clk`` hold                                 at least 0                  +0.082              +0.128
+``hclk`` port hold                           at least 0                  +0.144              +0.089
+mean ``clk`` arrival at top registers, ss    none                        4.347 ns (RS6)      4.116 ns
+core clock insertion at ss                   at most 6.0 ns              4.961 ns            4.656 ns
+core clock skew at ss and ff                 at most 0.7 ns              0.593, 0.192 ns     0.444, 0.189 ns
+register clock-pin slew at tt                at most 150 ps              146 ps              127 ps
+static drop, top and lane                    at most 2.0% and 1.0%       1.16%, 0.02%        1.44%, 0.03%
+lane utilization                             48% within half a row       47.85%              47.97%
+channels between lanes                       at most 40 um               30.4 um             32.7 um
+power at tt in the workload                  at most 83.3 mW             76.37 mW            80.39 mW
+clock power                                  at most 5.711 mW            4.465 mW            4.574 mW
+die area                                     release 2.0's outline       3,677,782 um2       3,677,782 um2
+top pins off release 2.0's                   none                        none                none
+``slot_cycles``, ``vertex_cycles``           2.0, 10                     2.0, 10             2.0, 10
+===========================================  ==========================  ==================  ================
+
+``make release-3-targets`` on the build of trial B7 met all 21 targets.
+
+14 Known limits
 ===============
 
 The known limits of the hand-off are listed below.
@@ -923,10 +1084,12 @@ The known limits of the hand-off are listed below.
 * Capture in test mode is not timed (section 8).
 * ``ahb_haddr[31:16]``, ``ahb_htrans[0]``, ``ahb_hburst`` and ``ahb_hprot`` are
   not read in releases 1.0 and 2.0, as the memory map of the Chongqing-VSU
-  interface, section 4.1, states. Release 2.1 reads ``ahb_hprot[1]`` and
-  leaves ``ahb_hprot[0]``, ``[2]`` and ``[3]`` unread. The lane's
+  interface, section 4.1, states. Releases 2.1 and 3.0 read ``ahb_hprot[1]``
+  and leave ``ahb_hprot[0]``, ``[2]`` and ``[3]`` unread. The lane's
   ``test_mode`` is not read.
 * Release 2.1's views carry no timing, clock or drop reports of their own
   (section 12).
+* Sign-off's power figure of the top counts the memories twice, by their
+  typical view and by the stated figure (section 13.6).
 * The function's mutant check passes its bar with survivors that no test has
   been found to catch (Chongqing-VSU, section 2).

@@ -25,7 +25,7 @@ except ``scan_out``.
 =================  =====  ====  ===============================================
 Port               Width  Dir   Meaning
 =================  =====  ====  ===============================================
-``clk``            1      in    core clock, 83.3 MHz
+``clk``            1      in    core clock, 83.3 MHz (90.9 MHz in release 3.0)
 ``rst_n``          1      in    core reset, active low (section 2)
 ``hclk``           1      in    fabric clock, 50 MHz, asynchronous to ``clk``
 ``hresetn``        1      in    fabric reset, active low, released on ``hclk``
@@ -110,6 +110,13 @@ The lane's timing is given in section 11.
 asynchronous. Every register of the core, the six memories and the lanes is on
 ``clk``, and the AHB-Lite slave is on ``hclk``. In scan shift both clocks run at
 20 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Release 3.0 is a speed bin of release 2.1 with ``clk`` at 90.9 MHz (11.0 ns).
+``hclk`` and the scan shift keep their rates. The function, the user-mode
+rule of section 4.1 and the cycle counts of sections 9 and 10 are release
+2.1's. The timing budgets at the ports keep their values in ns (Chongqing-VSU
+integration notes, section 13), so the block's own share of each ``clk``
+cycle is 1.0 ns smaller.
 
 2.2 Core reset
 --------------
@@ -267,15 +274,15 @@ effect. Bursts are served as
 single transfers, and ``ahb_hburst`` is ignored. Releases 1.0 and 2.0 ignore
 ``ahb_hprot``.
 
-Release 2.1 also reads ``ahb_hprot[1]``. A write that the slave takes with
-``ahb_hprot[1]`` at 0 (user mode) gets an ERROR response and has no effect,
-whatever its address and size. This holds for every range below, ``THREADS``
-included, and for addresses that are refused anyway. Reads are served
-whatever ``ahb_hprot`` holds, and ``ahb_hprot[0]``, ``[2]`` and ``[3]`` stay
-unread. The outcomes in release 2.1 are listed below.
+Releases 2.1 and 3.0 also read ``ahb_hprot[1]``. A write that the slave takes
+with ``ahb_hprot[1]`` at 0 (user mode) gets an ERROR response and has no
+effect, whatever its address and size. This holds for every range below,
+``THREADS`` included, and for addresses that are refused anyway. Reads are
+served whatever ``ahb_hprot`` holds, and ``ahb_hprot[0]``, ``[2]`` and
+``[3]`` stay unread. The outcomes in releases 2.1 and 3.0 are listed below.
 
 ===========================================  ==================================
-Transfer                                     Outcome in release 2.1
+Transfer                                     Outcome in releases 2.1 and 3.0
 ===========================================  ==================================
 read, any ``ahb_hprot``                      as in release 2.0
 write, ``ahb_hprot[1]`` = 1                  as in release 2.0
@@ -328,11 +335,12 @@ The slave takes a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and
 phase until the core has done it, and then ends with OKAY. Writes are not
 posted: a write's OKAY means that it has taken effect. An ERROR response takes
 two cycles, the first with ``ahb_hreadyout`` 0 and the second with 1, both with
-``ahb_hresp`` 1. In release 2.1 a user-mode write is refused in its address
-phase, like a transfer to an unmapped address, so its ERROR has the same two
-cycles, also during a core reset. A read of ``THREADS`` ends with OKAY in its first data-phase
-cycle. ``ahb_hrdata`` is 0 after a fabric reset and then holds the data of the
-last read that ended with OKAY until the next such read ends.
+``ahb_hresp`` 1. In releases 2.1 and 3.0 a user-mode write is refused in its
+address phase, like a transfer to an unmapped address, so its ERROR has the
+same two cycles, also during a core reset. A read of ``THREADS`` ends with
+OKAY in its first data-phase cycle. ``ahb_hrdata`` is 0 after a fabric reset
+and then holds the data of the last read that ended with OKAY until the next
+such read ends.
 
 Accesses to the instruction store and to the control registers take no issue
 slot. A constant access takes one issue slot, like an instruction, and its data

@@ -10,8 +10,9 @@ Chongqing-VSU is the vertex shader unit of an instrument-cluster display GPU.
 It executes vec4 FP32 shader instructions for up to eight interleaved vertex
 threads, and runs fixed-function transform and lighting as microcode from the
 same instruction store. It is built in sky130 (sky130_fd_sc_hd and
-sky130_sram_macros) at 83.3 MHz. What is seen at the ports and registers, and
-every result, is given in the interface document (Chongqing-VSU interface).
+sky130_sram_macros) at 83.3 MHz, and at 90.9 MHz in the speed bin of
+section 14. What is seen at the ports and registers, and every result, is
+given in the interface document (Chongqing-VSU interface).
 This document gives the implementation: levels, pipeline, memories, floorplan,
 clocking, timing budgets, power and test.
 
@@ -60,6 +61,8 @@ Clock      Period           Setup / hold uncertainty    Source
 ``hclk``   20.0 ns (func)   0.60 / 0.05 ns              port, southwest corner
            50.0 ns (shift)
 =========  ===============  ==========================  =======================
+
+The speed bin runs ``clk`` at 11.0 ns in ``func`` (section 14.2).
 
 2.2 Resets
 ----------
@@ -933,28 +936,50 @@ sign-off (runs C4 and C12). Run C14 gave 4.958 ns of insertion at ss, skew of
 12.7 Variants
 -------------
 
-The make variable ``VARIANT`` chooses the layout, ``base`` or ``compact``, and
-each variant builds in a folder of its own (``build/base``, ``build/compact``).
-Everything that the floorplan decides is in the variant's own files under
-``variants/``: the die and lane outlines, the lane's pin order and ``clk``
-position, the lanes' orientations, the macros' channels, the pin regions, the
-values of the lane's port budgets (which the lane's constraints read by the
-variant's name), the lane's sign-off modes and port budgets, the floorplan
-check's targets, and every stage setting that differs from the shared ones.
-The RTL, the testbench, the constraints by mode, the flow scripts and the
-checks are shared. The variant's settings file sources the shared settings
-first.
+The make variable ``VARIANT`` chooses the layout, ``base``, ``compact`` or
+``bin91`` (section 14), and each variant builds in a folder of its own
+(``build/base``, ``build/compact``, ``build/bin91``). Everything that the
+floorplan decides is in the variant's own files under ``variants/``: the core
+period (section 14.2), the die and lane outlines, the lane's pin order and
+``clk`` position, the lanes' orientations, the macros' channels, the pin
+regions or pin record, the values of the lane's port budgets (which the
+lane's constraints read by the variant's name), the sign-off modes of both
+levels and the lane's port budgets, the floorplan check's targets, and every
+stage setting that differs from the shared ones. The RTL, the testbench, the
+constraints by mode, the flow scripts and the checks are shared. ``bin91``
+builds release 2.1's patched copy of the RTL and testbench (section 13) with
+a testbench patch of its own. The variant's settings file sources the shared
+settings first.
 
 ``base`` rebuilds layout R9 exactly. ``make base-rebuild`` builds it and
 compares the synthesized and routed netlists and the routed DEFs of both
 levels with R9's checksums, which ``make base-record`` wrote once from R9's
 build. In the same way ``make compact-rebuild`` compares ``compact`` with
 the checksums of release 2.0's build in run RS6, which ``make
-compact-record`` wrote once from that build. Both variants' sign-off configurations include the same locked
-limits. The compact ones add the goals ``die_area_um2`` at most 3,677,782.36
-um2, ``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release
-1.0's figures). ``base`` was the default until release 2.0 was made, and the
-commit that made it made ``compact`` the default.
+compact-record`` wrote once from that build. ``make cr1-rebuild`` runs
+``compact-rebuild`` first, makes change request 1 on the rebuilt top, and
+compares the patched synthesis and the changed top's routed DEF and netlist
+with the checksums that ``make cr1-record`` wrote once from run E3's build
+(``eco/cr1/release_2_1.sha256``).
+
+A GDS holds the date of its writing, so two streams of one layout never have
+the same checksum. Every rebuild target therefore also compares the GDS of
+both levels by a digest of their shapes, one for each layer and one for the
+hierarchy, against digests recorded from the same builds (for release 2.1
+``eco/cr1/gds_2_1.digest``). The three targets passed from an empty build
+folder in 1 min 56 s, 4 min 17 s and 5 min 33 s, after the core period had
+moved into the variants, as the run record "Rebuilds of releases 1.0, 2.0 and
+2.1" describes. ``bin91`` is not a release and has no record or rebuild
+target.
+
+Every variant's sign-off configurations include the same locked limits. The
+compact ones add the goals ``die_area_um2`` at most 3,677,782.36 um2,
+``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release 1.0's
+figures), and the bin's add those of section 14.8. ``base`` was the default
+until release 2.0 was made, and the commit that made it made ``compact`` the
+default. The commit that made release 3.0 made ``bin91`` the default, and
+``make VARIANT=compact signoff`` still signs off release 2.0 and change
+request 1.
 
 12.8 Release 2.0 targets
 ------------------------
@@ -1008,7 +1033,8 @@ patch changes the slave alone. The testbench patch makes the existing traffic
 privileged (``ahb_hprot[1]`` at 1, the other bits still random), changes no
 existing check or case, and adds the run ``user_mode``. The released tree is
 not edited, so ``make compact-rebuild`` and ``make base-rebuild`` still
-rebuild releases 2.0 and 1.0.
+rebuild releases 2.0 and 1.0, and ``make cr1-rebuild`` rebuilds release 2.1
+on release 2.0 (section 12.7).
 
 13.2 Netlist change
 -------------------
@@ -1118,3 +1144,373 @@ A target that three different, well-founded attempts miss stays in the
 pending list with its best figure and cause, and release 2.1 then goes on
 from the best routed database with the README saying that it is not signed
 off.
+
+14 Speed bin of 90.9 MHz
+========================
+
+The speed bin ``bin91`` is release 2.1 at a core clock of 11.0 ns (90.9 MHz),
+made as release 3.0. Both levels are synthesized, placed and
+routed again at that period in release 2.0's outline, with every top pin where
+release 2.0 has it, so that the bin can take the place of release 2.1 in the
+SoC with no change to the SoC's floorplan or routing. Its function and cycle
+counts are release 2.1's. A transform still takes 10 cycles, which at 11.0 ns
+gives 9% more vertices per second. The bin is the layout variant ``bin91``
+(section 12.7), and its trial layouts are named B1 to B7.
+
+14.1 Scope
+----------
+
+What the bin keeps from release 2.1 and what it changes are listed below.
+
+============================  =======================================  =======================================
+Item                          Release 2.1                              Release 3.0
+============================  =======================================  =======================================
+Function                      RTL and testbench with change request    the same, and one testbench patch of
+                              1's patches                              the bin's own
+Cycle counts                  MAD 8, DP4 8 (of 10), ``slot_cycles``    unchanged
+                              2.0, ``vertex_cycles`` 10
+``clk``                       12.0 ns (``func``), 50 ns (``shift``)    11.0 ns (``func``), 50 ns (``shift``)
+``hclk``                      20 ns (``func``), 50 ns (``shift``)      unchanged
+Uncertainty and derates       ``clk`` 0.36 / 0.05 ns, 5% OCV           unchanged
+Top port budgets              ``in_*`` 4.8 ns, ``out_*`` 6.0 ns,       unchanged in ns
+                              ``ahb_*`` 11 ns
+Lane ``prod`` budget          9.5 ns                                   9.2 ns (section 14.5)
+Other lane budgets            section 12.4                             unchanged in ns
+Outline and top pins          2,348.76 x 1,565.84 um, release 2.0's    release 2.0's, every pin shape held
+                              pins                                     (section 14.3)
+Lane                          514.28 x 220.32 um, 1,118 sites,         512.44 x 223.04 um, 1,114 sites,
+                              79 rows                                  80 rows (section 14.6)
+Spine                         360.46 um                                357.74 um
+Channels between lanes        30.4 um                                  32.7 um
+Half-cycle register read      6.0 ns, 3.86 ns for the route            5.5 ns, 3.36 ns for the route
+Synthesis                     default mapping                          for delay at high effort
+Clock tree limits             insertion 6.0 ns, skew 0.7 ns,           unchanged
+                              clock-pin slew 150 ps at tt
+Static drop                   2.0% top, 1.0% lane                      unchanged
+Memories, spares and ECO      six macros, 1.5% spares at both          unchanged
+                              levels, ECO stage, sections 11.1 and
+                              11.2
+Power goals                   77.2 mW, clock 5.711 mW                  83.3 mW, clock 5.711 mW (section 14.7)
+============================  =======================================  =======================================
+
+The bin builds release 2.1's patched copy of the RTL and testbench. Its own
+testbench patch lets the reset testbench take the period as ``+period_ns`` and
+print it, as the top's testbench already does. The bin makes no RTL change of
+its own (section 14.5).
+
+At 11.0 ns the half-cycle register read of section 7.3 starts 5.50 ns before
+the capturing edge. With the other items of that budget unchanged, 3.36 ns are
+left for the route and the source select.
+
+14.2 Period
+-----------
+
+The core period is a value of the layout variant. Each variant's
+``clock_period.sdc`` sets ``core_period``, 12.0 ns for ``base`` and
+``compact`` and 11.0 ns for ``bin91``. The shared constraints read it through
+one file, which takes the variant that ``VSU_VARIANT`` names and stops with an
+error if the variable is unset or the variant gives no period, so no
+constraint can fall back to a default. The build sets ``VSU_VARIANT``, and so
+does every sign-off mode of both levels. The top's modes now name the variant
+in the variant's own files, as the lane's did. The constraints that read the
+period are listed below.
+
+========================================  ==============  =============  =======
+Constraint                                Modes           base, compact  bin91
+========================================  ==============  =============  =======
+``clk`` period at both levels             ``func``, flow  12.0 ns        11.0 ns
+maximum delay ``hclk`` to ``clk``         all             12.0 ns        11.0 ns
+maximum delay ``clk`` to ``hclk``         all             12.0 ns        11.0 ns
+maximum delay from ``rst_n``              ``func``, flow  12.0 ns        11.0 ns
+maximum delay ``hresetn`` to ``clk``      ``func``, flow  23.0 ns        22.0 ns
+maximum delay ``hresetn`` to ``clk``      ``shift``       22.0 ns        21.0 ns
+maximum delay ``rst_n`` to ``hclk``       ``shift``       22.0 ns        21.0 ns
+========================================  ==============  =============  =======
+
+The crossing bounds and the ``rst_n`` bound are one core period. The
+``hresetn`` bound in ``func`` adds one core period to the fabric's 11.0 ns,
+and the bounds in ``shift`` add one to the tester's 10.0 ns. ``hclk`` and both
+clocks in ``shift`` keep their periods.
+
+At 11.0 ns against the 20 ns of ``hclk``, a ratio of 20:11, the crossing of
+section 7.5 stays safe. The core copies the address, direction and write data
+no earlier than two ``clk`` edges after the request reaches its first stage,
+22 ns at least, and the read data stands for two ``hclk`` edges, 40 ns, before
+the fabric copies it. A bound of one core period still keeps both stable for a
+full period before the copy.
+
+The project's own checks (flat timing, clock tree, reset, scan, six threads,
+utilization and floorplan) take the variant's constraints and period, and in
+the bin its patched copy of the RTL and testbench. The flat timing prints the
+periods that it timed at. In the bin the reset and six-thread checks fail on a
+run that does not print the bin's period.
+
+14.3 Pins
+---------
+
+Release 2.0's top has 418 pins, the 416 signal pins and the two supply nets,
+drawn as 571 shapes. ``make bin91-pins`` records every shape with its layer
+and box, and the outline, into ``variants/bin91/top_pins.txt``. The record is
+written once from release 2.0's routed DEF, after a check that the DEF has run
+RS6's checksum. The bin's floorplan places every signal pin from the record
+at its layer and box. The supply pins are the ends of the met5 straps, whose
+pitch and offset are unchanged, on the west and east edges.
+
+Two checks hold the pins to the record. ``make check-pins``, one of the
+variant's own checks, compares the placed or routed top with the record in
+both directions and fails on any difference in a shape or in the outline. It
+was seen to fail on a pin moved by 0.28 um, a pin on another layer, a changed
+outline and a truncated DEF. The ``[frozen]`` table of the bin's top sign-off
+configuration also holds the ports, pins, pin order and outline against
+release 2.0's routed DEF. In trial B1, where the pins were still placed by
+region, 230 of the 418 pins moved. From trial B2 on, all 571 shapes match.
+
+14.4 Chain budgets
+------------------
+
+A period 1.0 ns shorter takes 1.0 ns from every pipeline stage. Slack can move
+between the stages of one chain only by skew or by moving logic across a
+register, so the loss adds up along a chain. The chain report (``make
+chain-slack``) gives the worst setup slack of each stage, flat across the top
+and the lanes at ss in ``func``, and the sum along the two chains that pass the
+lanes: the operand chain (broadcast, lane operand registers, lane product) and
+the product chain (DP tree stage A, stage B, write-back). A chain whose sum is
+positive can be met in the layout. A negative sum calls for an RTL change.
+
+The plan predicted chain sums of -0.86 and -0.60 ns at 11.0 ns. Those were
+the slacks of release 2.1's netlist, synthesized at 12.0 ns, timed at 11.0 ns.
+Synthesized at 11.0 ns (trial B1), the operand and product chains summed
++4.602 and +4.423 ns at placement with ideal clocks, and +1.109 and +2.956 ns
+once routed. Resynthesis at the new period, not the old netlist, therefore
+decides whether the RTL must change.
+
+The stage slacks of trials B1 and B4 are listed below in ns. B1 was taken
+through routing on release 2.0's floorplan, with release 2.0's lane budgets
+and the pins placed by region. B4 has every change of section 14.5 but the
+lane width.
+
+=====================  ======  =======  =======  =======
+Stage                  Edges   Chain    B1       B4
+=====================  ======  =======  =======  =======
+operand broadcast      2 to 3  operand  +0.530   +0.501
+lane operands          3 to 4  operand  +0.260   +0.209
+lane product           4 to 5  operand  +0.319   +0.570
+operand chain sum                       +1.109   +1.280
+DP tree stage A        5 to 6  product  +0.895   +0.602
+DP tree stage B        6 to 7  product  +0.778   +0.364
+write-back             7 to 8  product  +1.283   +1.371
+product chain sum                       +2.956   +2.336
+lane addend            5 to 6           +0.027   +0.596
+lane result            6 to 7                    +1.010
+scalar table                            +0.920   +0.604
+input gate                              +0.274   +0.942
+=====================  ======  =======  =======  =======
+
+B1's worst flat path, +0.027 ns at ``u_lane3/sum6[17]``, is the lane's own
+addend stage. Its lane result stage was not kept. B4's worst flat path is
++0.209 ns at ``u_lane2/sum4[27]``, in the lane's operand stage.
+
+14.5 Changes
+------------
+
+Six changes were made to reach 11.0 ns, each on the report of a trial. They
+are listed below, and the paragraphs that follow give the reports.
+
+==================================  ============================================  ==================================
+Change                              Report                                        Result
+==================================  ============================================  ==================================
+top pins from release 2.0's record  B1: 230 of 418 pins moved by region           from B2 on, all 571 shapes as
+                                                                                  recorded
+lane ``prod`` budget 9.2 ns         B1: lane output path +0.068 ns at 9.5 ns,     B4: stage A +0.602 ns, flat setup
+                                    DP tree stage A +0.895 ns                     +0.209 ns
+synthesis for delay at high effort  B2: flat setup -0.439 ns after the skew       B3: +0.309 ns, 9 leaf nets
+                                    step delayed 232 leaf nets                    delayed
+lane width of 1,114 sites           B4: lane at 47.69%, 0.01 point below the      B7: 47.97%
+                                    band; B5 at 1,111 sites: top route 615 s,
+                                    tree 0.5 ns later, setup -0.456 ns
+lane met1 kept a quarter in hand    B6: one horizontal edge 15 of 14 tracks       B7: no overflow
+lane pins' gate area on their own   B4 sign-off: 3 top nets into lane pins over   B7: none in sign-off's check
+layer                               the met2 side-area ratio (up to 624 of 400)
+==================================  ============================================  ==================================
+
+**Pins.** Section 14.3 describes the record and its checks.
+
+**Lane budgets.** At B1's placement, with ideal clocks and release 2.0's lane
+budgets, the lane's worst path was +0.16 ns, at the product ports, and the
+top's +1.04 ns. Once routed, the lane's own output path read +0.068 ns at
+9.5 ns, while DP tree stage A kept +0.895 ns flat. The products budget
+therefore gives the lane 0.3 ns of stage A and is 9.2 ns. The other budgets
+keep their values in ns. Each is counted, as before, from the mean clock
+arrival at the lane's registers. The budgets are listed below with the lane's
+share at 11.0 ns, which is the period less the budget and the setup
+uncertainty.
+
+==================================  ===========  ===========  ==========
+Lane port                           Release 2.1  Release 3.0  Lane share
+==================================  ===========  ===========  ==========
+``op_*`` (input)                    5.5 ns       5.5 ns       5.14 ns
+``prod`` (output)                   9.5 ns       9.2 ns       1.44 ns
+``res``, ``res_wmask`` (output)     9.0 ns       9.0 ns       1.64 ns
+``rst_n`` (input)                   6.0 ns       6.0 ns       4.64 ns
+``scan_in`` (input)                 5.5 ns       5.5 ns       5.14 ns
+``scan_out`` (output)               9.0 ns       9.0 ns       1.64 ns
+``scan_en``, ``test_mode`` (flow)   6.0 ns       6.0 ns       4.64 ns
+==================================  ===========  ===========  ==========
+
+In ``shift`` every lane port keeps 20 ns. The budgets stand in the bin's own
+budget file, which the lane's constraints read, and the lane's sign-off holds
+the same values.
+
+**Synthesis.** In trial B2 (pins from the record, products at 9.2 ns) the
+top's routed tree reached its sinks in 4.33 to 5.24 ns before the ECO stage.
+The stage's skew step then delayed 232 leaf nets and added 2,291 cells, and
+the flat setup came to -0.439 ns at ``u_dptree.result_b[0]``, in DP tree stage
+B. The launching stage A registers were clocked 0.47 ns after the capturing
+ones, and stage A read -0.179 ns, although the product chain still summed
++1.354 ns. Trial B3 is B2 with both levels synthesized for delay at high
+effort. Before the ECO stage the tree's arrivals spanned 4.21 to 4.84 ns, the
+skew step found 9 early leaf nets, and the flat setup came to +0.309 ns, in
+the scalar table stage. B3 also gave a flat hold at ff of +0.139 ns on ``clk``
+and +0.104 ns at the ``hclk`` ports, 4.839 ns of insertion at ss, and skew of
+0.565 ns at ss and 0.185 ns at ff. The bin is synthesized this way at both
+levels, by a setting of the synthesis step for ``bin91`` alone. ``base`` and
+``compact`` keep the default mapping and their checksums.
+
+**Lane width.** Section 14.6 derives the lane's size.
+
+**Antennas.** The top's sign-off on trial B4 failed its antenna check on three
+nets into lane input pins (``u_lane2/op_c[66]`` at 461, ``u_lane3/op_b[120]``
+at 624 of the 400 side-area ratio on met2), which the layout session's own
+check had passed. The lane abstract gives the gate area of those pins on met3,
+where the lane reaches its gates, and sign-off's check counts it against the
+top's met2 wire into the pin. The bin's clock tree stage therefore gives each
+such lane pin the same gate area on its own layer as well, so that the
+layout's antenna repair sees these wires as sign-off does. The same layout
+then read 4 violations in the layout session, and B7's routed top has none in
+sign-off's check.
+
+**RTL.** No RTL change was made. Every path of every operation class met
+11.0 ns flat at ss in trials B3 and B4, with worst slacks of +0.309 and
++0.209 ns, and both chains kept more than 1.2 ns in B4. A stage cut would buy
+nothing that the layout did not already give, and the cycle counts stay
+release 2.1's.
+
+14.6 Lane size
+--------------
+
+The lane keeps its ports, pin order and stage settings, and is sized again by
+the rule of section 5.4 from its routed cell area at 11.0 ns. Its utilization
+must lie within half a row of 48%.
+
+In trial B1 the routed lane held 53,660 um2 of cells, 49.08% of release 2.0's
+core of 79 rows, outside the band. Sized from that area, the lane of B3, the
+first synthesized for delay at high effort, held 53,091 um2, 47.36%. Sized
+from B3's area, the lane of B4 had 80 rows at release 2.0's width of 514.28 um
+(1,118 sites) and held 52,801 um2, 47.69%, 0.01 point below the band of 47.70
+to 48.30%. At that width 79 rows would have put the same area at 48.30%, on
+the band's upper edge.
+
+The lane is therefore made 1,114 sites wide, 512.44 um with its two 2.76 um
+margins. Over a core of 506.92 x 217.60 um (80 rows) the 52,801 um2 of B4 lie
+at 47.9%, and half a row is 48% x 1.36 / 217.60 = 0.30 point. The lane is
+512.44 x 223.04 um. The four lanes and the 180 um southwest column leave three
+channels of 32.7 um, 2.3 um wider than release 2.0's and within the 40 um
+limit. The lane row is one row taller than release 2.0's, which leaves the
+spine 357.74 um, still above the 330 um that section 12.2 derives for the
+long routes. B4 had the same spine.
+
+A width of 1,111 sites was tried first (trial B5). Its lane met 48.14%, but
+the top's first detailed route took 615 s instead of about 30 s, its routed
+tree reached the sinks in 4.64 to 5.74 ns before the ECO stage, and the flat
+setup failed by 0.456 ns at ``u_lane3/c3[13]``. The cause was not traced. At
+1,114 sites one horizontal edge of the lane stayed one track over after
+repair (trial B6, 15 of 14), so the lane's met1 keeps a quarter of its tracks
+in hand, as met2 already did. Trial B7 routed both levels with no overflow,
+its lane holds 52,909 um2 of cells at 47.97%, and its top's detailed route
+took 31 s.
+
+14.7 Power
+----------
+
+The caps are derived from release 2.1's figures in run E3. Frequency alone
+raises the power that switches with the clock by 12 / 11. Release 2.1 drew
+76.37 mW on the workload at tt, of which the stated memory power of 30 mW is
+a fixed addition that does not scale. The other 46.37 mW become 50.59 mW, and
+the total about 80.6 mW. The clock network's 4.465 mW become 4.871 mW. The
+caps add an allowance to each, as listed below.
+
+=====================  ============  =========  ================================================
+Goal of the top        At 11.0 ns    Cap        Allowance
+=====================  ============  =========  ================================================
+``power_mw``           80.6 mW       83.3 mW    about 2.7 mW for faster cells
+``clock_power_mw``     4.871 mW      5.711 mW   about 0.84 mW for clock gates and buffers that
+                                                the tree may add
+=====================  ============  =========  ================================================
+
+The clock cap is release 1.0's figure, the bar of every release since. A cap
+of release 2.1's 4.465 mW, the figure of the unchanged tree at 12.0 ns, would
+fail the bin with that same tree.
+
+Sign-off's ``power_mw`` of the top holds the parts listed below for the
+memories and the lanes, with their figures in run E3.
+
+===============================  =============  ====================================================
+Part                             Power          Basis
+===============================  =============  ====================================================
+memories' Liberty power          about 24.9 mW  typical view, drawn at every clock edge whatever
+                                                the select
+stated memory power              30 mW          locked limits, 6.0 mW for each 2 kbyte and 3.0 mW
+                                                for each 1 kbyte memory, added on top of the view
+lanes                            7.4 mW         the lanes' own runs
+``macro_power_mw``               62.29 mW       of the top's 76.37 mW
+===============================  =============  ====================================================
+
+The memories therefore count twice, once by their view and once by the stated
+figure, and releases must be compared in the same accounting.
+
+14.8 Sign-off and targets
+-------------------------
+
+Each level has a sign-off configuration of its own, ``vsu_lane-bin91`` and
+``vsu-bin91``, with the same locked limits and a design file that names the
+patched copy at 11.0 ns. Both add the goal ``period_ns`` at most 11.0, under
+the locked 12.0 ns. The top's adds ``die_area_um2`` at most 3,677,782.36 um2,
+``power_mw`` at most 83.3 and ``clock_power_mw`` at most 5.711, and a
+``[frozen]`` table whose start is release 2.0's routed DEF and which keeps the
+ports, pins, pin order and outline. Besides the shared checks, the bin runs
+the pin check and change request 1's run ``user_mode`` on its netlists in
+gate-level simulation at its period.
+
+The targets of release 3.0 are listed below with release 2.1's figures from
+run E3. The drop figures are those of the strap-end reports.
+
+================================================  ===========================================  ============================
+Figure                                            Release 3.0 target                           Release 2.1 (E3)
+================================================  ===========================================  ============================
+Sign-off of ``vsu_lane-bin91`` and ``vsu-bin91``  SIGNOFF PASS with ``period_ns`` 11.0         PASS at 12.0 ns
+``clk`` setup at ss with OCV, flat, both modes    at least 0 ns                                +0.406 ns
+Hold at ff, flat, each clock                      at least 0 ns                                +0.082 ns ``clk``, +0.144 ns
+                                                                                               ``hclk`` port
+Core clock insertion at ss                        at most 6.0 ns                               4.961 ns
+Core clock skew at ss and ff                      at most 0.7 ns                               0.593 ns, 0.192 ns
+Register clock-pin slew at tt                     at most 150 ps                               146 ps
+Static drop of the top and the lane               at most 2.0% and 1.0%                        1.16%, 0.02%
+Lane utilization                                  48% within half a row                        47.85%
+Channels between lanes                            at most 40 um                                30.4 um
+Power at tt in the workload                       at most 83.3 mW                              76.37 mW
+Clock power                                       at most 5.711 mW                             4.465 mW
+Die area                                          release 2.0's outline                        3,677,782 um2
+Top pins                                          layer and box of every pin as release 2.0's  release 2.0's
+Throughput                                        ``slot_cycles`` 2.0, ``vertex_cycles`` 10    2.0, 10
+================================================  ===========================================  ============================
+
+``make release-3-targets`` compares a build with this table, prints each
+figure beside its target, and fails on a miss or on a figure that it cannot
+read. Its period rows require ``period_ns`` 11.0 in both sign-off reports and
+a ``clk`` period of 11.0 ns in every flat timing report, so a build timed at
+another period fails. It is kept apart from ``make signoff``, whose bars stay
+this specification's.
+
+Releases 1.0, 2.0 and 2.1 each have a rebuild target that compares the
+netlists, the routed DEFs and the GDS of both levels with their records
+(section 12.7).

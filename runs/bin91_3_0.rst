@@ -125,6 +125,18 @@ The stage slacks of B7 were::
     chain_slack: stage writeback          product     1.208 ns  u_writeback.record_6[29]$_DFF_PP0_/Q to u_rf1.u_macro/din0[3]
     chain_slack: stage scalar_table       -           0.591 ns  u_scalar.step_2[11]$_DFF_P_/Q to u_scalar.sum_3[11]$_DFF_P_/D
 
+CI9: the test command
+=====================
+
+``make test`` ran from a clean clone of commit 391a47f with an empty HOME, the
+bin's placement, checks and function sign-off included, and passed its
+eleven steps in 15 min 32 s::
+
+    test: ci-bin91 passed
+    test: place-checks-bin91 passed
+    test: bin91-function passed
+    11 passed, 0 failed
+
 Not checked
 ===========
 

@@ -20,7 +20,9 @@ base variant to layout R9's checksums, and runs C1 to C14 are the compact
 variant's; C6 to C11 were judged by the clock tree and power checks alone
 (compact records). Runs E1 and later are those of change request 1 for
 release 2.1 (release 2.1 records), the top's change being a metal-only ECO
-on release 2.0's routed top.
+on release 2.0's routed top. The speed bin's trials for release 3.0 (speed
+bin records) reuse the names B1 and later. They are marked in the last
+column and are not the base rebuilds of the same names.
 
 .. list-table::
    :header-rows: 1
@@ -586,3 +588,113 @@ on release 2.0's routed top.
      -
      -
      - release 2.1
+   * - B1
+     - both
+     - routed trial, speed bin, flat
+     - +0.027
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - -
+     - speed bin
+   * - B2
+     - both
+     - routed, speed bin, flat
+     - -0.439
+     - -11.727
+     - +0.117
+     - 0
+     - 0
+     - -
+     - speed bin
+   * - B3
+     - both
+     - routed, speed bin, flat
+     - +0.309
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - -
+     - speed bin
+   * - B4
+     - lane
+     - sign-off, speed bin
+     - +0.150
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 50,954
+     - speed bin
+   * - B4
+     - top
+     - sign-off, speed bin, antenna failed
+     - +0.364
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 238,070
+     - speed bin
+   * - B4
+     - both
+     - routed, speed bin, flat
+     - +0.209
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - -
+     - speed bin
+   * - B5
+     - both
+     - routed, speed bin, flat
+     - -0.456
+     - -
+     - +0.133
+     - 0
+     - 0
+     - -
+     - speed bin
+   * - B6
+     - lane
+     - global route, speed bin
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - speed bin
+   * - B7
+     - lane
+     - sign-off, speed bin
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - speed bin
+   * - B7
+     - top
+     - sign-off, speed bin
+     - +0.278
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 244,984
+     - speed bin
+   * - B7
+     - both
+     - routed, speed bin, flat
+     - +0.275
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - -
+     - speed bin

@@ -16,6 +16,23 @@ vsu,setup_slack_ns,0.435285
 vsu,synth_cells,15559
 vsu,timed_endpoints,19181
 vsu,wire_length_um,3.47688e+06
+vsu-bin91,bench_slot_cycles,2
+vsu-bin91,bench_steady_end_ns,132457
+vsu-bin91,bench_steady_start_ns,31785.2
+vsu-bin91,bench_vertex_cycles,10
+vsu-bin91,cell_area_um2,244984
+vsu-bin91,core_area_um2,3.59747e+06
+vsu-bin91,die_area_um2,3.67778e+06
+vsu-bin91,excepted_endpoints,339
+vsu-bin91,exceptions,13
+vsu-bin91,hold_slack_ns,0.088799
+vsu-bin91,max_delays_ns,54
+vsu-bin91,period_ns,11
+vsu-bin91,power_mw,80.389
+vsu-bin91,setup_slack_ns,0.277799
+vsu-bin91,synth_cells,14786
+vsu-bin91,timed_endpoints,19181
+vsu-bin91,wire_length_um,3.32314e+06
 vsu-compact,bench_slot_cycles,2
 vsu-compact,bench_steady_end_ns,143322
 vsu-compact,bench_steady_start_ns,33498.2
@@ -66,6 +83,22 @@ vsu_lane,setup_slack_ns,0.77847
 vsu_lane,synth_cells,4820
 vsu_lane,timed_endpoints,2374
 vsu_lane,wire_length_um,175305
+vsu_lane-bin91,bench_slot_cycles,2
+vsu_lane-bin91,bench_steady_end_ns,132457
+vsu_lane-bin91,bench_steady_start_ns,31785.2
+vsu_lane-bin91,bench_vertex_cycles,10
+vsu_lane-bin91,cell_area_um2,51062.7
+vsu_lane-bin91,core_area_um2,110306
+vsu_lane-bin91,die_area_um2,114295
+vsu_lane-bin91,excepted_endpoints,0
+vsu_lane-bin91,exceptions,4
+vsu_lane-bin91,hold_slack_ns,0.141324
+vsu_lane-bin91,period_ns,11
+vsu_lane-bin91,power_mw,2.09993
+vsu_lane-bin91,setup_slack_ns,0.113721
+vsu_lane-bin91,synth_cells,4724
+vsu_lane-bin91,timed_endpoints,2374
+vsu_lane-bin91,wire_length_um,180272
 vsu_lane-compact,bench_slot_cycles,2
 vsu_lane-compact,bench_steady_end_ns,143322
 vsu_lane-compact,bench_steady_start_ns,33498.2
