@@ -19,8 +19,10 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # The speed bin maps at high effort, which its trial B3 took from -0.44 ns to
 # +0.31 ns of flat setup at 11.0 ns. The other variants keep the default.
+# The setting follows each make's own variant, so that a compact build made
+# from the bin's make does not inherit the bin's effort.
 SYNTH_EFFORT_bin91 := high
-SYNTH_EFFORT       ?= $(SYNTH_EFFORT_$(VARIANT))
+SYNTH_EFFORT        = $(SYNTH_EFFORT_$(VARIANT))
 export SYNTH_EFFORT
 
 # $(call synthesize,LOG): the SYNTH_* variables are exported by the caller.
