@@ -907,8 +907,9 @@ Release 3.0 is the speed bin ``bin91`` of release 2.1. It has release 2.1's
 function at a core clock of 11.0 ns (90.9 MHz), and both levels are built
 again at that period in release 2.0's outline and with release 2.0's pins
 (Chongqing-VSU specification, section 14). The SoC's floorplan and routing for
-releases 2.0 and 2.1 therefore stay. The figures of the release come from the
-build of trial B7. ``make views`` with ``VARIANT=bin91`` writes the
+releases 2.0 and 2.1 therefore stay. Release 3.0 is commit 493f160, signed
+off by run B9 from a clean checkout, whose layout equals trial B7's byte for
+byte. ``make views`` with ``VARIANT=bin91`` writes the
 views into ``build/bin91/views/``, with the files and reports of section 2.
 
 13.1 Clocks and crossing
@@ -1032,13 +1033,13 @@ compared in the same accounting, as release 3.0's figure and release 2.1's
 13.7 Release figures
 --------------------
 
-The figures of trial B7 are listed below beside release 2.1's and the
+The figures of run B9 are listed below beside release 2.1's and the
 targets of release 3.0 (Chongqing-VSU specification, section 14.8). Slack is
 in ns, setup at ss_100C_1v60 with OCV and hold at ff_n40C_1v95, flat across
 the top and the lanes unless stated.
 
 ===========================================  ==========================  ==================  ================
-Figure                                       Target                      Release 2.1 (E3)    Release 3.0 (B7)
+Figure                                       Target                      Release 2.1 (E3)    Release 3.0 (B9)
 ===========================================  ==========================  ==================  ================
 sign-off, both levels                        PASS, ``period_ns`` 11.0    PASS at 12.0 ns     PASS at 11.0 ns
 ``clk`` setup, both modes                    at least 0                  +0.406              +0.275
@@ -1058,7 +1059,7 @@ top pins off release 2.0's                   none                        none   
 ``slot_cycles``, ``vertex_cycles``           2.0, 10                     2.0, 10             2.0, 10
 ===========================================  ==========================  ==================  ================
 
-``make release-3-targets`` on the build of trial B7 met all 21 targets.
+``make release-3-targets`` on the build of run B9 met all 21 targets.
 
 14 Known limits
 ===============

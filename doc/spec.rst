@@ -1155,7 +1155,8 @@ release 2.0 has it, so that the bin can take the place of release 2.1 in the
 SoC with no change to the SoC's floorplan or routing. Its function and cycle
 counts are release 2.1's. A transform still takes 10 cycles, which at 11.0 ns
 gives 9% more vertices per second. The bin is the layout variant ``bin91``
-(section 12.7), and its trial layouts are named B1 to B7.
+(section 12.7), and its trial layouts are named B1 to B7. Run B9 signed off
+release 3.0, commit 493f160, from a clean checkout with B7's layout.
 
 14.1 Scope
 ----------

@@ -125,6 +125,53 @@ The stage slacks of B7 were::
     chain_slack: stage writeback          product     1.208 ns  u_writeback.record_6[29]$_DFF_PP0_/Q to u_rf1.u_macro/din0[3]
     chain_slack: stage scalar_table       -           0.591 ns  u_scalar.step_2[11]$_DFF_P_/Q to u_scalar.sum_3[11]$_DFF_P_/D
 
+B8 and CI10: the compact build inherited the bin's effort
+========================================================
+
+B8 ran ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+commit f3e4f96, which made ``bin91`` the default. The lane and every figure
+of the bin were B7's (``--record`` wrote ``runs/signoff.csv`` with the same
+bytes), but the top's sign-off failed its ``[frozen]`` check against the
+compact top that the same make had built::
+
+    FAIL  frozen       2 of 4 items passed
+        fail pins: 216 changes: ahb_haddr[0] (was met2 107.34 0.0 107.48 0.485, is met2 106.42 0.0 106.56 0.485), ...
+        fail pin_order: 147 changes: ...
+
+CI10 on the same commit failed in change request 1's stage, which found no
+``net4966`` in the compact top. Both came from one cause. The bin's
+synthesis effort was a default that make exported, so a compact build made
+from the bin's make (``VARIANT=compact`` on a sub-make) kept the bin's high
+effort and was no longer release 2.0's layout. The setting now follows each
+make's own variant. The bin's own pins were right throughout (``make
+check-pins`` passed on B8's top), and the ``[frozen]`` check thereby failed
+once on a wrong start layout.
+
+B9: the release run
+===================
+
+B9 ran ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+commit 493f160, the release commit of release 3.0, in 28 min 31 s. It built
+release 2.0's top and both levels of the bin, and gave::
+
+    SIGNOFF PASS vsu_lane-bin91: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS vsu-bin91: 31 passed; not applicable: rebuilt, faults, record
+
+Every own check passed (flat timing, clock tree, scan, reset, six threads,
+utilization, floorplan, pins and ``user_mode`` on the routed netlists), and
+``--record`` wrote ``runs/signoff.csv`` with the bytes that B7 had written.
+The synthesized netlists, the routed DEFs and the top's routed netlist equal
+B7's byte for byte, so every figure of B7 above is B9's too. On the same
+build the release runs of the sign-off command passed at both levels (29
+and 32 checks), ``make release-3-targets`` met all 21 targets
+(``runs/release_targets_3_0_b9.txt``), and ``make base-rebuild
+compact-rebuild cr1-rebuild`` rebuilt releases 1.0, 2.0 and 2.1 to their
+checksums and GDS digests in 4 min 47 s, the compact levels being already
+built.
+
+CI11 on the same commit, from a clean clone with an empty HOME and beside
+B9 on the machine, passed its eleven steps in 16 min 56 s.
+
 CI9: the test command
 =====================
 

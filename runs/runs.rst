@@ -698,3 +698,43 @@ column and are not the base rebuilds of the same names.
      - 0
      - -
      - speed bin
+   * - B8
+     - top
+     - sign-off, speed bin, frozen failed
+     - +0.278
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 244,984
+     - speed bin
+   * - B9
+     - lane
+     - sign-off, release 3.0
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - speed bin
+   * - B9
+     - top
+     - sign-off, release 3.0
+     - +0.278
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 244,984
+     - speed bin
+   * - B9
+     - both
+     - routed, release 3.0, flat
+     - +0.275
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - -
+     - speed bin
