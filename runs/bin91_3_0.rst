@@ -126,7 +126,7 @@ The stage slacks of B7 were::
     chain_slack: stage scalar_table       -           0.591 ns  u_scalar.step_2[11]$_DFF_P_/Q to u_scalar.sum_3[11]$_DFF_P_/D
 
 B8 and CI10: the compact build inherited the bin's effort
-========================================================
+=========================================================
 
 B8 ran ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
 commit f3e4f96, which made ``bin91`` the default. The lane and every figure
