@@ -184,6 +184,39 @@ eleven steps in 15 min 32 s::
     test: bin91-function passed
     11 passed, 0 failed
 
+Checks seen failing
+===================
+
+Each check that the bin added was run once on a bad input. ``make
+check-pins`` failed on copies of B2's placed top with one pin moved by
+0.28 um, one pin on another layer, a changed outline and a truncated DEF::
+
+    top_pins: FAIL recorded shape missing: in_valid SIGNAL met3 0 487070 800 487370
+    top_pins: FAIL shape not recorded: in_valid SIGNAL met3 0 487350 800 487650
+    top_pins: FAIL recorded shape missing: clk SIGNAL met3 0 149790 800 150090
+    top_pins: FAIL outline (0, 0, 2348760, 1566000) at 1000 units, recorded (0, 0, 2348760, 1565840) at 1000
+    top_pins: FAIL /tmp/bad/cut.def: no units, die area or PINS section
+
+``make release-3-targets`` on B7's build with the flat timing run at 12.0 ns
+(``VSU_VARIANT=compact``) failed on the period row alone, while the setup
+row passed at +1.275 ns::
+
+    period_flat                       12.000       == 11.0  MISSED  clk period of the flat timing in func, ss and ff (ns)
+    release targets: FAIL, 1 of 21 missed
+
+``make bin91-user-mode`` on release 2.0's routed netlists, which take user
+writes, failed::
+
+    BENCH FAIL  388265.2 ns user write alone: user write of 00000000 with size 2 answered OKAY, ERROR expected
+
+The reset check with the locked reset testbench, which keeps 12.0 ns, failed
+on the printed period::
+
+    check-reset: FAIL rtl_both did not run at 11.00 ns
+
+The ``[frozen]`` check of the bin's top failed once in B8, on a start layout
+that was not release 2.0's (above).
+
 Not checked
 ===========
 
