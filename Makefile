@@ -370,12 +370,13 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Each release's variant rebuilds its layout exactly: base is layout R9 of
-# release 1.0, compact the layout of release 2.0 as run RS6 built it. The
+# release 1.0, compact the layout of release 2.0 as run RS6 built it, bin91
+# the layout of release 3.0 as run B9 built it. The
 # checksums of the routed DEFs and the synthesized and routed netlists of both
 # levels are written once by NAME-record from the release's build folder, and
 # NAME-rebuild builds the variant and compares it with them. Only the variants
 # listed in RELEASED have these targets.
-RELEASED     := base compact
+RELEASED     := base compact bin91
 LAYOUT_FILES := vsu_lane/synth/netlist.v vsu_lane/final.v vsu_lane/final.def \
                 vsu/synth/netlist.v vsu/final.v vsu/final.def
 
@@ -392,10 +393,15 @@ base_LAYOUT      := layout R9 (release 1.0)
 compact_SUMS     := variants/compact/layout_rs6.sha256
 compact_DIGESTS  := variants/compact/gds_rs6.digest
 compact_LAYOUT   := release 2.0's layout, as run RS6 built it
+bin91_SUMS       := variants/bin91/layout_b9.sha256
+bin91_DIGESTS    := variants/bin91/gds_b9.digest
+bin91_LAYOUT     := release 3.0's layout, as run B9 built it
 R9_BUILD         ?= $(BUILD_ROOT)/base
 RS6_BUILD        ?= $(BUILD_ROOT)/compact
+B9_BUILD         ?= $(BUILD_ROOT)/bin91
 base_RECORD_FROM    = $(R9_BUILD)
 compact_RECORD_FROM = $(RS6_BUILD)
+bin91_RECORD_FROM   = $(B9_BUILD)
 
 # $(call layout_record,VARIANT)
 define layout_record
