@@ -126,6 +126,17 @@ if {[info exists cts(lock_pin_buffers)] && $cts(lock_pin_buffers)} {
     puts "cts: $locked buffers and drivers beside memory pins locked"
 }
 
+# The clock gates beside memory clock pins are locked too.
+if {[info exists place(pin_clock_gates)] && $place(pin_clock_gates)} {
+    source [file join [file dirname [info script]] pins.tcl]
+    set locked 0
+    foreach entry [memory_clock_gates $place(pin_buffer_masters) $place(clock_pins) $place(clock_gate_cells)] {
+        [lindex $entry 0] setPlacementStatus LOCKED
+        incr locked
+    }
+    puts "cts: $locked clock gates beside memory clock pins locked"
+}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -20,3 +20,26 @@ proc beside_pin {inst iterm reach} {
     }
     return [list $x $y]
 }
+
+# Clock gates that drive the clock pins of a master's instances, with each
+# gate's memory and pin
+proc memory_clock_gates {masters pin_pattern gate_pattern} {
+    set gates {}
+    foreach master $masters {
+        foreach inst [instances_of $master] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![regexp $pin_pattern [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set gate [$driver getInst]
+                    if {[$driver isOutputSignal] && [string match $gate_pattern [[$gate getMaster] getName]]} {
+                        lappend gates [list $gate $inst $iterm]
+                    }
+                }
+            }
+        }
+    }
+    return $gates
+}

@@ -270,6 +270,27 @@ if {[info exists place(pin_buffer_masters)]} {
 puts "place: $read_buffers buffers at memory outputs, $pin_drivers drivers at address and mask pins"
 
 # ------------------------------------------------------------------------------
+# Clock gates at memory clock pins
+# ------------------------------------------------------------------------------
+
+# A gate that drives a memory's clock pin stands beside the pin and keeps its
+# size, so that the gated net stays short and the gate's own clock pin comes
+# only a gate delay ahead of the memory's.
+set pin_gates 0
+if {[info exists place(pin_clock_gates)] && $place(pin_clock_gates)} {
+    set reach [expr {$floorplan(macro_halo) + 2.0}]
+    foreach entry [memory_clock_gates $place(pin_buffer_masters) $place(clock_pins) $place(clock_gate_cells)] {
+        lassign $entry gate inst iterm
+        lassign [beside_pin $inst $iterm $reach] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        $gate setDoNotTouch 1
+        incr pin_gates
+    }
+}
+puts "place: $pin_gates clock gates beside memory clock pins"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
