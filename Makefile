@@ -13,12 +13,13 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 
 # The layout variant: bin91, the 90.9 MHz speed bin of release 3.0 in
-# release 2.0's outline (the default), compact, the outline of release 2.0,
-# or base, release 1.0's floorplan (layout R9). Each builds in a folder of its own, and what its
-# floorplan decides lies in variants/NAME: the core period, the die, the
+# release 2.0's outline (the default), lp91, the speed bin with its memory
+# ports' clocks gated, compact, the outline of release 2.0, or base, release
+# 1.0's floorplan (layout R9). Each builds in a folder of its own, and what
+# its floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
-VARIANTS     := base compact bin91
+VARIANTS     := base compact bin91 lp91
 VARIANT      ?= bin91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
@@ -33,6 +34,7 @@ export VSU_VARIANT := $(VARIANT)
 
 # The variant's own make settings
 TREE_PATCHES        :=
+SETTINGS_FROM       :=
 vsu_FLOORPLAN_FILES :=
 VARIANT_CHECKS      :=
 SIGNOFF_PREREQS     :=
@@ -147,11 +149,12 @@ $(TOP)_MACRO_LEF       := $(SRAM_LEF) $(LANE_LEF)
 $(TOP)_MACRO_LIBERTY   := $(SRAM_LIBERTY) $(LANE_LIBERTY)
 $(TOP)_PARTITION_SCAN  := $(LANE_DIR)/reports/scan_chains.rpt
 
-# Each level's settings: the variant's file, which sources the shared one
+# Each level's settings: the variant's file, which sources the shared one,
+# and through the folders of SETTINGS_FROM those of another variant
 $(LANE)_SETTINGS       := $(VARIANT_DIR)/$(LANE).cfg.tcl
 $(TOP)_SETTINGS        := $(VARIANT_DIR)/$(TOP).cfg.tcl
-$(LANE)_SETTINGS_FILES := $(VARIANT_DIR)/$(LANE).cfg.tcl flow/$(LANE).cfg.tcl
-$(TOP)_SETTINGS_FILES  := $(VARIANT_DIR)/$(TOP).cfg.tcl flow/$(TOP).cfg.tcl
+$(LANE)_SETTINGS_FILES := $(VARIANT_DIR)/$(LANE).cfg.tcl $(SETTINGS_FROM:%=%/$(LANE).cfg.tcl) flow/$(LANE).cfg.tcl
+$(TOP)_SETTINGS_FILES  := $(VARIANT_DIR)/$(TOP).cfg.tcl $(SETTINGS_FROM:%=%/$(TOP).cfg.tcl) flow/$(TOP).cfg.tcl
 
 # The lane's chain length comes with its placement
 $(LANE_DIR)/reports/scan_chains.rpt: $(LANE_DIR)/4_place.odb
@@ -1232,6 +1235,9 @@ include eco/cr1/change.mk
 
 # The speed bin's pins, checks and targets
 include variants/bin91/bin.mk
+
+# The power recovery's function checks and targets
+include variants/lp91/lp91.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -4,12 +4,13 @@
 # ==============================================================================
 """Print each figure of a build beside its release target.
 
-Three tables are kept. Release 1.1's holds the aims of its clock tree job and
+Four tables are kept. Release 1.1's holds the aims of its clock tree job and
 is the default, as make release-targets uses it. Release 2.0's bounds are
 release 1.0's own figures, with a smaller die. Release 3.0's are the speed
-bin's, at its period. The figures come from the project's own clock tree,
+bin's, at its period, and release 3.1's are the same with the power and clock
+network power of the power recovery. The figures come from the project's own clock tree,
 flat timing, utilization and pin checks (every mode, at ss, tt and ff), the
-ECO stage's report (table 1.1 only), the hand-off drop reports (table 3.0)
+ECO stage's report (table 1.1 only), the hand-off drop reports (tables 3.0 and 3.1)
 and both levels' sign-off reports. These targets are not the specification's,
 whose limits stay the bars of make signoff. A figure that cannot be read
 counts as missed, never as met.
@@ -89,6 +90,13 @@ TARGETS_3_0 = [
     ("top_pins", "top pin shapes or outline off release 2.0's, routed top", "<=", 0),
     ("slot_cycles", "top sign-off bench_slot_cycles (cycles)", "<=", 2.0),
     ("vertex_cycles", "top sign-off bench_vertex_cycles (cycles)", "<=", 10.0),
+]
+
+# The power recovery of the speed bin keeps every target of release 3.0 and
+# caps the power at 66.0 mW and the clock network at 4.70 mW.
+TARGETS_3_1 = [
+    (name, what, comparison, {"power_mw": 66.0, "clock_power_mw": 4.70}.get(name, bound))
+    for name, what, comparison, bound in TARGETS_3_0
 ]
 
 MODES = ("func", "shift")
@@ -361,6 +369,7 @@ TABLES = {
     "1.1": (TARGETS_1_1, readers_1_1, 3),
     "2.0": (TARGETS_2_0, readers_2_0, None),
     "3.0": (TARGETS_3_0, readers_3_0, 3),
+    "3.1": (TARGETS_3_1, readers_3_0, 3),
 }
 
 
@@ -417,15 +426,15 @@ def main():
     parser.add_argument("--lane", default="vsu_lane", help="lane level name, as in the record")
     parser.add_argument("--top-run", help="top's run folder under --signoff (default: --top)")
     parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
-    parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (table 3.0)")
-    parser.add_argument("--floorplan", help="the placed top's floorplan check report (table 3.0)")
+    parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (tables 3.0 and 3.1)")
+    parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 and 3.1)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")
-    if args.table == "3.0" and (args.views is None or args.floorplan is None):
-        parser.error("table 3.0 needs --views and --floorplan")
+    if args.table in ("3.0", "3.1") and (args.views is None or args.floorplan is None):
+        parser.error(f"table {args.table} needs --views and --floorplan")
     args.top_run = args.top_run or args.top
     args.lane_run = args.lane_run or args.lane
 

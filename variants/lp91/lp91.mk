@@ -1,0 +1,31 @@
+# ==============================================================================
+# lp91.mk: function checks and targets of the lp91 variant
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# In CI: lock, design, bench and mutants of the gated function at the top,
+# with its RTL and testbench copy
+lp91-function:
+	$(MAKE) --no-print-directory VARIANT=lp91 tree
+	signoff run signoff/lp91/vsu.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/lp91_function
+
+.PHONY: lp91-function
+
+# The port shares, the clock pin check's cases and the gate mutants
+include variants/lp91/bench.mk
+
+# ------------------------------------------------------------------------------
+# Release 3.1 targets
+# ------------------------------------------------------------------------------
+
+# The figures of this build beside the targets of release 3.1, read as the
+# release 3.0 comparison reads them
+release-31-targets: scripts/compare_targets.py
+	$(PYTHON_EXE) scripts/compare_targets.py --table 3.1 --logs $(TARGET_LOGS) --signoff $(TARGET_SIGNOFF) \
+	    --top-run $(TARGET_TOP_RUN) --lane-run $(TARGET_LANE_RUN) --views $(VIEW_REPORTS) \
+	    --floorplan $(TOP_DIR)/reports/check_floorplan.rpt
+
+.PHONY: release-31-targets
