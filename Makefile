@@ -528,8 +528,11 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them. Change request 1's steps are made on the compact variant.
-TEST_STEPS ?= function-check $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant)) \
-              cr1-function cr1-mutants cr1-frozen bin91-function
+# Release 1.0's floorplan, the oldest, is placed and checked by make
+# test-base instead, to keep the run near 20 minutes.
+CI_VARIANTS  := $(filter-out base,$(VARIANTS))
+TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
+              cr1-function cr1-mutants cr1-frozen bin91-function lp91-function lp91-mutants
 
 test:
 	@passed=0; failed=0; \
@@ -557,14 +560,17 @@ place-checks:
 	$(MAKE) --no-print-directory CHECK_STAGE=place check-reset check-scan check-utilization check-threads6 \
 	    $(VARIANT_CHECKS)
 
-# Both variants through placement, each in its own build folder
+test-base:
+	$(MAKE) --no-print-directory TEST_STEPS="ci-base place-checks-base" test
+
+# Each variant through placement, in its own build folder
 $(foreach variant,$(VARIANTS),ci-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst ci-%,%,$@) ci
 
 $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
 
-.PHONY: test function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+.PHONY: test test-base function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks
