@@ -173,8 +173,9 @@ lp91-mutants: variants/lp91/mutants.txt
 	while IFS=$$'\t' read -r name expression; do \
 	    case "$$name" in ''|'#'*) continue;; esac; \
 	    case "$$name" in \
-	        rf_*)   wrapper=vsu_rf_sram.v;; \
-	        imem_*) wrapper=vsu_imem_sram.v;; \
+	        rf_*)      wrapper=vsu_rf_sram.v;; \
+	        imem_*)    wrapper=vsu_imem_sram.v;; \
+	        operand_*) wrapper=vsu_operand.v;; \
 	        *) echo "lp91-mutants: FAIL $$name names no wrapper"; exit 1;; \
 	    esac; \
 	    count=$$((count + 1)); dir=$(LP91_MUTANTS)/$$name; mkdir -p $$dir; \

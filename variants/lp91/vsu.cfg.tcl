@@ -16,3 +16,14 @@ source [file join [file dirname [info script]] .. bin91 vsu.cfg.tcl]
 set place(pin_clock_gates)          1
 set place(clock_pins)               {^clk[01]$}
 set place(clock_gate_cells)         sky130_fd_sc_hd__sdlclkp_*
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree builder kept back 350 to 430 ps of the 0.25 ns skew limit for what
+# routing may add, in every trial, so the limit left it no room. On trial
+# P3's placement it then built a tree of 16 levels, 5.05 to 5.25 ns at the
+# registers before routing; with no skew on purpose (trial P5) it built 13
+# levels at 3.83 to 4.17 ns.
+set cts(max_skew)                   0
