@@ -18,6 +18,27 @@ lp91-function:
 include variants/lp91/bench.mk
 
 # ------------------------------------------------------------------------------
+# Port gate timing
+# ------------------------------------------------------------------------------
+
+# The hazards of the port gates on the flat design in func at ss and ff: the
+# selects' setup at the gates and at the memories, the half-cycle read, hold
+# at the gates and at the memory inputs, and each memory clock pin's arrival
+# through its gate. A report for the record, which fails only on a figure
+# that it cannot read.
+gate-hazards: scripts/gate_hazards.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    log=$(CHECK_LOGS)/gate_hazards_$${corner}.log; \
+	    $(call flat_env,$$corner,func) $(STA_EXE) -no_init -no_splash -exit scripts/gate_hazards.tcl > $$log 2>&1 \
+	        || failed=1; \
+	    grep -E '^gate_hazards: ' $$log; \
+	    grep -q '^gate_hazards: pass' $$log || { echo "gate_hazards: FAIL $$corner, see $$log"; failed=1; }; \
+	done; exit $$failed
+
+.PHONY: gate-hazards
+
+# ------------------------------------------------------------------------------
 # Release 3.1 targets
 # ------------------------------------------------------------------------------
 
