@@ -137,10 +137,106 @@ proc early_offset {pins} {
     return 0.0
 }
 
+# Clock nets of the core clock whose register or macro pins see more than
+# SLEW at the slow corner, driven by a buffer of the tree or of the skew step
+proc slow_clock_nets {slew} {
+    set worst {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set name [get_full_name $net]
+        set pin_slew [get_property $pin slew_max]
+        if {![dict exists $worst $name] || $pin_slew > [dict get $worst $name]} {
+            dict set worst $name $pin_slew
+        }
+    }
+    set nets {}
+    dict for {name pin_slew} $worst {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {$pin_slew > $slew && [llength $driver] == 1
+                && [llength [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]] == 1} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# Pins in groups of at most COUNT, in order along the longer side of their
+# box, each with its centre in um. Pins that fit one group keep their order.
+proc pin_groups {pins count} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set placed {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        lappend placed [list $pin $x $y]
+    }
+    if {[llength $placed] > $count} {
+        set xs [lmap item $placed {lindex $item 1}]
+        set ys [lmap item $placed {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set placed [lsort -integer -index $axis $placed]
+    }
+    set parts [expr {int(ceil([llength $placed] / double($count)))}]
+    set size  [expr {int(ceil([llength $placed] / double($parts)))}]
+    set groups {}
+    for {set start 0} {$start < [llength $placed]} {incr start $size} {
+        set group [lrange $placed $start [expr {$start + $size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach item $group {
+            set x [expr {$x + [lindex $item 1]}]
+            set y [expr {$y + [lindex $item 2]}]
+        }
+        lappend groups [list [lmap item $group {lindex $item 0}] \
+                            [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+    }
+    return $groups
+}
+
+# A copy of the net's driver, on the driver's input net, takes the second
+# half of the sinks and stands at their centre. The old net's wires go, so
+# that both halves are routed again.
+proc split_clock_net {name index} {
+    set net    [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell   [get_cells -of_objects $driver]
+    set input  [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    set output [lindex [split [get_full_name $driver] /] end]
+    set groups [pin_groups [get_pins -of_objects $net -filter "direction == input"] \
+                    [expr {int(ceil([llength [get_pins -of_objects $net -filter "direction == input"]] / 2.0))}]]
+    lassign [lindex $groups end] moved x y
+    set copy    clock_split_$index
+    set copy_net clock_split_net_$index
+    make_instance $copy [get_lib_cells */[get_property $cell ref_name]]
+    make_net $copy_net
+    connect_pin [get_full_name $input] $copy/A
+    connect_pin $copy_net $copy/$output
+    foreach pin $moved {
+        disconnect_pin $name $pin
+        connect_pin $copy_net $pin
+    }
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set inst [sta::sta_to_db_inst [get_cells $copy]]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    return [llength $moved]
+}
+
 set early_nets {}
+set slow_nets {}
 set clock_changes 0
 if {[info exists eco(skew_target)]} {
     set early_nets [early_clock_nets $out]
+}
+if {[info exists eco(split_slew)]} {
+    set slow_nets [slow_clock_nets $eco(split_slew)]
 }
 
 # Memory input pins named by eco(memory_feed_pins) that share their net with
@@ -175,7 +271,7 @@ if {[info exists eco(memory_feed_pins)]} {
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 \
                   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 \
                   || [dict get $before fanout] > 0 || [dict get $before antenna] > 0 \
-                  || [dict size $early_nets] > 0 || [llength $feed_pins] > 0}]
+                  || [dict size $early_nets] > 0 || [llength $feed_pins] > 0 || [llength $slow_nets] > 0}]
 
 # ------------------------------------------------------------------------------
 # Fixes
@@ -199,6 +295,18 @@ if {$needed} {
                         -buffer_name pin_feed -net_name pin_feed]
         [sta::sta_to_db_inst $buffer] setDoNotTouch 1
         puts $out "feed     [$inst getName]/$name"
+    }
+
+    # The strongest buffer alone missed the clock pins' slew on some nets,
+    # which get a copy of their driver. The early nets are found again
+    # after that.
+    foreach name $slow_nets {
+        set moved [split_clock_net $name $clock_changes]
+        puts $out "split    $name, $moved pins to clock_split_$clock_changes"
+        incr clock_changes
+    }
+    if {[llength $slow_nets] > 0 && [info exists eco(skew_target)]} {
+        set early_nets [early_clock_nets $out]
     }
 
     # A lightly loaded early net first takes a weaker driver, the strongest
@@ -234,29 +342,28 @@ if {$needed} {
                 }
                 replace_cell $cell $master
             }
-            set x 0.0
-            set y 0.0
-            foreach pin $pins {
-                lassign [[sta::sta_to_db_pin $pin] getAvgXY] - pin_x pin_y
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-            }
-            set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-            set buffer_cells [expr {[info exists eco(skew_buffers)] ? $eco(skew_buffers) : [list $eco(skew_buffer)]}]
-            set buffer [insert_buffer -buffer_cell [lindex $buffer_cells 0] -load_pins $pins -location $location \
-                            -buffer_name skew_buffer -net_name skew_net]
-            # With several sizes the buffer takes the weakest that keeps its
-            # pins within the slew limit.
-            set buffer_cell [lindex $buffer_cells 0]
-            foreach size [lrange $buffer_cells 1 end] {
-                set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-                if {$slew <= $eco(skew_max_slew)} {
-                    break
+            # With eco(skew_buffer_pins), each buffer takes at most that many
+            # of the net's early pins, as one strongest buffer for 40 pins
+            # missed the clock pins' slew once routed (trial P6).
+            set group_size [expr {[info exists eco(skew_buffer_pins)] ? $eco(skew_buffer_pins) : [llength $pins]}]
+            foreach group [pin_groups $pins $group_size] {
+                lassign $group group_pins x y
+                set buffer_cells [expr {[info exists eco(skew_buffers)] ? $eco(skew_buffers) : [list $eco(skew_buffer)]}]
+                set buffer [insert_buffer -buffer_cell [lindex $buffer_cells 0] -load_pins $group_pins \
+                                -location [list $x $y] -buffer_name skew_buffer -net_name skew_net]
+                # With several sizes the buffer takes the weakest that keeps
+                # its pins within the slew limit.
+                set buffer_cell [lindex $buffer_cells 0]
+                foreach size [lrange $buffer_cells 1 end] {
+                    set slew [tcl::mathfunc::max {*}[lmap pin $group_pins {get_property $pin slew_max}]]
+                    if {$slew <= $eco(skew_max_slew)} {
+                        break
+                    }
+                    replace_cell $buffer $size
+                    set buffer_cell $size
                 }
-                replace_cell $buffer $size
-                set buffer_cell $size
+                puts $out "skew     round $round, $net, [llength $group_pins] pins buffered by $buffer_cell"
             }
-            puts $out "skew     round $round, $net, [llength $pins] pins buffered by $buffer_cell"
             incr clock_changes
         }
         if {$round == $eco(skew_rounds)} {
