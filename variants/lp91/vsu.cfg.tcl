@@ -27,3 +27,15 @@ set place(clock_gate_cells)         sky130_fd_sc_hd__sdlclkp_*
 # registers before routing; with no skew on purpose (trial P5) it built 13
 # levels at 3.83 to 4.17 ns.
 set cts(max_skew)                   0
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# In trial P6, 137 register clock pins saw up to 168 ps at tt, on a gated
+# subtree's one net of 55 pins and on two skew buffers of 40 and 42 pins, all
+# driven by clkbuf_16. A clock net over 0.22 ns at ss, about 143 ps at tt,
+# takes a copy of its driver for half its pins, and a skew buffer takes at
+# most 24 pins, as nets of 15 to 19 pins read 0.20 to 0.21 ns.
+set eco(split_slew)                 0.22
+set eco(skew_buffer_pins)           24
