@@ -305,8 +305,12 @@ if {$needed} {
         puts $out "split    $name, $moved pins to clock_split_$clock_changes"
         incr clock_changes
     }
-    if {[llength $slow_nets] > 0 && [info exists eco(skew_target)]} {
-        set early_nets [early_clock_nets $out]
+    if {[llength $slow_nets] > 0} {
+        # The copies come without supply connections
+        global_connect
+        if {[info exists eco(skew_target)]} {
+            set early_nets [early_clock_nets $out]
+        }
     }
 
     # A lightly loaded early net first takes a weaker driver, the strongest
