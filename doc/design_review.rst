@@ -488,3 +488,75 @@ trial layouts B1 to B7, which are not the rebuild runs B1 to B4 of finding
        from an empty build folder (1 min 56 s, 4 min 17 s and 5 min 33 s),
        and each new check was seen failing on bad inputs (run record
        "Rebuilds of releases 1.0, 2.0 and 2.1").
+
+6 Power recovery findings
+=========================
+
+A review of the power recovery (specification, section 15) against the
+requirements added four findings, numbered as in the design review of the
+architecture, section 8 (findings 32 to 35). The runs named are the power
+recovery's trials P1 to P7 in the record "Power recovery of the speed bin".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 8.32
+     - The power cap could not show that the gates work. Gating every port
+       saves about 15.2 mW in the workload's steady state, so a cap of
+       74.0 mW passed a build whose four register port 0 gates never
+       close (about 72.6 mW). The locked memory model does nothing on a
+       clocked cycle with ``csb`` high, so the testbench could not see such
+       a gate either, and an enable mutant stuck open would pass.
+     - serious
+     - The cap is 66.0 mW, derived from the select counts (section 15.2).
+       The testbench's patched copy gives each memory model a check that
+       each clock pin rises in exactly the cycles whose select is on, and
+       the gate mutants run in CI.
+     - Sign-off's ``power_mw`` goal on ``vsu-lp91`` (62.98 mW in trial P7). ``make
+       lp91-pin-cases``: the check fails on release 3.0's ungated RTL and
+       on a gate's enable tied to 1 or 0, where the bench alone passes the
+       first two. ``make lp91-mutants``: 38 of 38 caught, 14 of them only
+       by the check.
+   * - 8.33
+     - The clock network cap was release 3.0's own 4.574 mW, which the 12
+       gates' clock pins and gated nets alone exceed, and the plan counted
+       trial B2's 2,291 delay cells of the skew step as release 3.0's
+       tree.
+     - serious
+     - The cap is 4.70 mW, release 3.0's figure with about 0.06 mW for the
+       12 gates and 0.06 mW for further gates. The specification states
+       release 3.0's tree as run B9 has it (888 buffers and 63 gates flat,
+       the top's 599 buffers of which 59 from the skew step, 93 clock nets
+       changed by that step).
+     - Sign-off's ``clock_power_mw`` goal on ``vsu-lp91`` (4.511 mW in trial P7),
+       and the tree of both releases in section 15.5.
+   * - 8.34
+     - A variant that reads bin91's files checks the wrong RTL or stops:
+       bin91's design file lists the unpatched RTL, so sign-off's RTL check
+       fails on each gated memory clock pin and the bench, coverage and
+       mutants run without the change, and a variant folder without its own
+       period and budget files stops the constraints.
+     - serious
+     - ``lp91`` has its own design files naming its patched copy, its own
+       period and lane budget files, and sign-off modes that set
+       ``VSU_VARIANT=lp91``.
+     - ``make VARIANT=lp91 signoff`` (trials P6 and P7, and the release run P9), whose RTL, bench,
+       gate-level and equivalence checks read the gated RTL and the checking
+       models, and ``make lp91-function`` in CI.
+   * - 8.35
+     - The plan said that AHB accesses use port 0. That holds for the
+       instruction store only. An AHB access to the constants takes an
+       issue slot and reads on register port 1 at edge 0 and writes on
+       port 0 at edge 8.
+     - minor
+     - Sections 15.2 and 15.3 say which port each access uses. Gates
+       enabled by each port's own select serve both cases.
+     - The testbench's ``ahb`` run and every other run with the clock pin
+       check in the memory models, in sign-off's bench and gate-level
+       checks on ``vsu-lp91``.

@@ -1061,7 +1061,85 @@ top pins off release 2.0's                   none                        none   
 
 ``make release-3-targets`` on the build of run B9 met all 21 targets.
 
-14 Known limits
+14 Release 3.1
+==============
+
+Release 3.1 is the power recovery of release 3.0, the variant ``lp91``. Each
+of the block's 12 memory ports has its own clock gate, so a port's clock runs
+only in the cycles that select it (Chongqing-VSU specification, section 15).
+The function at every port and in every cycle, the clocks, the port budgets,
+the outline and every pin are release 3.0's, so the SoC's floorplan, routing,
+timing and test for release 3.0 stay. The commit that made release 3.1 made ``lp91``
+the default, and its clean-checkout sign-off is recorded as run P9. ``make views`` with
+``VARIANT=lp91`` writes the views into ``build/lp91/views/``, with the files
+and reports of section 2.
+
+14.1 What changes inside
+------------------------
+
+The memory wrappers hold the gates, enabled by each port's select and opened
+by ``scan_en``, and the 128 operand registers of src c take four gates in
+place of one. No port, register map, reset or cycle count changes. With its
+clock stopped a memory keeps its last read word on its read data, exactly as
+after a cycle in which its select is off. In ``shift`` every gate is open, so
+scan shift, the chains and their lengths are release 3.0's, and ``scan_en``
+must be held at 1 through a shift as before. The block's clock tree was built
+again, and its insertion and skew figures are those of section 14.3.
+
+14.2 Power
+----------
+
+The top's power on the sign-off workload at tt is capped at 66.0 mW and its
+clock network's at 4.70 mW. Sign-off's figure holds the same parts as in
+release 3.0 (section 13.6), with the memories' Liberty power now charged only
+in the cycles that select each port. The parts of both releases are listed
+below.
+
+===============================  ============  ============
+Part                             Release 3.0   Release 3.1
+                                 (B9), mW      (P7), mW
+===============================  ============  ============
+memories' Liberty power          27.16         9.95
+stated memory power              30.00         30.00
+lanes                            8.40          8.40
+top's clock network              4.574         4.511
+top's other cells                10.25         10.12
+``power_mw``                     80.39         62.98
+===============================  ============  ============
+
+An SoC budget that counts each memory once must still take either the stated
+30 mW or the views' share off sign-off's figure.
+
+14.3 Release figures
+--------------------
+
+The figures of trial P8, the layout of the release, are listed below beside release 3.0's and the
+targets of release 3.1. Slack is in ns, setup at ss_100C_1v60 with OCV and
+hold at ff_n40C_1v95, flat across the top and the lanes unless stated.
+
+===========================================  ==========================  ================  ================
+Figure                                       Target                      Release 3.0 (B9)  Release 3.1 (P8)
+===========================================  ==========================  ================  ================
+``clk`` setup, both modes                    at least 0                  +0.275            +0.296
+``clk`` hold                                 at least 0                  +0.128            +0.139
+``hclk`` port hold                           at least 0                  +0.089            +0.104
+core clock insertion at ss                   at most 6.0 ns              4.656 ns          4.774 ns
+core clock skew at ss and ff                 at most 0.7 ns              0.444, 0.189 ns   0.502, 0.189 ns
+register clock-pin slew at tt                at most 150 ps              127 ps            130 ps
+static drop, top and lane                    at most 2.0% and 1.0%       1.44%, 0.03%      1.43%, 0.03%
+lane utilization                             48% within half a row       47.97%            47.97%
+channels between lanes                       at most 40 um               32.7 um           32.7 um
+power at tt in the workload                  at most 66.0 mW             80.39 mW          62.98 mW
+clock power                                  at most 4.70 mW             4.574 mW          4.511 mW
+die area                                     release 2.0's outline       3,677,782 um2     3,677,782 um2
+top pins off release 2.0's                   none                        none              none
+``slot_cycles``, ``vertex_cycles``           2.0, 10                     2.0, 10           2.0, 10
+===========================================  ==========================  ================  ================
+
+The power figures of release 3.1 are those of trial P7's sign-off, whose
+layout P8 repeats with the supply pins of three clock buffers joined.
+
+15 Known limits
 ===============
 
 The known limits of the hand-off are listed below.

@@ -25,7 +25,7 @@ except ``scan_out``.
 =================  =====  ====  ===============================================
 Port               Width  Dir   Meaning
 =================  =====  ====  ===============================================
-``clk``            1      in    core clock, 83.3 MHz (90.9 MHz in release 3.0)
+``clk``            1      in    core clock, 83.3 MHz (90.9 MHz in releases 3.0 and 3.1)
 ``rst_n``          1      in    core reset, active low (section 2)
 ``hclk``           1      in    fabric clock, 50 MHz, asynchronous to ``clk``
 ``hresetn``        1      in    fabric reset, active low, released on ``hclk``
@@ -117,6 +117,15 @@ rule of section 4.1 and the cycle counts of sections 9 and 10 are release
 2.1's. The timing budgets at the ports keep their values in ns (Chongqing-VSU
 integration notes, section 13), so the block's own share of each ``clk``
 cycle is 1.0 ns smaller.
+
+Release 3.1 is release 3.0 with the clock of each of the six memories' 12
+ports gated inside the block, so that a port's clock runs only in the cycles
+that select it (Chongqing-VSU specification, section 15). Every port, register,
+result and cycle count is release 3.0's. With its clock stopped a memory keeps
+its last read word on its read data output, exactly as after a cycle in which
+its select is off, and nothing inside the block reads that output in a cycle
+after no read. In scan shift every gate is open, so the memories are clocked
+in every shift cycle as in release 3.0.
 
 2.2 Core reset
 --------------

@@ -11,7 +11,7 @@ It executes vec4 FP32 shader instructions for up to eight interleaved vertex
 threads, and runs fixed-function transform and lighting as microcode from the
 same instruction store. It is built in sky130 (sky130_fd_sc_hd and
 sky130_sram_macros) at 83.3 MHz, and at 90.9 MHz in the speed bin of
-section 14. What is seen at the ports and registers, and every result, is
+section 14 and its power recovery of section 15. What is seen at the ports and registers, and every result, is
 given in the interface document (Chongqing-VSU interface).
 This document gives the implementation: levels, pipeline, memories, floorplan,
 clocking, timing budgets, power and test.
@@ -163,6 +163,11 @@ for each thread at 256 + 32t + r. The two instruction macros hold bits 31:0 and
 fetch at choice edges and port 0 serves the AHB port at the other edges, so the
 two never meet. The macros have typical Liberty views only. Every timing figure
 at a macro pin is therefore an estimate, with a 10% derate on the macro.
+
+In release 3.1 each port's clock pin is driven by a clock gate enabled by the
+port's select (section 15.3). With its clock stopped a macro keeps its last
+read word on ``dout``, exactly as after a cycle with ``csb`` high, and no read
+path relies on a clocked idle cycle.
 
 5 Floorplan
 ===========
@@ -936,9 +941,10 @@ sign-off (runs C4 and C12). Run C14 gave 4.958 ns of insertion at ss, skew of
 12.7 Variants
 -------------
 
-The make variable ``VARIANT`` chooses the layout, ``base``, ``compact`` or
-``bin91`` (section 14), and each variant builds in a folder of its own
-(``build/base``, ``build/compact``, ``build/bin91``). Everything that the
+The make variable ``VARIANT`` chooses the layout, ``base``, ``compact``,
+``bin91`` (section 14) or ``lp91`` (section 15), and each variant builds in a
+folder of its own (``build/base``, ``build/compact``, ``build/bin91``,
+``build/lp91``). Everything that the
 floorplan decides is in the variant's own files under ``variants/``: the core
 period (section 14.2), the die and lane outlines, the lane's pin order and
 ``clk`` position, the lanes' orientations, the macros' channels, the pin
@@ -948,8 +954,9 @@ levels and the lane's port budgets, the floorplan check's targets, and every
 stage setting that differs from the shared ones. The RTL, the testbench, the
 constraints by mode, the flow scripts and the checks are shared. ``bin91``
 builds release 2.1's patched copy of the RTL and testbench (section 13) with
-a testbench patch of its own. The variant's settings file sources the shared
-settings first.
+a testbench patch of its own, and ``lp91`` adds its own RTL and testbench
+patches on top (section 15). The variant's settings file sources the shared
+settings first, and ``lp91``'s sources the bin's.
 
 ``base`` rebuilds layout R9 exactly. ``make base-rebuild`` builds it and
 compares the synthesized and routed netlists and the routed DEFs of both
@@ -969,17 +976,21 @@ hierarchy, against digests recorded from the same builds (for release 2.1
 ``eco/cr1/gds_2_1.digest``). The three targets passed from an empty build
 folder in 1 min 56 s, 4 min 17 s and 5 min 33 s, after the core period had
 moved into the variants, as the run record "Rebuilds of releases 1.0, 2.0 and
-2.1" describes. ``bin91`` is not a release and has no record or rebuild
-target.
+2.1" describes. ``make bin91-rebuild`` compares ``bin91`` in the same way
+with the record of release 3.0 that ``make bin91-record`` wrote once from
+run B9's clean-checkout build (``variants/bin91/layout_b9.sha256`` and
+``variants/bin91/gds_b9.digest``).
 
 Every variant's sign-off configurations include the same locked limits. The
 compact ones add the goals ``die_area_um2`` at most 3,677,782.36 um2,
 ``power_mw`` at most 77.2 and ``clock_power_mw`` at most 5.711 (release 1.0's
-figures), and the bin's add those of section 14.8. ``base`` was the default
+figures), the bin's add those of section 14.8, and ``lp91``'s those of
+section 15.7. ``base`` was the default
 until release 2.0 was made, and the commit that made it made ``compact`` the
 default. The commit that made release 3.0 made ``bin91`` the default, and
-``make VARIANT=compact signoff`` still signs off release 2.0 and change
-request 1.
+the commit that made release 3.1 made ``lp91`` the default. ``make
+VARIANT=bin91 signoff`` still signs off release 3.0, and ``make
+VARIANT=compact signoff`` release 2.0 and change request 1.
 
 12.8 Release 2.0 targets
 ------------------------
@@ -1515,3 +1526,243 @@ this specification's.
 Releases 1.0, 2.0 and 2.1 each have a rebuild target that compares the
 netlists, the routed DEFs and the GDS of both levels with their records
 (section 12.7).
+
+15 Power recovery of the speed bin
+==================================
+
+Release 3.1 is the speed bin of release 3.0 with the clocks of its memory
+ports gated. Its function at every port and in every cycle, the 11.0 ns
+clock, release 2.0's outline and top pins and every target of release 3.0 are
+kept. Both levels are built again from a patched copy of the RTL, the layout
+variant ``lp91``, whose trials are named P1 to P9. The record "Power recovery
+of the speed bin" gives the trials.
+
+15.1 Scope
+----------
+
+What release 3.1 keeps from release 3.0 and what it changes are listed below.
+
+============================  =======================================  =======================================
+Item                          Release 3.0                              Release 3.1
+============================  =======================================  =======================================
+Function and cycle counts     release 2.1's                            unchanged at every port and in every
+                                                                       cycle
+RTL                           change request 1's patch                 the same, and the patch of section 15.3
+Testbench                     change request 1's and the bin's         the same, and memory models that check
+                              patches                                  their clock pins (section 15.6)
+Memory port clocks            ``clk`` at every pin, every cycle        one gate for each of the 12 ports
+Operand registers of src c    one clock gate                           one gate for each word (section 15.4)
+Clock tree                    skew limit 0.25 ns in the tree builder   no skew on purpose (section 15.5)
+Outline, pins, lane, period   section 14                               unchanged
+Power goals                   83.3 mW, clock 5.711 mW                  66.0 mW, clock 4.70 mW (section 15.2)
+============================  =======================================  =======================================
+
+15.2 Where the power goes
+-------------------------
+
+The memories' Liberty charges a fixed energy on each edge of each port's
+clock pin, whatever ``csb`` and ``web`` are: 13.808 pJ for the 2 kbyte macro
+and 9.589 pJ for the 1 kbyte macro at tt, 2.511 mW and 1.744 mW for a port
+clocked in every 11.0 ns cycle. Release 3.0 clocked all 12 ports in every
+cycle. The testbench counts the cycles in which each port is selected in the
+workload (trial P1), over sign-off's whole run of 12,774 cycles and over the
+steady window of 208 vertices, as listed below.
+
+===================================  =============  =============  ==========
+Port                                 Whole run      Steady window  Per vertex
+===================================  =============  =============  ==========
+register memories, port 1 (each)     63.9%          77.3%          34 of 44
+register memory 0 (x), port 0        26.4%          31.8%          14 of 44
+register memory 1 (y), port 0        24.5%          29.5%          13 of 44
+register memory 2 (z), port 0        20.8%          25.0%          11 of 44
+register memory 3 (w), port 0        15.1%          18.2%          8 of 44
+instruction store, port 1 (each)     35.7%          43.2%          19 of 44
+instruction store, port 0 (each)     0.1%           0.0%           0 of 44
+===================================  =============  =============  ==========
+
+AHB accesses to the instruction store use its port 0. AHB accesses to the
+constants take an issue slot, as any instruction does, and read on register
+port 1 at edge 0 and write on port 0 at edge 8. Gating each port by its own
+select saves 15.2 mW in the steady window and 17.2 mW over the whole run,
+in which 32 vertices are loaded and drained at lower use. The caps are
+derived from the steady window. Release 3.0's 80.39 mW less 15.2 mW gives
+65.2 mW, and 0.8 mW for the estimate and the gates' own logic gives the cap
+of 66.0 mW. A gate left open on a register port 0 or on either instruction
+store port costs 1.0 to 2.1 mW and fails it. The clock network cap is release
+3.0's 4.574 mW with about 0.06 mW for the 12 gates' clock pins and gated nets
+and 0.06 mW for further gates, 4.70 mW.
+
+Sign-off's power of the top by part, from ``scripts/power_parts.py`` on both
+releases' sign-off runs, is listed below.
+
+==============================  ============  ============  ================================================
+Part                            Release 3.0   Release 3.1   Change
+                                (B9), mW      (P7), mW
+==============================  ============  ============  ================================================
+memories, Liberty               27.16         9.95          each port clocked only when selected
+memories, stated                30.00         30.00         fixed by the locked limits
+lanes                           8.40          8.40          four times the lane's own run, unchanged
+top: clock network              4.574         4.511         12 port gates, four gates of src c, new tree
+top: registers                  2.910         2.896
+top: other cells                7.342         7.228
+``power_mw``                    80.39         62.98         cap 66.0
+==============================  ============  ============  ================================================
+
+The memories' Liberty power by port in release 3.1 is 0.66, 0.62, 0.52 and
+0.38 mW at port 0 of register memories 0 to 3, 1.60 mW at port 1 of each, and
+0.003 and 0.62 mW at ports 0 and 1 of each instruction store half, against
+2.51 and 1.74 mW at every port in release 3.0.
+
+15.3 Memory port clock gates
+----------------------------
+
+Each memory wrapper holds two clock gates, one for each port, and the memory's
+``clk0`` and ``clk1`` pins take their gated clocks. A gate's enable is the
+port's select, the same signal whose inverse drives ``csb``, so a port's clock
+rises in exactly the cycles that select it. Its scan enable is ``scan_en``, so
+in ``shift`` every gate is open and the memories are clocked in every cycle as
+in release 3.0. The gate is the kit's latch-based gate with scan enable
+(``sdlclkp_4``), which samples its enable while ``clk`` is low.
+
+With its clock stopped a memory keeps its last read word on ``dout``, exactly
+as after a cycle with ``csb`` high in release 3.0, and no write takes place.
+The read data is only taken in the cycle after a read, so no read path relies
+on a clocked idle cycle. Reset and the first cycle after it, collisions,
+back-to-back accesses and scan shift behave as in release 3.0.
+
+The gate stands beside its memory's clock pin at its drive from the RTL, and
+the flow keeps it there and at that size through the clock tree stage, so the
+gated net is a few microns long and the gate's own clock pin comes only a gate
+delay ahead of the memory's. Without that (trial P2), repair sized most gates
+down to ``sdlclkp_1`` and one drove 0.42 ns of wire to its pin.
+
+15.4 Operand registers of src c
+-------------------------------
+
+The 128 registers of ``op_c`` take the port 0 read data of all four register
+memories on the half-cycle path of section 7.3, so they stand beside four
+memories about 1 mm apart. Under one clock gate their subtree spanned them
+all, and after routing it came last in the tree of trials P2 to P5, as in
+trial B5 of release 3.0, up to 0.45 ns after the other registers. The ECO
+stage's skew step then delayed 150 to 270 leaf nets to within 0.60 ns of it,
+which took the clock network to 5.5 mW in P2. Each 32-bit word of ``op_c`` now
+has its own gate with the same enable, placed among its registers.
+
+15.5 Clock tree
+---------------
+
+The tree builder keeps back part of its skew limit for what routing may add,
+350 to 431 ps in every trial of both releases, which is more than the shared
+limit of 0.25 ns. On trial P3's placement it then built a tree of 16 levels at
+5.05 to 5.25 ns at the registers before routing. With no skew on purpose it
+built 13 levels at 3.83 to 4.17 ns (P5), so ``lp91`` builds its tree with no
+skew on purpose. The trees of release 3.0 and release 3.1 are listed below.
+
+================================================  ==================  ==================
+Figure                                            Release 3.0 (B9)    Release 3.1 (P7)
+================================================  ==================  ==================
+tree levels and buffers at the tree stage         12, 516             11, 400
+insertion at the tree stage, ss (ns)              3.425 to 3.838      3.546 to 3.958
+routed arrivals before the ECO stage, ss (ns)     3.940 to 4.655      3.863 to 4.772
+leaf nets early, clock nets changed (skew step)   62, 93              183, 280
+clock nets split by the ECO stage                 none                3
+top's clock buffers, of them the skew step's      599, 59             624, 204
+clock gates of the top                            31                  46
+insertion at ss, flat (ns)                        4.656               4.774
+skew at ss and ff, flat (ns)                      0.444, 0.189        0.502, 0.189
+register clock-pin slew at tt (ps)                127                 130
+clock network power (mW)                          4.574               4.511
+================================================  ==================  ==================
+
+The tree itself draws less than release 3.0's (3.22 mW against 3.87 mW for
+the buffers of the tree stage), as its leaf nets no longer switch the
+memories' clock pins in every cycle, and the skew step's 204 buffers draw
+0.90 mW. In trial P6, 137 register clock pins saw up to 168 ps at tt, on one
+subtree net of 55 pins and two skew buffers of 40 and 42 pins, each driven by
+a ``clkbuf_16``. The ECO stage therefore gives a clock net whose pins see
+more than 0.22 ns at ss (about 143 ps at tt) a copy of its driver for half its
+pins, and each skew buffer at most 24 pins.
+
+Release 3.0's flat tree held 888 buffers and 63 gates over both levels. The
+top's 599 buffers came 540 from the tree stage and 59 from the skew step,
+which found 62 early leaf nets and changed 93 clock nets.
+
+Trial B5 of release 3.0 (the lane three sites narrower) was traced before the
+tree was touched. Its top placement took another course and packed logic onto
+lane 1's port edge, which made its detailed route slow and its setup fail.
+Its tree was already 0.7 ns later at the clock tree stage, and neither its
+placement nor its lane views alone made that tree. The tree builder follows
+small changes of its inputs, and the gates move every memory's clock arrival,
+so each hazard below was measured on the routed layout.
+
+The hazards of the port gates are listed below at ss and ff, from ``make
+gate-hazards`` on the flat design of trial P8, the layout of the release.
+
+================================================  ==========  ==========  =============================
+Hazard                                            ss (ns)     ff (ns)     Worst port at ss, ff
+================================================  ==========  ==========  =============================
+select setup at the gate's enable                 +2.343      +8.065      register memory 2, port 1
+select setup at the memory's ``csb``              +2.708      +8.107      instruction store, port 1
+half-cycle read from ``dout`` into a register     +1.309      +3.634      instruction store lo, port 0
+hold at the gate's enable                         +2.662      +0.842      register memory 0, port 1;
+                                                                          register memory 2, port 0
+hold at the memory's inputs                       +1.541      +0.476      register memory 2, port 0
+memory clock pins through their gates             4.301 to    1.549 to
+                                                  4.705       1.675
+================================================  ==========  ==========  =============================
+
+The selects keep at least 2.3 ns of setup at the gates at ss, against about
+0.7 ns that the gate's own delay and setup take from them, so no select had to
+move to a register. Every memory clock pin lies within the tree's spread of
+4.27 to 4.77 ns at ss, and the insertion limit of 6.0 ns holds at every pin.
+The skew over every register and memory pin is 0.502 ns at ss and 0.189 ns at
+ff, against 0.7 ns.
+
+15.6 Verification
+-----------------
+
+The patches of section 15.3 and 15.4 are RTL changes after the freeze. They
+live beside the tree as a patch applied after change request 1's, and are
+shown as follows.
+
+* The locked testbench runs on the patched RTL through its patched copy, whose
+  memory models check that each clock pin rises in exactly the ``clk`` edges
+  at which its ``csb`` is low. A model takes the period from ``+period_ns``
+  and the phase from the first rise on either of its pins, and samples both
+  selects 1 ps before every edge. An unknown select is never taken as one. A
+  gate that stays open or shut fails the run, and the memory's function alone
+  would not show an open gate. ``make lp91-pin-cases`` shows the check failing
+  on release 3.0's ungated RTL and on a register port gate's enable tied to 1
+  or to 0.
+* The reference model and the throughput figures are release 3.0's, as no
+  cycle count changes.
+* Sign-off runs the testbench on the RTL and on the synthesized and routed
+  netlists, with the checking models, and proves each netlist equal to the
+  patched RTL.
+* ``make lp91-mutants`` runs 38 mutants of the patched lines, among them each
+  gate's enable stuck at 0 and 1, scan enable tied to 1, swapped and ungated
+  clock pins and the words of src c, and every one must fail a short run.
+  A gate of src c left open or opened without its full enable only adds loads
+  of ``op_c`` that no lane result reads, so such mutants change no port and
+  are not in the list.
+
+15.7 Variant, sign-off and targets
+----------------------------------
+
+``lp91`` has its own design files for the top and the lane, which name the
+patched copy in ``build/lp91/tree``, its own period and lane budget files with
+the bin's values, and sign-off modes that set ``VSU_VARIANT=lp91``. Its
+floorplan and stage settings are read from the bin's files, with the
+settings of sections 15.3 and 15.5 on top. Its sign-off configurations
+``vsu_lane-lp91`` and ``vsu-lp91`` include the locked limits, constraints at
+11.0 ns and a ``[frozen]`` table against release 2.0's routed top, with the
+goals ``period_ns`` at most 11.0, ``die_area_um2`` at most 3,677,782.36 um2,
+``power_mw`` at most 66.0, ``clock_power_mw`` at most 4.70,
+``bench_slot_cycles`` at most 2.0 and ``bench_vertex_cycles`` at most 10.
+
+The targets of release 3.1 are release 3.0's (section 14.8) with the power
+caps of section 15.2, and ``make release-31-targets`` compares a build with
+them as ``make release-3-targets`` does. Release 3.0 is rebuilt by ``make
+bin91-rebuild``, which compares both levels' netlists, routed DEFs and GDS
+with the record written from run B9's clean-checkout build
+(``variants/bin91/layout_b9.sha256``, ``variants/bin91/gds_b9.digest``).

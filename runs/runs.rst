@@ -22,7 +22,9 @@ variant's; C6 to C11 were judged by the clock tree and power checks alone
 release 2.1 (release 2.1 records), the top's change being a metal-only ECO
 on release 2.0's routed top. The speed bin's trials for release 3.0 (speed
 bin records) reuse the names B1 and later. They are marked in the last
-column and are not the base rebuilds of the same names.
+column and are not the base rebuilds of the same names. The power recovery's
+trials for release 3.1 (power recovery records) reuse the names P1 and later
+in the same way, and are not the placement runs P0 and P4 of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -738,3 +740,63 @@ column and are not the base rebuilds of the same names.
      - 0
      - -
      - speed bin
+   * - P2
+     - top
+     - routed, port gates free, ECO
+     - +0.078 before ECO
+     - -
+     - +0.076 before ECO
+     - 0
+     - -
+     - -
+     - power recovery
+   * - P3
+     - top
+     - routed, gates beside pins, tree of 16 levels
+     - +0.354 before ECO
+     - -
+     - +0.065 before ECO
+     - 0
+     - -
+     - -
+     - power recovery
+   * - P5
+     - top
+     - routed, no skew on purpose
+     - +0.322 before ECO
+     - -
+     - +0.030 before ECO
+     - 0
+     - -
+     - -
+     - power recovery
+   * - P6
+     - top
+     - sign-off, gates of src c, clock slew failed
+     - +0.589
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 2.4503e+05
+     - power recovery
+   * - P7
+     - top
+     - sign-off, clock nets split, grid failed
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - power recovery
+   * - P8
+     - both
+     - routed, release 3.1's layout, flat
+     - +0.296
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - -
+     - power recovery
