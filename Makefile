@@ -12,15 +12,15 @@ SHELL        := /bin/bash
 # same layout.
 THREADS      ?= 8
 
-# The layout variant: bin91, the 90.9 MHz speed bin of release 3.0 in
-# release 2.0's outline (the default), lp91, the speed bin with its memory
-# ports' clocks gated, compact, the outline of release 2.0, or base, release
-# 1.0's floorplan (layout R9). Each builds in a folder of its own, and what
+# The layout variant: lp91, the power recovery of release 3.1 (the default),
+# bin91, the 90.9 MHz speed bin of release 3.0 in release 2.0's outline,
+# compact, the outline of release 2.0, or base, release 1.0's floorplan
+# (layout R9). Each builds in a folder of its own, and what
 # its floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
 VARIANTS     := base compact bin91 lp91
-VARIANT      ?= bin91
+VARIANT      ?= lp91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
 endif
