@@ -248,7 +248,65 @@ checks on P8 gave a flat setup of +0.296 ns at ss, hold of +0.139 ns for
 skew 0.502 and 0.189 ns. ``make release-31-targets`` met 20 of 21 targets on
 P8 with P7's sign-off reports, whose verdicts were the one miss.
 
-4 Not checked
+The port gates' hazards on P8's routed layout (``make gate-hazards``, in
+``runs/gate_hazards_p8.txt``) are listed below as the worst over the twelve
+ports.
+
+================================================  ============  ============
+Hazard                                            ss (ns)       ff (ns)
+================================================  ============  ============
+select setup at the gate's enable                 +2.343        +8.065
+select setup at the memory's ``csb``              +2.708        +8.107
+half-cycle read from ``dout``                     +1.309        +3.634
+hold at the gate's enable                         +2.662        +0.842
+hold at the memory's inputs                       +1.541        +0.476
+memory clock pins through their gates             4.301-4.705   1.549-1.675
+================================================  ============  ============
+
+Release 3.0's worst half-cycle read was +1.342 ns at ss and its worst hold
+into a memory input +1.208 ns at ss, on run B9's layout, so the gates cost the
+read nothing, and every memory pin lies within the tree's 4.272 to 4.774 ns
+at ss. The skew over every register and memory pin is 0.502 ns at ss and
+0.189 ns at ff.
+
+4 Checks seen failing on bad inputs
+===================================
+
+Each check that the power recovery added was seen to fail once on a bad
+input, as listed below.
+
+==========================================  ============================  ========================================
+Input                                       Check                         Outcome
+==========================================  ============================  ========================================
+release 3.0's ungated RTL                   memory clock pin check        ``PORT CLOCK FAIL ... clk0 rose at the
+                                                                          clk edge of 17.250 ns with csb0 high``,
+                                                                          while the bench passed
+a register port gate's enable tied to 1     memory clock pin check        FAIL at 28.250 ns, bench passed
+a register port gate's enable tied to 0     memory clock pin check        FAIL at 2,690.250 ns, the bench
+                                                                          about 5 us later
+no ``+period_ns``                           memory clock pin check        fatal at time 0
+a mutant matching nothing, or a comment     ``make lp91-mutants``         FAIL changes nothing, FAIL survives
+the locked memory models                    ``make lp91-mutants``         FAIL, the runs never select a port
+a window of other length than the bench's   ``make port-shares``          FAIL for the port
+release 3.0's netlists (no port gates)      ``make gate-hazards``         FAIL for each port, exit 2
+``instances.tsv`` cut or short of a column  ``scripts/power_parts.py``    FAIL, exit 1
+release 3.0's top DEF, die edge moved       ``make bin91-rebuild``        FAIL on ``vsu/final.def``, exit 2
+trial P8 with trial P7's sign-off reports   ``make release-31-targets``   FAIL, 1 of 21 missed (verdicts)
+==========================================  ============================  ========================================
+
+With the files restored, ``make bin91-rebuild`` passed again, and the clock
+pin check passed every run of the top testbench on lp91's RTL, in four states
+and in Verilator's two states from random starts, and on the routed netlists.
+
+5 Continuous integration
+========================
+
+The test command ran on a clean clone of commit b53becf with an empty HOME
+(run CI13), beside a layout run of eight threads, and passed all 13 steps in
+19 min 27 s. The base variant's placement and checks moved out of it to
+``make test-base``.
+
+6 Not checked
 =============
 
 Per-lane power was not measured, as sign-off counts each lane by the lane's
