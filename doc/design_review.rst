@@ -518,7 +518,7 @@ recovery's trials P1 to P7 in the record "Power recovery of the speed bin".
        The testbench's patched copy gives each memory model a check that
        each clock pin rises in exactly the cycles whose select is on, and
        the gate mutants run in CI.
-     - Sign-off's ``power_mw`` goal on ``vsu-lp91`` (62.98 mW in trial P7). ``make
+     - Sign-off's ``power_mw`` goal on ``vsu-lp91`` (62.98 mW in run P9, against 80.39 mW in release 3.0). ``make
        lp91-pin-cases``: the check fails on release 3.0's ungated RTL and
        on a gate's enable tied to 1 or 0, where the bench alone passes the
        first two. ``make lp91-mutants``: 38 of 38 caught, 14 of them only
@@ -534,7 +534,7 @@ recovery's trials P1 to P7 in the record "Power recovery of the speed bin".
        release 3.0's tree as run B9 has it (888 buffers and 63 gates flat,
        the top's 599 buffers of which 59 from the skew step, 93 clock nets
        changed by that step).
-     - Sign-off's ``clock_power_mw`` goal on ``vsu-lp91`` (4.511 mW in trial P7),
+     - Sign-off's ``clock_power_mw`` goal on ``vsu-lp91`` (4.511 mW in run P9),
        and the tree of both releases in section 15.5.
    * - 8.34
      - A variant that reads bin91's files checks the wrong RTL or stops:
@@ -546,7 +546,7 @@ recovery's trials P1 to P7 in the record "Power recovery of the speed bin".
      - ``lp91`` has its own design files naming its patched copy, its own
        period and lane budget files, and sign-off modes that set
        ``VSU_VARIANT=lp91``.
-     - ``make VARIANT=lp91 signoff`` (trials P6 and P7, and the release run P9), whose RTL, bench,
+     - ``make VARIANT=lp91 signoff`` (run P9, SIGNOFF PASS at both levels), whose RTL, bench,
        gate-level and equivalence checks read the gated RTL and the checking
        models, and ``make lp91-function`` in CI.
    * - 8.35

@@ -1069,8 +1069,8 @@ of the block's 12 memory ports has its own clock gate, so a port's clock runs
 only in the cycles that select it (Chongqing-VSU specification, section 15).
 The function at every port and in every cycle, the clocks, the port budgets,
 the outline and every pin are release 3.0's, so the SoC's floorplan, routing,
-timing and test for release 3.0 stay. The commit that made release 3.1 made ``lp91``
-the default, and its clean-checkout sign-off is recorded as run P9. ``make views`` with
+timing and test for release 3.0 stay. Release 3.1 is commit 3959312, signed off by
+run P9 from a clean checkout, whose layout equals trial P8's byte for byte. ``make views`` with
 ``VARIANT=lp91`` writes the views into ``build/lp91/views/``, with the files
 and reports of section 2.
 

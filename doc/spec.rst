@@ -1718,6 +1718,13 @@ move to a register. Every memory clock pin lies within the tree's spread of
 The skew over every register and memory pin is 0.502 ns at ss and 0.189 ns at
 ff, against 0.7 ns.
 
+The spine of the bin is 357.74 um tall, one lane row less than release
+2.0's 360.46 um. Its routed cuts were measured again on both releases' tops,
+at every 100 um from 300 to 2,200 um (spine cut record of release 3.1). The
+worst cut lies at x = 700 um in both, with 1,197 nets in release 3.0 and
+1,159 in release 3.1, against 1,153 on the compact layout of release 2.0
+(section 12.2). Both routed without overflow.
+
 15.6 Verification
 -----------------
 

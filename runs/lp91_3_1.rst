@@ -269,7 +269,46 @@ read nothing, and every memory pin lies within the tree's 4.272 to 4.774 ns
 at ss. The skew over every register and memory pin is 0.502 ns at ss and
 0.189 ns at ff.
 
-4 Checks seen failing on bad inputs
+4 Release run P9
+================
+
+Release 3.1 is commit 3959312, which makes ``lp91`` the default. Run P9 was
+one ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of that commit
+with an empty build folder, on eight layout threads. It built release 2.0's
+top for the ``[frozen]`` check, both levels of ``lp91`` to GDS and views, ran
+sign-off on the lane and on the top and every project check, and took
+27 min 13 s. Its routed DEFs and netlists are P8's byte for byte. The
+results are listed below::
+
+    SIGNOFF PASS vsu_lane-lp91: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS vsu-lp91: 31 passed; not applicable: rebuilt, faults, record
+    figures: ... power_mw=62.985 period_ns=11 setup_slack_ns=0.58163 hold_slack_ns=0.10426 ...
+    release targets: pass, all 21 met
+
+``--record`` added the figures of both configurations to the record of
+sign-off figures. On the same build the release runs of the sign-off
+command gave SIGNOFF PASS for the lane (29 checks) and for the top (32), and
+``make release-31-targets`` met all 21 targets (``runs/release_targets_3_1_p9.txt``).
+In a second fresh clone of the same commit the rebuild targets passed, one
+after another from an empty build folder, beside P9, as listed below.
+
+===================  ===========  ====================================================================
+Target               Wall time    Last line
+===================  ===========  ====================================================================
+``base-rebuild``     1 min 56 s   ``base-rebuild: pass, build/base is layout R9 (release 1.0)``
+``compact-rebuild``  4 min 16 s   ``compact-rebuild: pass, build/compact is release 2.0's layout, as
+                                  run RS6 built it``
+``cr1-rebuild``      1 min 36 s   ``cr1-rebuild: pass, build/cr1 on build/compact is release 2.1``
+``bin91-rebuild``    3 min 41 s   ``bin91-rebuild: pass, build/bin91 is release 3.0's layout, as run
+                                  B9 built it``
+===================  ===========  ====================================================================
+
+``cr1-rebuild`` ran after ``compact-rebuild`` in the same folder, so its
+time covers the change alone. ``make VARIANT=bin91 signoff`` was not run
+again, as ``bin91-rebuild`` showed release 3.0's layout equal to run B9's,
+whose sign-off passed. The power by part of P9 is ``runs/power_p9_lp91.txt``.
+
+5 Checks seen failing on bad inputs
 ===================================
 
 Each check that the power recovery added was seen to fail once on a bad
@@ -298,15 +337,16 @@ With the files restored, ``make bin91-rebuild`` passed again, and the clock
 pin check passed every run of the top testbench on lp91's RTL, in four states
 and in Verilator's two states from random starts, and on the routed netlists.
 
-5 Continuous integration
+6 Continuous integration
 ========================
 
 The test command ran on a clean clone of commit b53becf with an empty HOME
 (run CI13), beside a layout run of eight threads, and passed all 13 steps in
-19 min 27 s. The base variant's placement and checks moved out of it to
-``make test-base``.
+19 min 27 s. On the release commit 3959312 it passed all 13 steps in
+19 min 37 s beside P9's release run of the top (CI14). The base variant's
+placement and checks moved out of it to ``make test-base``.
 
-6 Not checked
+7 Not checked
 =============
 
 Per-lane power was not measured, as sign-off counts each lane by the lane's

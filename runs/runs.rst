@@ -800,3 +800,33 @@ in the same way, and are not the placement runs P0 and P4 of release 1.0.
      - 0
      - -
      - power recovery
+   * - P9
+     - lane
+     - sign-off, release 3.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - power recovery
+   * - P9
+     - top
+     - sign-off, release 3.1
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - power recovery
+   * - P9
+     - both
+     - routed, release 3.1, flat
+     - +0.296
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - -
+     - power recovery

@@ -67,6 +67,23 @@ vsu-cr1,setup_slack_ns,0.386944
 vsu-cr1,synth_cells,15696
 vsu-cr1,timed_endpoints,19181
 vsu-cr1,wire_length_um,3.35603e+06
+vsu-lp91,bench_slot_cycles,2
+vsu-lp91,bench_steady_end_ns,132457
+vsu-lp91,bench_steady_start_ns,31785.2
+vsu-lp91,bench_vertex_cycles,10
+vsu-lp91,cell_area_um2,245352
+vsu-lp91,core_area_um2,3.59747e+06
+vsu-lp91,die_area_um2,3.67778e+06
+vsu-lp91,excepted_endpoints,339
+vsu-lp91,exceptions,13
+vsu-lp91,hold_slack_ns,0.104264
+vsu-lp91,max_delays_ns,54
+vsu-lp91,period_ns,11
+vsu-lp91,power_mw,62.9846
+vsu-lp91,setup_slack_ns,0.581629
+vsu-lp91,synth_cells,14885
+vsu-lp91,timed_endpoints,19211
+vsu-lp91,wire_length_um,3.26719e+06
 vsu_lane,bench_slot_cycles,2
 vsu_lane,bench_steady_end_ns,143322
 vsu_lane,bench_steady_start_ns,33498.2
@@ -115,3 +132,19 @@ vsu_lane-compact,setup_slack_ns,0.679637
 vsu_lane-compact,synth_cells,4820
 vsu_lane-compact,timed_endpoints,2374
 vsu_lane-compact,wire_length_um,173906
+vsu_lane-lp91,bench_slot_cycles,2
+vsu_lane-lp91,bench_steady_end_ns,132457
+vsu_lane-lp91,bench_steady_start_ns,31785.2
+vsu_lane-lp91,bench_vertex_cycles,10
+vsu_lane-lp91,cell_area_um2,51062.7
+vsu_lane-lp91,core_area_um2,110306
+vsu_lane-lp91,die_area_um2,114295
+vsu_lane-lp91,excepted_endpoints,0
+vsu_lane-lp91,exceptions,4
+vsu_lane-lp91,hold_slack_ns,0.141324
+vsu_lane-lp91,period_ns,11
+vsu_lane-lp91,power_mw,2.09993
+vsu_lane-lp91,setup_slack_ns,0.113721
+vsu_lane-lp91,synth_cells,4724
+vsu_lane-lp91,timed_endpoints,2374
+vsu_lane-lp91,wire_length_um,180272
