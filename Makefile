@@ -19,7 +19,7 @@ THREADS      ?= 8
 # its floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
-VARIANTS     := base compact bin91 lp91
+VARIANTS     := base compact bin91 lp91 im512
 VARIANT      ?= lp91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))

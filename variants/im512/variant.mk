@@ -1,0 +1,31 @@
+# ==============================================================================
+# variant.mk: make settings of the im512 variant
+# ==============================================================================
+
+# The ECO and finish stages extract the routed DEF, as in the speed bin.
+EXTRACTION := def
+
+# Release 3.1's function, then the 512-instruction store and the testbench
+# copy that checks it
+TREE_PATCHES := eco/cr1/rtl.patch eco/cr1/tb.patch variants/bin91/tb.patch \
+                variants/lp91/rtl.patch variants/lp91/tb.patch \
+                $(wildcard variants/im512/rtl.patch variants/im512/tb.patch)
+
+# The patched testbenches take the core period as a plusarg and print it.
+CHECK_PERIOD_PRINTED := 1
+
+# The top's signal pins are placed from release 2.0's record, as in the bin.
+vsu_FLOORPLAN_FILES := variants/bin91/top_pins.txt
+
+# The bin's checks on the placed and the final layout: the top's pins against
+# release 2.0's, and change request 1's user-mode run on the netlists
+VARIANT_CHECKS := check-pins bin91-user-mode
+
+# make signoff also builds release 2.0's routed top for sign-off's [frozen],
+# and runs the floorplan checks, whose report the target comparison reads.
+SIGNOFF_PREREQS := release-2-0-def
+SIGNOFF_CHECKS  := lane-check top-check
+
+# The stages' settings are the power recovery's and the speed bin's, which
+# the variant's own files source.
+SETTINGS_FROM := variants/lp91 variants/bin91
