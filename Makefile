@@ -374,12 +374,13 @@ ci:
 
 # Each release's variant rebuilds its layout exactly: base is layout R9 of
 # release 1.0, compact the layout of release 2.0 as run RS6 built it, bin91
-# the layout of release 3.0 as run B9 built it. The
+# the layout of release 3.0 as run B9 built it, lp91 the layout of release 3.1
+# as run M1 built it from a clean checkout of its release commit. The
 # checksums of the routed DEFs and the synthesized and routed netlists of both
 # levels are written once by NAME-record from the release's build folder, and
 # NAME-rebuild builds the variant and compares it with them. Only the variants
 # listed in RELEASED have these targets.
-RELEASED     := base compact bin91
+RELEASED     := base compact bin91 lp91
 LAYOUT_FILES := vsu_lane/synth/netlist.v vsu_lane/final.v vsu_lane/final.def \
                 vsu/synth/netlist.v vsu/final.v vsu/final.def
 
@@ -399,12 +400,17 @@ compact_LAYOUT   := release 2.0's layout, as run RS6 built it
 bin91_SUMS       := variants/bin91/layout_b9.sha256
 bin91_DIGESTS    := variants/bin91/gds_b9.digest
 bin91_LAYOUT     := release 3.0's layout, as run B9 built it
+lp91_SUMS        := variants/lp91/layout_m1.sha256
+lp91_DIGESTS     := variants/lp91/gds_m1.digest
+lp91_LAYOUT      := release 3.1's layout, as run M1 built it
 R9_BUILD         ?= $(BUILD_ROOT)/base
 RS6_BUILD        ?= $(BUILD_ROOT)/compact
 B9_BUILD         ?= $(BUILD_ROOT)/bin91
+M1_BUILD         ?= $(BUILD_ROOT)/lp91
 base_RECORD_FROM    = $(R9_BUILD)
 compact_RECORD_FROM = $(RS6_BUILD)
 bin91_RECORD_FROM   = $(B9_BUILD)
+lp91_RECORD_FROM    = $(M1_BUILD)
 
 # $(call layout_record,VARIANT)
 define layout_record
