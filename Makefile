@@ -1251,6 +1251,9 @@ include variants/bin91/bin.mk
 # The power recovery's function checks and targets
 include variants/lp91/lp91.mk
 
+# The 512-instruction derivative's store mutants
+include variants/im512/im512.mk
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------

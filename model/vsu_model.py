@@ -8,8 +8,9 @@ FP32 values are held as 32-bit patterns in Python integers. Every result is
 formed from the exact operand values with integer arithmetic and rounded once,
 following sections 3 and 5 to 8 of the Chongqing-VSU interface specification.
 ``run_vertex`` executes one vertex and returns its results in program order as
-``(slot, mask, vec)``. ``lane`` gives one lane's ``prod`` and ``res`` for a lane
-operation code of section 11.1.
+``(slot, mask, vec)``, in a store of 256 instructions by default or of 512 for
+the im512 derivative (``store=512``). ``lane`` gives one lane's ``prod`` and
+``res`` for a lane operation code of section 11.1.
 
 Run ``vsu_model.py accuracy`` for the largest error of each scalar function
 over every fraction (this needs NumPy), and ``vsu_model.py disasm CASE_DIR`` for a
@@ -574,6 +575,12 @@ def disassemble(word):
 # Vertex executor
 # ------------------------------------------------------------------------------
 
+# Instructions in the store. The default is the 256 of releases 1.0 to 3.1,
+# which the locked cases are written for. The im512 derivative holds 512, with
+# a 9-bit program counter, PROG_START and PROG_END.
+STORE_SIZE  = 256
+STORE_SIZES = (256, 512)
+
 class UndefinedRead(Exception):
     """A component that the vertex has not written was used."""
 
@@ -649,11 +656,14 @@ def execute(ins, registers, constants, trace=None, pc=None):
     return ins.dst, mask, [results[k] if (mask >> k) & 1 else 0 for k in range(4)]
 
 
-def run_vertex(program, prog_start, prog_end, constants, inputs, temporaries=None, trace=None):
+def run_vertex(program, prog_start, prog_end, constants, inputs, temporaries=None, trace=None,
+               store=STORE_SIZE):
     """Run one vertex and return its results in program order.
 
-    program holds 256 words and constants 256 vectors. inputs maps an input
-    register to its vector (a list of 16, or a dict); registers that no
+    program holds store words (256, or 512 on the im512 derivative) and
+    constants 256 vectors. The program counter, prog_start and prog_end are
+    taken modulo store, so a program wraps from store - 1 to 0. inputs maps an
+    input register to its vector (a list of 16, or a dict); registers that no
     attribute wrote are None. temporaries, when given, are the values that the
     thread holds from earlier vertices.
     """
@@ -667,15 +677,18 @@ def run_vertex(program, prog_start, prog_end, constants, inputs, temporaries=Non
         registers[16:] = temporaries
     registers = [list(v) if v is not None else [None] * 4 for v in registers]
 
+    if store not in STORE_SIZES or len(program) < store:
+        raise ValueError("a store of %d instructions and a program of %d words" % (store, len(program)))
+    last = store - 1
     outputs = []
-    pc = prog_start & 0xFF
+    pc = prog_start & last
     while True:
         result = execute(Instruction.decode(program[pc]), registers, constants, trace, pc)
         if result is not None:
             outputs.append(result)
-        if pc == prog_end & 0xFF:
+        if pc == prog_end & last:
             return outputs
-        pc = (pc + 1) & 0xFF
+        pc = (pc + 1) & last
 
 
 # ------------------------------------------------------------------------------
@@ -782,14 +795,16 @@ def main(arguments):
         return 0
 
     if len(arguments) == 2 and arguments[0] == "disasm":
+        # A case written for the 512-instruction store holds 512 program words
         program = _read_hex(arguments[1] + "/program.hex")
         start, end = _read_hex(arguments[1] + "/config.hex")[:2]
-        address = start
+        last = (512 if len(program) >= 512 else STORE_SIZE) - 1
+        address = start & last
         while True:
             print("%3d  %016x  %s" % (address, program[address], disassemble(program[address])))
-            if address == end:
+            if address == end & last:
                 return 0
-            address = (address + 1) & 0xFF
+            address = (address + 1) & last
 
     print("usage: vsu_model.py accuracy | disasm CASE_DIR", file=sys.stderr)
     return 2

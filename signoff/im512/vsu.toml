@@ -30,11 +30,6 @@ lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["build/im512/tree/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/im512/tree/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[macro]]
 name = "vsu_lane"
 lef  = "$lane_views/vsu_lane.lef"
 gds  = "build/im512/vsu_lane/final.gds"

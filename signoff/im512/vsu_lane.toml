@@ -23,9 +23,6 @@ gds   = "build/im512/vsu_lane/final.gds"
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["build/im512/tree/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["build/im512/tree/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # ------------------------------------------------------------------------------
 # Scan

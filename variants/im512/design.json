@@ -68,7 +68,8 @@
       "build/im512/tree/tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/im512"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -91,7 +92,6 @@
   "model": "model/vsu_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
     "vsu_lane"
   ],
   "platform": "sky130hd",
