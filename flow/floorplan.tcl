@@ -117,7 +117,7 @@ if {[info exists floorplan(register_macro)]} {
     # Register macros: u_rf0 and u_rf1 in the west column, u_rf2 and u_rf3 in
     # the east one, lower row first. The upper row's port 0 faces north, so a
     # channel is left between it and the core edge.
-    set registers [instances_of $floorplan(register_macro)]
+    set registers [memories_of register]
     lassign [master_size $floorplan(register_macro)] rf_width rf_height
     set top [expr {$core_ury - $floorplan(sram_north_channel)}]
     set x [expr {$core_llx + $floorplan(sram_west_channel)}]
@@ -127,7 +127,7 @@ if {[info exists floorplan(register_macro)]} {
     }
 
     # Instruction macros in a column east of the register block
-    set instructions [instances_of $floorplan(instruction_macro)]
+    set instructions [memories_of instruction]
     set x [expr {$x - $floorplan(sram_column_channel) + $floorplan(instruction_channel)}]
     place_pair_column $instructions $x $top
 }

@@ -42,6 +42,24 @@ proc instances_of {master_name} {
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
+# Memories of a role (register or instruction): the instances that the
+# settings name, or else every instance of the role's master in name order
+proc memories_of {role} {
+    global floorplan
+    if {![info exists floorplan(${role}_instances)]} {
+        return [instances_of $floorplan(${role}_macro)]
+    }
+    set found {}
+    foreach name $floorplan(${role}_instances) {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "memories_of: no instance $name among the $role memories"
+        }
+        lappend found $inst
+    }
+    return $found
+}
+
 source [file join [file dirname [info script]] kit.tcl]
 source $::env(FLOW_SETTINGS)
 

@@ -35,10 +35,8 @@ foreach {area columns rows} $spares(areas) {
                 set bottom [expr {max($bottom, [lindex [box_of $lane] 3])}]
             }
             set top [$core yMax]
-            foreach master [list $floorplan(register_macro) $floorplan(instruction_macro)] {
-                foreach memory [instances_of $master] {
-                    set top [expr {min($top, [lindex [box_of $memory] 1])}]
-                }
+            foreach memory [concat [memories_of register] [memories_of instruction]] {
+                set top [expr {min($top, [lindex [box_of $memory] 1])}]
             }
             set box [list [$core xMin] $bottom [$core xMax] $top]
         }

@@ -266,21 +266,43 @@ foreach inst $macros {
     }
 }
 
+# A variant whose memories share a master names each role's instances.
+proc memory_role {inst} {
+    global floorplan
+    foreach role {register instruction} {
+        if {[info exists floorplan(${role}_instances)]} {
+            if {[$inst getName] in $floorplan(${role}_instances)} {
+                return $role
+            }
+        } elseif {[[$inst getMaster] getName] eq $floorplan(${role}_macro)} {
+            return $role
+        }
+    }
+    return ""
+}
+
 if {[info exists floorplan(register_macro)]} {
     # Register macros: lower row N, upper row FS, top edges on the SRAM grid
     set rows {}
+    set counts {register 0 instruction 0}
     foreach inst $macros {
-        set master [[$inst getMaster] getName]
-        if {$master ne $floorplan(register_macro) && $master ne $floorplan(instruction_macro)} {
+        set role [memory_role $inst]
+        if {$role eq ""} {
             continue
         }
+        dict incr counts $role
         lassign [inst_box $inst] llx lly urx ury
         set offset [expr {fmod($ury - $sram_grid_offset, $sram_grid)}]
         if {$offset > 0.01 && $offset < $sram_grid - 0.01} {
             lappend bad_macros [format "%s top edge %.2f off the %.1f um grid" [$inst getName] $ury $sram_grid]
         }
-        if {$master eq $floorplan(register_macro)} {
+        if {$role eq "register"} {
             lappend rows [list [$inst getName] $lly [$inst getOrient]]
+        }
+    }
+    foreach {role wanted} {register 4 instruction 2} {
+        if {[dict get $counts $role] != $wanted} {
+            lappend bad_macros "[dict get $counts $role] $role memories, wanted $wanted"
         }
     }
     set lowest [lindex [lsort -real -index 1 $rows] 0 1]
