@@ -389,8 +389,9 @@ if {[llength $bad_macros] > 0} {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-set buffer_pattern   {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)}
-set inverter_pattern {^sky130_fd_sc_hd__(inv|clkinv)_}
+# The kit's bufinv cells invert, although their names begin like a buffer's.
+set buffer_pattern   {^sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|dlygate|dlymetal)}
+set inverter_pattern {^sky130_fd_sc_hd__(inv|clkinv|bufinv)_}
 
 # The scan pins and ports that a net reaches, through buffers and pairs of
 # inverters. One reached through an odd number of inverters is marked.
