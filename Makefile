@@ -1251,8 +1251,10 @@ include variants/bin91/bin.mk
 # The power recovery's function checks and targets
 include variants/lp91/lp91.mk
 
-# The 512-instruction derivative's store mutants
+# The 512-instruction derivative's function checks, store mutants, lane record
+# and targets
 include variants/im512/im512.mk
+include variants/im512/release.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

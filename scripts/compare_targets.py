@@ -4,14 +4,17 @@
 # ==============================================================================
 """Print each figure of a build beside its release target.
 
-Four tables are kept. Release 1.1's holds the aims of its clock tree job and
+Five tables are kept. Release 1.1's holds the aims of its clock tree job and
 is the default, as make release-targets uses it. Release 2.0's bounds are
 release 1.0's own figures, with a smaller die. Release 3.0's are the speed
 bin's, at its period, and release 3.1's are the same with the power and clock
-network power of the power recovery. The figures come from the project's own clock tree,
-flat timing, utilization and pin checks (every mode, at ss, tt and ff), the
-ECO stage's report (table 1.1 only), the hand-off drop reports (tables 3.0 and 3.1)
-and both levels' sign-off reports. These targets are not the specification's,
+network power of the power recovery. Release 4.0's are release 3.1's with the
+512-instruction derivative's power cap, the lane's record and the store that
+the bench reached. The figures come from the project's own clock tree, flat
+timing, utilization and pin checks (every mode, at ss, tt and ff), the ECO
+stage's report (table 1.1 only), the hand-off drop reports (tables 3.0 to
+4.0), the lane comparison and store count (table 4.0) and both levels'
+sign-off reports. These targets are not the specification's,
 whose limits stay the bars of make signoff. A figure that cannot be read
 counts as missed, never as met.
 """
@@ -97,6 +100,17 @@ TARGETS_3_0 = [
 TARGETS_3_1 = [
     (name, what, comparison, {"power_mw": 66.0, "clock_power_mw": 4.70}.get(name, bound))
     for name, what, comparison, bound in TARGETS_3_0
+]
+
+# The 512-instruction derivative keeps release 3.1's targets but the power
+# cap, and adds the lane's record and the store that the bench reached.
+TARGETS_4_0 = [
+    (name, what, comparison, {"power_mw": 70.4}.get(name, bound))
+    for name, what, comparison, bound in TARGETS_3_1
+] + [
+    ("lane_record", "lane files and GDS layers off release 3.1's record", "<=", 0),
+    ("store_fetched", "instructions fetched by the bench's store tests", "==", 512),
+    ("store_ahb", "instructions written and read back over AHB", "==", 512),
 ]
 
 MODES = ("func", "shift")
@@ -364,12 +378,42 @@ def readers_3_0(args):
     }
 
 
+def lane_record(logs):
+    """Files and GDS layers of the lane that differ from the record."""
+    path = os.path.join(logs, "im512_lane.log")
+    text = read(path)
+    if re.search(r"^im512-lane: pass, ", text, re.M):
+        return 0
+    differing = len(re.findall(r"^im512-lane: .*(FAILED|FAIL .*differs|recorded but not built|built but not recorded)",
+                               text, re.M))
+    if not re.search(r"^im512-lane: FAIL, ", text, re.M) or differing == 0:
+        raise Missing(f"no verdict in {path}")
+    return differing
+
+
+def store_reached(logs, kind):
+    """Instructions of the store that the bench's store tests reached."""
+    path = os.path.join(logs, "im512_store.log")
+    return int(one(rf"^STORE {kind} (\d+) of 512 instructions$", read(path), path))
+
+
+def readers_4_0(args):
+    readers = readers_3_0(args)
+    readers.update({
+        "lane_record": lambda: lane_record(args.logs),
+        "store_fetched": lambda: store_reached(args.logs, "fetched"),
+        "store_ahb": lambda: store_reached(args.logs, "written and read"),
+    })
+    return readers
+
+
 # targets, readers, decimals shown (None prints the figure as read)
 TABLES = {
     "1.1": (TARGETS_1_1, readers_1_1, 3),
     "2.0": (TARGETS_2_0, readers_2_0, None),
     "3.0": (TARGETS_3_0, readers_3_0, 3),
     "3.1": (TARGETS_3_1, readers_3_0, 3),
+    "4.0": (TARGETS_4_0, readers_4_0, 3),
 }
 
 
@@ -426,14 +470,14 @@ def main():
     parser.add_argument("--lane", default="vsu_lane", help="lane level name, as in the record")
     parser.add_argument("--top-run", help="top's run folder under --signoff (default: --top)")
     parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
-    parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (tables 3.0 and 3.1)")
-    parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 and 3.1)")
+    parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (tables 3.0 to 4.0)")
+    parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 to 4.0)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")
-    if args.table in ("3.0", "3.1") and (args.views is None or args.floorplan is None):
+    if args.table in ("3.0", "3.1", "4.0") and (args.views is None or args.floorplan is None):
         parser.error(f"table {args.table} needs --views and --floorplan")
     args.top_run = args.top_run or args.top
     args.lane_run = args.lane_run or args.lane

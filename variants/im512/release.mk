@@ -1,0 +1,54 @@
+# ==============================================================================
+# release.mk: function, lane and release targets of the im512 variant
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# In CI: lock, design, bench and mutants of the 512-instruction store at the
+# top, with its RTL and testbench copy
+im512-function:
+	$(MAKE) --no-print-directory VARIANT=im512 tree
+	signoff run signoff/im512/vsu.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/im512_function
+
+.PHONY: im512-function
+
+# ------------------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------------------
+
+# The derivative's lane is rebuilt from release 3.1's files, and its netlists,
+# routed DEF and GDS must equal release 3.1's record. The lines of the record
+# that name the lane are compared in the derivative's build folder.
+IM512_BUILD     ?= $(BUILD_ROOT)/im512
+IM512_LANE_DIR  := $(CHECK_DIR)/lane_record
+IM512_LANE_LOG  := $(CHECK_LOGS)/im512_lane.log
+
+im512-lane:
+	@mkdir -p $(CHECK_LOGS)
+	$(MAKE) --no-print-directory im512-lane-compare 2>&1 | tee $(IM512_LANE_LOG)
+
+im512-lane-compare: $(lp91_SUMS) $(lp91_DIGESTS)
+	@mkdir -p $(IM512_LANE_DIR)
+	@grep -E '^[0-9a-f]{64}  $(LANE)/' $(lp91_SUMS) > $(IM512_LANE_DIR)/layout.sha256 \
+	    || { echo "im512-lane: FAIL $(lp91_SUMS) records no $(LANE) file"; exit 1; }
+	@grep -E '^$(LANE)/' $(lp91_DIGESTS) > $(IM512_LANE_DIR)/gds.digest \
+	    || { echo "im512-lane: FAIL $(lp91_DIGESTS) records no $(LANE) GDS"; exit 1; }
+	$(call layout_compare,im512-lane,$(IM512_BUILD),$(IM512_LANE_DIR)/layout.sha256,$(IM512_LANE_DIR)/gds.digest,release 3.1's lane as run M1 built it,$(IM512_BUILD)/$(LANE))
+
+.PHONY: im512-lane im512-lane-compare
+
+# ------------------------------------------------------------------------------
+# Release 4.0 targets
+# ------------------------------------------------------------------------------
+
+# The figures of this build beside the targets of release 4.0: release 3.1's
+# with the power cap of the derivative, the lane's record and the store that
+# the bench reached
+release-4-targets: scripts/compare_targets.py
+	$(PYTHON_EXE) scripts/compare_targets.py --table 4.0 --logs $(TARGET_LOGS) --signoff $(TARGET_SIGNOFF) \
+	    --top-run $(TARGET_TOP_RUN) --lane-run $(TARGET_LANE_RUN) --views $(VIEW_REPORTS) \
+	    --floorplan $(TOP_DIR)/reports/check_floorplan.rpt
+
+.PHONY: release-4-targets
