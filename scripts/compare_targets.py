@@ -109,8 +109,8 @@ TARGETS_4_0 = [
     for name, what, comparison, bound in TARGETS_3_1
 ] + [
     ("lane_record", "lane files and GDS layers off release 3.1's record", "<=", 0),
-    ("store_fetched", "instructions fetched by the bench's store tests", "==", 512),
-    ("store_ahb", "instructions written and read back over AHB", "==", 512),
+    ("store_fetched", "instructions reached by fetch in the bench's store run", "==", 512),
+    ("store_ahb_words", "instruction words written and read over AHB in the store run", "==", 1024),
 ]
 
 MODES = ("func", "shift")
@@ -391,18 +391,23 @@ def lane_record(logs):
     return differing
 
 
-def store_reached(logs, kind):
-    """Instructions of the store that the bench's store tests reached."""
+def store_reached(logs, group):
+    """Instructions fetched (group 1) or words over AHB (group 2) in the store run."""
     path = os.path.join(logs, "im512_store.log")
-    return int(one(rf"^STORE {kind} (\d+) of 512 instructions$", read(path), path))
+    pattern = (r"^store: (\d+) of 512 instructions reached by fetch, "
+               r"(\d+) of 1024 instruction words written and read over AHB")
+    match = re.search(pattern, read(path), re.M)
+    if match is None:
+        raise Missing(f"no store line in {path}")
+    return int(match.group(group))
 
 
 def readers_4_0(args):
     readers = readers_3_0(args)
     readers.update({
         "lane_record": lambda: lane_record(args.logs),
-        "store_fetched": lambda: store_reached(args.logs, "fetched"),
-        "store_ahb": lambda: store_reached(args.logs, "written and read"),
+        "store_fetched": lambda: store_reached(args.logs, 1),
+        "store_ahb_words": lambda: store_reached(args.logs, 2),
     })
     return readers
 

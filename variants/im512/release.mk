@@ -40,6 +40,27 @@ im512-lane-compare: $(lp91_SUMS) $(lp91_DIGESTS)
 .PHONY: im512-lane im512-lane-compare
 
 # ------------------------------------------------------------------------------
+# Store
+# ------------------------------------------------------------------------------
+
+# The testbench's store run on the derivative's RTL, whose count of the
+# instructions reached by fetch and the words reached over AHB the release
+# comparison reads
+IM512_STORE_DIR := $(CHECK_DIR)/store
+IM512_STORE_LOG := $(CHECK_LOGS)/im512_store.log
+
+im512-store:
+	$(MAKE) --no-print-directory VARIANT=im512 tree
+	@rm -rf $(IM512_STORE_DIR) && mkdir -p $(IM512_STORE_DIR) $(CHECK_LOGS)
+	@$(call im512_files,$(IM512_STORE_DIR)/files.f,$(IM512_RTL))
+	@( $(call im512_run,$(IM512_STORE_DIR),store,+test=store +seed=1) ) \
+	    || { echo "im512-store: FAIL, see $(IM512_STORE_DIR)/store.log"; exit 1; }
+	@cp $(IM512_STORE_DIR)/store.log $(IM512_STORE_LOG)
+	@echo "im512-store: pass, $$(grep -m 1 '^store:' $(IM512_STORE_LOG))"
+
+.PHONY: im512-store
+
+# ------------------------------------------------------------------------------
 # Release 4.0 targets
 # ------------------------------------------------------------------------------
 

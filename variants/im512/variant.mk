@@ -22,9 +22,11 @@ vsu_FLOORPLAN_FILES := variants/bin91/top_pins.txt
 VARIANT_CHECKS := check-pins bin91-user-mode
 
 # make signoff also builds release 2.0's routed top for sign-off's [frozen],
-# and runs the floorplan checks, whose report the target comparison reads.
+# and runs the floorplan checks, the lane's comparison with release 3.1's
+# record, the store run and the port gate hazards, whose reports the target
+# comparison and the record read.
 SIGNOFF_PREREQS := release-2-0-def
-SIGNOFF_CHECKS  := lane-check top-check
+SIGNOFF_CHECKS  := lane-check top-check im512-lane im512-store gate-hazards
 
 # The stages' settings are the power recovery's and the speed bin's, which
 # the variant's own files source.
