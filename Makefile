@@ -1159,10 +1159,11 @@ $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
 
 # Static drop at the typical corner. Each memory draws its stated power
 # (master and mW) in place of its Liberty's, and each lane at the top draws
-# the lane's own analysed total.
+# the lane's own analysed total. A variant without the 1 kbyte part sets its
+# own list.
 IR_CORNER    := $(TYPICAL_CORNER)
 IR_VOLTAGE   := 1.80
-MEMORY_POWER := sky130_sram_2kbyte_1rw1r_32x512_8 6.0 sky130_sram_1kbyte_1rw1r_32x256_8 3.0
+MEMORY_POWER ?= sky130_sram_2kbyte_1rw1r_32x512_8 6.0 sky130_sram_1kbyte_1rw1r_32x256_8 3.0
 
 # The lane is fed along its met4 strap pins, the top only at the west and east
 # ends of its met5 straps.

@@ -16,6 +16,27 @@ set_placement_padding -masters $kit(tie_master) -left 1 -right 1
 # Global placement
 # ------------------------------------------------------------------------------
 
+# A variant may hold a block's cells in a region of the core, given as a name,
+# an instance name pattern and a box in um.
+if {[info exists place(regions)]} {
+    foreach {name pattern box} $place(regions) {
+        set region [odb::dbRegion_create $block $name]
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr members
+            }
+        }
+        if {$members == 0} {
+            error "place: no instance matches $pattern for region $name"
+        }
+        puts [format "place: region %s holds %d instances of %s in %s um" $name $members $pattern $box]
+    }
+}
+
 global_placement -timing_driven -density $place(density)
 
 # ------------------------------------------------------------------------------
@@ -289,6 +310,37 @@ if {[info exists place(pin_clock_gates)] && $place(pin_clock_gates)} {
     }
 }
 puts "place: $pin_gates clock gates beside memory clock pins"
+
+# A clock gate that the settings name moves to the median of the registers it
+# clocks, so that its subtree does not start away from them.
+if {[info exists place(gates_at_registers)]} {
+    foreach pattern $place(gates_at_registers) {
+        foreach gate [$block getInsts] {
+            if {![string match $pattern [$gate getName]]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] == 0} {
+                error "place: clock gate [$gate getName] clocks no register"
+            }
+            set middle [expr {[llength $xs] / 2}]
+            set x [lindex [lsort -integer $xs] $middle]
+            set y [lindex [lsort -integer $ys] $middle]
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            puts [format "place: clock gate %s moved to the median of its %d registers, %.2f %.2f um" \
+                      [$gate getName] [llength $xs] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Repair
