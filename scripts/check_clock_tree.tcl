@@ -213,6 +213,29 @@ if {$over > 0} {
     incr failures
 }
 
+# Register clock pins alone, memories and clock gates left out, as sign-off's
+# clock slew figure reads them at the typical corner
+set register_worst 0.0
+set register_pin   "-"
+set register_count 0
+foreach pin $sinks {
+    if {[string match "sky130_sram_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        puts "$check: FAIL no slew at [get_full_name $pin]"
+        exit 1
+    }
+    incr register_count
+    if {$slew > $register_worst} {
+        set register_worst $slew
+        set register_pin   [get_full_name $pin]
+    }
+}
+puts [format "%s: register slew %.3f ns at %s over %d pins (reported, not judged here)" \
+          $check $register_worst $register_pin $register_count]
+
 # ------------------------------------------------------------------------------
 # Fabric clock
 # ------------------------------------------------------------------------------

@@ -103,9 +103,15 @@ TARGETS_3_1 = [
 ]
 
 # The 512-instruction derivative keeps release 3.1's targets but the power
-# cap, and adds the lane's record and the store that the bench reached.
+# cap, and adds the lane's record and the store that the bench reached. Its
+# power figures come from the own power sum, as sign-off's power step stops
+# on its layout, and the top's clock slew from the flat clock tree check.
 TARGETS_4_0 = [
-    (name, what, comparison, {"power_mw": 70.4}.get(name, bound))
+    (name, {
+        "power_mw": "own power sum, tt workload, in place of sign-off's (mW)",
+        "clock_power_mw": "own power sum's clock network (mW)",
+        "clock_slew_ps": "register clock-pin slew at tt, flat check and lane sign-off (ps)",
+    }.get(name, what), comparison, {"power_mw": 70.4}.get(name, bound))
     for name, what, comparison, bound in TARGETS_3_1
 ] + [
     ("lane_record", "lane files and GDS layers off release 3.1's record", "<=", 0),
@@ -402,9 +408,29 @@ def store_reached(logs, group):
     return int(match.group(group))
 
 
+def power_sum(logs, name):
+    """A figure of the own power sum, which stands in for sign-off's."""
+    path = os.path.join(logs, "power_sum.log")
+    return float(one(rf"^power_sum: {name} ([0-9.]+), cap ", read(path), path))
+
+
+def register_slew_ps(logs, corner):
+    """Worst register clock-pin slew of the flat clock tree check, in ps."""
+    worst = None
+    for mode in MODES:
+        path = os.path.join(logs, f"check_clock_tree_{corner}_{mode}.log")
+        value = float(one(r"^check_clock_tree: register slew ([0-9.]+) ns at ", read(path), path)) * 1000.0
+        worst = value if worst is None else max(worst, value)
+    return worst
+
+
 def readers_4_0(args):
     readers = readers_3_0(args)
     readers.update({
+        "power_mw": lambda: power_sum(args.logs, "power_mw"),
+        "clock_power_mw": lambda: power_sum(args.logs, "clock_power_mw"),
+        "clock_slew_ps": lambda: max(register_slew_ps(args.logs, args.typical),
+                                     report_figure(args.signoff, args.lane_run, "clock_slew_ps")),
         "lane_record": lambda: lane_record(args.logs),
         "store_fetched": lambda: store_reached(args.logs, 1),
         "store_ahb_words": lambda: store_reached(args.logs, 2),
@@ -479,6 +505,7 @@ def main():
     parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 to 4.0)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
+    parser.add_argument("--typical", default="tt_025C_1v80")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")

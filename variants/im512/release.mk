@@ -61,6 +61,28 @@ im512-store:
 .PHONY: im512-store
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Sign-off's power step stops on this layout, as the locked memory power names
+# the 1 kbyte part, which the derivative no longer holds. The power is added up
+# from the instance powers that the step wrote, the stated power of the
+# memories in the layout and the lane's own run, and held to the caps of
+# signoff/im512/vsu.toml.
+POWER_TOP_RUN   ?= $(BUILD_ROOT)/signoff/vsu-im512
+POWER_LANE_RUN  ?= $(BUILD_ROOT)/signoff/vsu_lane-im512
+IM512_POWER_LOG := $(CHECK_LOGS)/power_sum.log
+goal_max         = $(shell awk '/^figure *= *"$(1)"/ { found = 1; next } found && /^max *=/ { print $$3; exit }' signoff/im512/vsu.toml)
+
+power-sum: scripts/power_sum.py scripts/power_parts.py
+	@mkdir -p $(CHECK_LOGS)
+	$(PYTHON_EXE) scripts/power_sum.py $(POWER_TOP_RUN) --lane $(POWER_LANE_RUN) --stated signoff/vsu.limits.toml \
+	    --max-power $(call goal_max,power_mw) --max-clock-power $(call goal_max,clock_power_mw) \
+	    2>&1 | tee $(IM512_POWER_LOG)
+
+.PHONY: power-sum
+
+# ------------------------------------------------------------------------------
 # Release 4.0 targets
 # ------------------------------------------------------------------------------
 

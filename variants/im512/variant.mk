@@ -23,11 +23,14 @@ VARIANT_CHECKS := check-pins bin91-user-mode
 
 # make signoff also builds release 2.0's routed top for sign-off's [frozen],
 # and runs the floorplan checks, the lane's comparison with release 3.1's
-# record, the store run and the port gate hazards, whose reports the target
-# comparison and the record read.
+# record, the store run, the port gate hazards and the own power sum, whose
+# reports the target comparison and the record read.
 SIGNOFF_PREREQS := release-2-0-def
-SIGNOFF_CHECKS  := lane-check top-check im512-lane im512-store gate-hazards
+SIGNOFF_CHECKS  := lane-check top-check im512-lane im512-store gate-hazards power-sum
 
 # The stages' settings are the power recovery's and the speed bin's, which
 # the variant's own files source.
 SETTINGS_FROM := variants/lp91 variants/bin91
+
+# Six 2 kbyte macros, each drawing its stated 6.0 mW in the drop analysis
+MEMORY_POWER := sky130_sram_2kbyte_1rw1r_32x512_8 6.0
