@@ -534,11 +534,12 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them. Change request 1's steps are made on the compact variant.
-# Release 1.0's floorplan, the oldest, is placed and checked by make
-# test-base instead, to keep the run near 20 minutes.
-CI_VARIANTS  := $(filter-out base,$(VARIANTS))
+# Release 1.0's floorplan and release 3.0's speed bin, whose layout release
+# 3.1 keeps, are placed and checked by make test-base and make test-bin91
+# instead, to keep the run near 20 minutes.
+CI_VARIANTS  := $(filter-out base bin91,$(VARIANTS))
 TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
-              cr1-function cr1-mutants cr1-frozen bin91-function lp91-function lp91-mutants
+              cr1-function cr1-mutants cr1-frozen lp91-function lp91-mutants im512-function im512-mutants
 
 test:
 	@passed=0; failed=0; \
@@ -569,6 +570,9 @@ place-checks:
 test-base:
 	$(MAKE) --no-print-directory TEST_STEPS="ci-base place-checks-base" test
 
+test-bin91:
+	$(MAKE) --no-print-directory TEST_STEPS="ci-bin91 place-checks-bin91 bin91-function" test
+
 # Each variant through placement, in its own build folder
 $(foreach variant,$(VARIANTS),ci-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst ci-%,%,$@) ci
@@ -576,7 +580,7 @@ $(foreach variant,$(VARIANTS),ci-$(variant)):
 $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
 
-.PHONY: test test-base function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+.PHONY: test test-base test-bin91 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks

@@ -17,3 +17,31 @@ source [file join [file dirname [info script]] .. lp91 vsu.cfg.tcl]
 set floorplan(instruction_macro)     sky130_sram_2kbyte_1rw1r_32x512_8
 set floorplan(register_instances)    {u_rf0.u_macro u_rf1.u_macro u_rf2.u_macro u_rf3.u_macro}
 set floorplan(instruction_instances) {u_imem_hi.u_macro u_imem_lo.u_macro}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# In trial M2 the instruction register's clock gate stood in the row channel
+# of the register block, 450 um north of 58 of its 64 registers in the spine,
+# and its subtree ran down and back (0.80 ns into a leaf at ss, the latest
+# register at 5.486 ns).
+set place(gates_at_registers)       {u_sequencer.u_instruction_gate.u_cell}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Release 3.1's targets bound the skew at ff by 0.7 ns, not by release 2.0's
+# 0.214 ns. Trial M2's tree parted by 0.32 ns at ff before the skew step, which
+# still delayed 278 leaf nets for the old bound (clock network 6.02 mW).
+set eco(skew_target_fast)           0.40
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Trial M3's leaves held their sinks to 0.18 ns at ss by the placement
+# estimate and routed to 0.128 ns at tt at worst, 22 ps under the limit, while
+# its 399 leaf drivers took 2.31 of the clock network's 4.95 mW.
+set cts(leaf_max_slew)              0.20
