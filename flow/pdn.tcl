@@ -50,6 +50,86 @@ foreach {name cells} [array get pdn_macro] {
 pdngen
 
 # ------------------------------------------------------------------------------
+# Recorded supply pins
+# ------------------------------------------------------------------------------
+
+# A variant whose top keeps another release's supply pins lists them in
+# pdn(pin_record). A recorded top-layer piece that the grid no longer draws,
+# as over a wider macro, is drawn as recorded, joined by a via to each strap
+# of its net that it crosses, and made part of the net's pin.
+if {[info exists pdn(pin_record)]} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set top   [$tech findLayer $pdn(top_layer)]
+    set strap [$tech findLayer $pdn(strap_layer)]
+    set added 0
+    set record [open $pdn(pin_record)]
+    foreach line [split [read $record] "\n"] {
+        if {[lindex $line 0] ne "pin" || [lindex $line 3] ne $pdn(top_layer)} {
+            continue
+        }
+        lassign $line - name - - x1 y1 x2 y2
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            continue
+        }
+
+        # Drawn already
+        set drawn 0
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $top && [$box xMin] == $x1 && [$box yMin] == $y1 \
+                        && [$box xMax] == $x2 && [$box yMax] == $y2} {
+                    set drawn 1
+                }
+            }
+        }
+        if {$drawn} {
+            continue
+        }
+
+        # Piece, vias to the straps below and pin box
+        set wire [lindex [$net getSWires] 0]
+        set y [expr {($y1 + $y2) / 2}]
+        odb::dbSBox_create $wire $top $x1 $y1 $x2 $y2 STRIPE
+        set via ""
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [$box getTechVia] eq "NULL" && [[$box getBlockVia] getBottomLayer] eq $strap} {
+                set via [$box getBlockVia]
+                break
+            }
+        }
+        if {$via eq ""} {
+            error "pdn: no $pdn(strap_layer) to $pdn(top_layer) via on $name to join the recorded piece"
+        }
+        set joined 0
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $strap} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$x > $x1 && $x < $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+                odb::dbSBox_create $wire $via $x $y STRIPE
+                incr joined
+            }
+        }
+        if {$joined == 0} {
+            error "pdn: the recorded $name piece at $x1 $y1 $x2 $y2 crosses no strap"
+        }
+        set bpin [odb::dbBPin_create [$block findBTerm $name]]
+        odb::dbBox_create $bpin $top $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        puts [format "pdn: %s piece of %s drawn as recorded, %.2f to %.2f um at %.2f um, %d vias" \
+                  $pdn(top_layer) $name [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] \
+                  [expr {double($y) / $dbu}] $joined]
+        incr added
+    }
+    close $record
+    puts "pdn: $added recorded pieces drawn"
+}
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 

@@ -411,7 +411,7 @@ def store_reached(logs, group):
 def power_sum(logs, name):
     """A figure of the own power sum, which stands in for sign-off's."""
     path = os.path.join(logs, "power_sum.log")
-    return float(one(rf"^power_sum: {name} ([0-9.]+), cap ", read(path), path))
+    return float(one(rf"^power_sum: {name} ([0-9.]+), cap ", read(path), path)[-1])
 
 
 def register_slew_ps(logs, corner):
@@ -419,7 +419,7 @@ def register_slew_ps(logs, corner):
     worst = None
     for mode in MODES:
         path = os.path.join(logs, f"check_clock_tree_{corner}_{mode}.log")
-        value = float(one(r"^check_clock_tree: register slew ([0-9.]+) ns at ", read(path), path)) * 1000.0
+        value = float(one(r"^check_clock_tree: register slew ([0-9.]+) ns at ", read(path), path)[-1]) * 1000.0
         worst = value if worst is None else max(worst, value)
     return worst
 

@@ -29,6 +29,12 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["build/im512/tree/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# Release 2.0's routed top, which [frozen] reads, holds the 1 kbyte part.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["build/im512/tree/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
 [[macro]]
 name = "vsu_lane"
 lef  = "$lane_views/vsu_lane.lef"

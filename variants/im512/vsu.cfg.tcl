@@ -19,6 +19,15 @@ set floorplan(register_instances)    {u_rf0.u_macro u_rf1.u_macro u_rf2.u_macro 
 set floorplan(instruction_instances) {u_imem_hi.u_macro u_imem_lo.u_macro}
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The grid no longer draws the VDD piece on met5 at 1,514.7 um from 1,479.32 to
+# 1,880.92 um over the wider instruction column (trial M5's pin check), one of
+# release 2.0's 571 pin shapes, so the pieces of that record are drawn.
+set pdn(pin_record)                 variants/bin91/top_pins.txt
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
