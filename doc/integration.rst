@@ -8,10 +8,10 @@ Chongqing-VSU integration notes
 
 Chongqing-VSU is delivered as one hard block, ``vsu``, in sky130
 (sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in releases
-2.0, 2.1 and 3.0 (sections 11 to 13) and 2,700 x 1,800 um in release 1.0,
+2.0 to 4.0 (sections 11 to 15) and 2,700 x 1,800 um in release 1.0,
 which the sections before section 11 describe. Its core runs on ``clk`` at
-83.3 MHz, or 90.9 MHz in release 3.0, and its AHB-Lite port on ``hclk`` at
-50 MHz. The block contains six
+83.3 MHz, or 90.9 MHz in releases 3.0 to 4.0, and its AHB-Lite port on
+``hclk`` at 50 MHz. The block contains six
 SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
 routes on met1 to met5 and is supplied at the ends of its met5 straps on the
 west and east edges. Its ports, registers and results are given in the
@@ -1139,7 +1139,154 @@ top pins off release 2.0's                   none                        none   
 The power figures of release 3.1 are those of trial P7's sign-off, whose
 layout P8 repeats with the supply pins of three clock buffers joined.
 
-15 Known limits
+15 Release 4.0
+==============
+
+Release 4.0 is a derivative of release 3.1, the variant ``im512``, whose
+instruction store holds 512 instructions in place of 256 (Chongqing-VSU
+specification, section 16). The clocks, the port budgets, the
+outline, every pin and the function outside the store are release 3.1's, so
+the SoC's floorplan, routing, timing and test for release 3.1 stay. Only the
+software that loads the store and sets the program bounds may need a change
+(section 15.2). Release 3.1
+stays the default of ``make`` and the 90.9 MHz part of record. Release 4.0 is
+built and checked by run M8 from a clean checkout of its release commit, and
+is not signed off (section 15.3). ``make
+views`` with ``VARIANT=im512`` writes the views into ``build/im512/views/``,
+with the files and reports of section 2.
+
+15.1 What changes inside
+------------------------
+
+Both instruction memories take the part of the register memories. The
+changes are listed below.
+
+===============================================  =====================================  =====================================
+Item                                             Release 3.1                            Release 4.0
+===============================================  =====================================  =====================================
+part of ``u_imem_lo`` and ``u_imem_hi``          ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``sky130_sram_2kbyte_1rw1r_32x512_8``
+size of each                                     479.78 x 397.5 um                      683.1 x 416.54 um
+instructions                                     256                                    512
+program counter, fetch and AHB port-0 address    8 bits                                 9 bits
+===============================================  =====================================  =====================================
+
+``u_imem_lo`` holds bits 31:0 of each instruction and ``u_imem_hi`` bits
+63:32, as before.
+
+Everything else inside the block is release 3.1's. ``clk`` runs at 11.0 ns
+and ``hclk`` at 20 ns, and the 12 memory port clock gates and the gates of
+src c are kept. The instruction word, the issue rate and the latencies do
+not change. The lane is release 3.1's hardened lane, built again from the
+same files, and ``make im512-lane`` shows its layout equal to release 3.1's
+by checksum and GDS digest. The outline of 2,348.76 x 1,565.84 um and its
+571 top pin shapes are release 2.0's (section 13.3).
+
+15.2 Store, map and programs
+----------------------------
+
+The store is mapped on AHB at 0x0000 to 0x0FFC, with instruction n at 0x8n
+(bits 31:0) and 0x8n + 4 (bits 63:32). Transfers to 0x0800 to 0x0FFC, which
+release 3.1 answers with ERROR, now reach the store and end with OKAY. The constants stay at
+0x1000, and nothing else in the map moves. ``PROG_START`` and ``PROG_END``
+hold bits 8:0, bits 31:9 read 0, and a program runs from ``PROG_START`` to
+``PROG_END`` and wraps from 511 to 0, so it has 1 to 512 instructions
+(Chongqing-VSU interface, sections 4.1 and 4.2).
+
+A program that wraps from 255 to 0 on release 3.1 must be moved before it
+runs on release 4.0, because instructions 256 to 511 would run too. For
+example, ``PROG_START`` = 248 and ``PROG_END`` = 5 run 14 instructions on
+release 3.1 and 270 on release 4.0. A program that does not wrap runs
+unchanged.
+
+15.3 Power
+----------
+
+The locked limits state memory power by part, so each instruction memory
+counts 6.0 mW in place of 3.0 mW. The top's power on the sign-off workload at
+tt is capped at 70.4 mW and its clock network's at 4.70 mW, release 3.1's
+clock cap. The power cap is
+release 3.1's 62.98 mW with 6.0 mW more of stated power and 0.57 mW more of
+the larger memories' Liberty power, about 69.55 mW, and release 3.1's
+allowance of 0.8 mW. Sign-off's power step stops on release 4.0's layout,
+because the locked memory power names the 1 kbyte part as well, which the
+layout no longer holds. ``make power-sum`` adds the instance powers of that
+step, the stated power of the six memories and the lanes' own runs in the
+same way, and gives release 3.1's sign-off figures exactly. Its parts are
+listed below.
+
+===============================  ============  =================
+Part                             Release 3.1   Release 4.0
+                                 (M1), mW      (M7), mW
+===============================  ============  =================
+memories' Liberty power          9.95          10.52
+stated memory power              30.00         36.00
+lanes                            8.40          8.40
+top's clock network              4.511         5.354
+top's other cells                10.12         10.76
+``power_mw``                     62.98         71.03
+===============================  ============  =================
+
+Release 4.0 misses the power cap by 0.63 mW and the clock network's by
+0.65 mW (Chongqing-VSU specification, section 16.5). Sign-off's power and drop
+items and its two power goals stay open, and the top's verdict is SIGNOFF
+OPEN.
+
+An SoC budget that counts each memory once must take either the stated
+36 mW or the views' share off sign-off's figure.
+
+15.4 Builds and sign-off
+------------------------
+
+Release 4.0 builds in ``build/im512/``, and its sign-off names are
+``vsu_lane-im512`` for the lane and ``vsu-im512`` for the top. The lane is
+signed off again under its own name on the derivative's build, because
+sign-off's levels check needs a lane run on the same GDS file. The commands
+are listed below.
+
+==============================  ===================================================
+Command                         Result
+==============================  ===================================================
+``make VARIANT=im512``          both levels in ``build/im512/``
+``make VARIANT=im512 signoff``  the build, ``vsu_lane-im512``, ``vsu-im512`` and
+                                the project's checks
+``make im512-lane``             the lane compared with release 3.1's record
+``make im512-store``            the store run, which counts the instructions
+                                reached by fetch and the words reached over AHB
+``make release-4-targets``      the figures of a build beside section 15.5
+==============================  ===================================================
+
+15.5 Release figures
+--------------------
+
+The figures of run M7 are listed below beside release 3.1's and the
+targets of release 4.0. Slack is in ns, setup at ss_100C_1v60 with OCV and
+hold at ff_n40C_1v95, flat across the top and the lanes unless stated.
+
+===========================================  ==========================  ================  =========================
+Figure                                       Target                      Release 3.1 (P8)  Release 4.0 (M7)
+===========================================  ==========================  ================  =========================
+sign-off, both levels                        PASS, ``period_ns`` 11.0    PASS (P9)         lane PASS, top OPEN
+``clk`` setup, both modes                    at least 0                  +0.296            +0.131
+``clk`` hold                                 at least 0                  +0.139            +0.130
+``hclk`` port hold                           at least 0                  +0.104            +0.113
+core clock insertion at ss                   at most 6.0 ns              4.774 ns          4.994 ns
+core clock skew at ss and ff                 at most 0.7 ns              0.502, 0.189 ns   0.604, 0.226 ns
+register clock-pin slew at tt                at most 150 ps              130 ps            134 ps
+static drop, top and lane                    at most 2.0% and 1.0%       1.43%, 0.03%      1.43%, 0.03%
+lane utilization                             48% within half a row       47.97%            47.97%
+channels between lanes                       at most 40 um               32.7 um           32.7 um
+power at tt in the workload                  at most 70.4 mW             62.98 mW          71.03 mW
+clock power                                  at most 4.70 mW             4.511 mW          5.354 mW
+die area                                     release 2.0's outline       3,677,782 um2     3,677,782 um2
+top pins off release 2.0's                   none                        none              none
+instructions reached by the bench            512 by fetch, 1,024         not counted       512, 1,024
+                                             words over AHB
+lane layout                                  release 3.1's by checksum   as recorded       equal
+                                             and GDS digest
+``slot_cycles``, ``vertex_cycles``           2.0, 10                     2.0, 10           2.0, 10
+===========================================  ==========================  ================  =========================
+
+16 Known limits
 ===============
 
 The known limits of the hand-off are listed below.
@@ -1172,3 +1319,9 @@ The known limits of the hand-off are listed below.
   typical view and by the stated figure (section 13.6).
 * The function's mutant check passes its bar with survivors that no test has
   been found to catch (Chongqing-VSU, section 2).
+* Release 4.0's lane is release 3.1's, signed off again as ``vsu_lane-im512``
+  on the derivative's build, because sign-off's levels check needs a lane run
+  on the same GDS file (section 15.4).
+* Release 4.0's figures at every memory pin, the new instruction memories'
+  included, rest on the memories' typical-only views (section 10) and are
+  estimates.

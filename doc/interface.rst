@@ -25,7 +25,7 @@ except ``scan_out``.
 =================  =====  ====  ===============================================
 Port               Width  Dir   Meaning
 =================  =====  ====  ===============================================
-``clk``            1      in    core clock, 83.3 MHz (90.9 MHz in releases 3.0 and 3.1)
+``clk``            1      in    core clock, 83.3 MHz (90.9 MHz in releases 3.0, 3.1 and 4.0)
 ``rst_n``          1      in    core reset, active low (section 2)
 ``hclk``           1      in    fabric clock, 50 MHz, asynchronous to ``clk``
 ``hresetn``        1      in    fabric reset, active low, released on ``hclk``
@@ -126,6 +126,12 @@ its last read word on its read data output, exactly as after a cycle in which
 its select is off, and nothing inside the block reads that output in a cycle
 after no read. In scan shift every gate is open, so the memories are clocked
 in every shift cycle as in release 3.0.
+
+Release 4.0 is release 3.1 with an instruction store of 512 instructions in
+place of 256 (Chongqing-VSU integration notes, section 15). Its clocks, memory
+clock gates, ports, results, user-mode rule and cycle counts are release
+3.1's. The map and the program registers differ as sections 4.1 and 4.2
+state.
 
 2.2 Core reset
 --------------
@@ -303,6 +309,8 @@ Address            Access  Content
 =================  ======  ====================================================
 0x0000 to 0x07FC   RW      instruction store: instruction n is at 0x8n (bits
                            31:0) and 0x8n + 4 (bits 63:32)
+0x0800 to 0x0FFC   RW      release 4.0 only: instructions 256 to 511 of the
+                           instruction store, placed as above
 0x1000 to 0x1FFC   RW      constants: component k of constant c at
                            0x1000 + 16c + 4k
 0x2000             RW      ``PROG_START``
@@ -310,6 +318,12 @@ Address            Access  Content
 0x2008             RW      ``STATUS``
 0x200C             RO      ``THREADS``
 =================  ======  ====================================================
+
+In releases 1.0 to 3.1 the range 0x0800 to 0x0FFC is unmapped and gets an
+ERROR response. In release 4.0 the instruction store holds 512 instructions
+and spans 0x0000 to 0x0FFC, so an aligned word transfer to that range is
+served like one to the rest of the store and ends with OKAY. The constants
+stay at 0x1000, and nothing else in the map moves.
 
 The instruction store, the constants, ``PROG_START``, ``PROG_END`` and
 ``STATUS`` are the core's resources. ``THREADS`` is held on the fabric side and
@@ -325,6 +339,10 @@ Register         Bits  Reset  Meaning
 ===============  ====  =====  ====================================================
 ``PROG_START``   7:0   0      address of a vertex's first instruction
 ``PROG_END``     7:0   0      address of a vertex's last instruction
+``PROG_START``   8:0   0      release 4.0: address of a vertex's first
+                              instruction
+``PROG_END``     8:0   0      release 4.0: address of a vertex's last
+                              instruction
 ``STATUS``       0     1      IDLE (read only): input buffer empty, every thread
                               FREE and no issue slot in flight
 ``STATUS``       1     0      BAD_THREAD: an attribute with ``in_thread`` >=
@@ -335,6 +353,15 @@ Register         Bits  Reset  Meaning
 A vertex runs the instructions from ``PROG_START`` up to ``PROG_END``. The
 address wraps from 255 to 0, so a program always has between 1 and 256
 instructions. Writes to the read-only bits are ignored and answered OKAY.
+
+In release 4.0 both registers hold bits 8:0, and bits 31:9 read 0. The
+address wraps from 511 to 0, so a program has between 1 and 512
+instructions. A program that wraps from 255 to 0 in an earlier release must
+therefore be moved, because release 4.0 would run instructions 256 to 511 as
+well. For example, ``PROG_START`` = 248 and ``PROG_END`` = 5 run 14
+instructions in release 3.1 and 270 in release 4.0. For release 4.0 that
+program is loaded as one block at 248 to 261, with ``PROG_END`` = 261. A
+program that does not wrap runs the same instructions in both releases.
 
 4.3 Transfers
 -------------

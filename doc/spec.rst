@@ -11,7 +11,8 @@ It executes vec4 FP32 shader instructions for up to eight interleaved vertex
 threads, and runs fixed-function transform and lighting as microcode from the
 same instruction store. It is built in sky130 (sky130_fd_sc_hd and
 sky130_sram_macros) at 83.3 MHz, and at 90.9 MHz in the speed bin of
-section 14 and its power recovery of section 15. What is seen at the ports and registers, and every result, is
+section 14, its power recovery of section 15 and the 512-instruction
+derivative of section 16. What is seen at the ports and registers, and every result, is
 given in the interface document (Chongqing-VSU interface).
 This document gives the implementation: levels, pipeline, memories, floorplan,
 clocking, timing budgets, power and test.
@@ -1773,3 +1774,256 @@ them as ``make release-3-targets`` does. Release 3.0 is rebuilt by ``make
 bin91-rebuild``, which compares both levels' netlists, routed DEFs and GDS
 with the record written from run B9's clean-checkout build
 (``variants/bin91/layout_b9.sha256``, ``variants/bin91/gds_b9.digest``).
+
+16 Derivative with a 512-instruction store
+==========================================
+
+Release 4.0 is release 3.1 with an instruction store of 512 instructions, the
+layout variant ``im512``. Both instruction macros become the register
+memories' 2 kbyte part. The lane, the 11.0 ns clock, the port clock gates,
+release 2.0's outline and top pins and every target of release 3.1 but the
+power cap are kept. Release 3.1 stays the 90.9 MHz part of record. The trials
+are named M2 to M6 (record "512-instruction derivative"), run M1 is the
+clean-checkout build of release 3.1 from which its layout was recorded, and
+run M7 recorded the release layout.
+
+16.1 Scope
+----------
+
+What release 4.0 keeps from release 3.1 and what it changes are listed below.
+
+============================  =======================================  =======================================
+Item                          Release 3.1                              Release 4.0
+============================  =======================================  =======================================
+Instruction macros            ``sky130_sram_1kbyte_1rw1r_32x256_8``,   ``sky130_sram_2kbyte_1rw1r_32x512_8``,
+                              479.78 x 397.5 um                        683.1 x 416.54 um
+Instructions, program         256, 8 bits                              512, 9 bits
+counter, fetch and AHB
+port-0 address
+Instruction store on AHB      0x0000 to 0x07FC, ERROR at 0x0800 to     0x0000 to 0x0FFC
+                              0x0FFC
+``PROG_START``, ``PROG_END``  bits 7:0, wrap from 255 to 0             bits 8:0, wrap from 511 to 0
+Lane                          section 15                               release 3.1's layout, unchanged
+Outline, pins, period, gates  section 15                               unchanged
+Power goals                   66.0 mW, clock 4.70 mW                   70.4 mW, clock 4.70 mW (section 16.5)
+============================  =======================================  =======================================
+
+16.2 Memories and map
+---------------------
+
+Instruction n lies at word n of both macros, bits 31:0 in ``u_imem_lo`` at
+0x8n and bits 63:32 in ``u_imem_hi`` at 0x8n + 4. The crossing's 10-bit word
+address already spans 1,024 words, with bit 0 choosing the macro, so the map
+grows to 0x0FFC and the constants stay at 0x1000. The RTL change is a patch
+applied after change request 1's and the power recovery's. It widens the
+program counters, the candidate and fetch address, the AHB port-0 address
+and both program registers to 9 bits, and leaves the instruction word, the
+issue rate, the latencies and each port's clock gate as they are. Synthesis of
+the top gives 16,770 cells against 16,728 for release 3.1, 11 more registers.
+
+A program that wraps from 255 to 0 on release 3.1 runs 256 instructions more
+here (``PROG_START`` 248 and ``PROG_END`` 5 give 14 instructions on release
+3.1 and 270 on release 4.0), so such a program must be moved. The interface
+document (section 4.2) and the integration notes (section 15) say so.
+
+16.3 Floorplan
+--------------
+
+The instruction column keeps its west edge at 1,528.32 um and takes the
+register rows (591.66 to 1,008.2 um and 1,074.66 to 1,491.2 um), so the north
+band holds three equal columns of 2 kbyte macros. The strip east of it
+narrows to 127.22 um. The floorplan script found the register macros by their
+master's name, which the instruction macros now share, so the variant names
+each role's instances (``u_rf0.u_macro`` to ``u_rf3.u_macro`` and
+``u_imem_hi.u_macro``, ``u_imem_lo.u_macro``, lower row first). Without such
+names the script queries by master as before, and release 3.1 rebuilt to its
+record with the changed scripts. The floorplan check counts four register
+and two instruction memories, and fails with the names left out ("6 register
+memories, wanted 4").
+
+The output buffer (1,138 cells, about 40,000 um2 with its read multiplexer)
+was placed three ways, as listed below. The ``out_*`` pins lie at 599.95 to
+791.71 um on the east edge.
+
+=============================  ==============  =============  ==========================================
+Trial                          Placed WNS      HPWL (um)      Global and detailed route
+=============================  ==============  =============  ==========================================
+M2, placed freely              +0.946          2,973,868      no overflow, routed clean
+M2a, region over the spine's   +1.030          2,748,660      not routed: the region kept every other
+east end (1,540 to 2,330 um)                                  cell out, and 34 pins of ``u_imem_hi``
+                                                              over slew or load after repair
+M2b, region over its east end  +0.698          2,871,109      109 edges over after repair, demand
+(2,000 to 2,330 um)                                           369% at (2,180, 593) under ``u_imem_hi``
+M6, region low in its east     +0.921          2,947,999      no overflow, demand 165% at (1,228, 262);
+end (240 to 480 um), on M4                                    shorts left by detailed routing, setup
+                                                              -0.277 ns from ``u_lane3`` to the DP tree
+=============================  ==============  =============  ==========================================
+
+Placed freely, the output buffer fills the strip beside the ``out_*`` pins,
+from about 500 to 1,050 um, and the spine's east end stays free for the
+routes of the instruction macros' pins. Every held region crowded either the
+pins of ``u_imem_hi`` or the spine's middle, so the release places the
+output buffer freely. The sequencer stays beside the macros' fetch pins.
+
+Release 2.0's top has two VDD pieces on met5 at 1,514.7 um, from 779.32 to
+1,080.92 um and from 1,479.32 to 1,880.92 um, both part of the VDD pin. Over
+the wider instruction column the grid draws the first alone, so one of the
+571 recorded pin shapes went missing (run M5). The variant names release
+2.0's pin record (``pdn(pin_record)``), and the power grid stage draws each
+top-layer piece of it that the grid lacks, joined to each VDD strap that it
+crosses by the grid's own via, as part of the pin.
+
+16.4 Clock tree
+---------------
+
+Trial M2 kept release 3.1's settings. The instruction register's clock gate
+stood in the register block's row channel, 450 um north of 58 of its 64
+registers at the spine's top edge, and its subtree ran down and back up the
+column channel (0.80 ns into a leaf at ss). Routed, the tree reached 4.288 to
+5.481 ns at ss, and the ECO stage's skew step changed 446 clock nets for
+release 2.0's skew bound of 0.17 ns at ff, which release 3.1's targets replace
+by 0.7 ns. The gate now moves to the median of its registers after placement,
+and the skew step judges ff skew against 0.40 ns (M3). Trial M4 also sizes
+the leaf drivers for 0.20 ns at ss, as M3's register clock pins saw 128 ps at
+tt against 150 ps. The release layout (M7) is M4's with the supply piece of
+section 16.3, which changed the placement and the tree again. The trees are
+listed below.
+
+================================================  ================  ================  ================  ================
+Figure                                            Release 3.1 (P7)  M2                M4                M7 (release)
+================================================  ================  ================  ================  ================
+buffers at the tree stage                         400               not kept          574               483
+routed arrivals before the ECO stage, ss (ns)     3.863 to 4.772    4.288 to 5.481    4.135 to 4.943    3.904 to 4.997
+leaf nets early, clock nets changed (skew step)   183, 280          276, 446          41, 58            225, 312
+insertion at ss, flat (ns)                        4.774             5.486             4.936             4.994
+skew at ss and ff, flat (ns)                      0.502, 0.189      0.610, 0.186      0.595, 0.213      0.604, 0.226
+register clock-pin slew at tt (ps)                130               not kept          137               134
+clock network power (mW)                          4.511             6.024             4.923             5.354
+================================================  ================  ================  ================  ================
+
+Larger leaf clusters (80 registers over 200 um, trial M4b) spread the routed
+tree to 3.998 to 5.087 ns and made the skew step change 498 nets, so the
+clusters stay release 3.1's. The tree of M4 is still 174 buffers larger than
+release 3.1's, as the output buffer's registers spread over the strip's
+550 um and the register block's row channels hold registers of the fetch and
+AHB paths. M7's tree stage built fewer buffers, but its routed tree parted by
+1.09 ns, and the skew step's 320 buffers draw 1.43 mW of its 5.354 mW.
+
+16.5 Power
+----------
+
+The locked limits state the memories' power by part, so each instruction
+macro counts 6.0 mW instead of 3.0 mW. The 2 kbyte macro charges 13.808 pJ
+an edge against 9.589 pJ and leaks 0.0177 mW against 0.0095 mW, so with the
+fetch port selected in 35.7% of the workload's cycles each instruction
+macro's Liberty power rises by about 0.28 mW. The estimate is therefore
+release 3.1's 62.98 mW with 6.0 mW stated and 0.57 mW Liberty power, 69.55 mW,
+and the cap adds release 3.1's allowance of 0.8 mW, 70.4 mW. A port clocked in
+every cycle draws 2.511 mW, so a gate left open costs 1.61 mW on a fetch port,
+2.13 mW on ``u_rf3``'s port 0 and 2.51 mW on an instruction macro's port 0, and
+each fails the cap. A register port 1 left open costs about 0.91 mW and is
+left to the memory clock pin check. The clock pins' capacitance is the same on
+both parts (0.00689 pF), so the clock network cap stays 4.70 mW.
+
+Sign-off's power step stops on this layout, because the locked
+``[power.macro_mw]`` names the 1 kbyte part, which the layout no longer holds,
+and its drop step stops on the same entry. ``make power-sum`` adds up the
+instance powers that the power step writes before it stops, the stated power
+of the memories in the layout and each lane's own run. On release 3.1 (run
+M1) it gives sign-off's own 62.9846 mW and 4.5114 mW. The power by part is
+listed below (runs M1, M5 and M7). The change is M7's against release 3.1.
+
+===============================  ===========  ===========  ============  ===========
+Part (mW)                        Release 3.1  M4           M7 (release)  Change
+===============================  ===========  ===========  ============  ===========
+memories, Liberty                9.950        10.517       10.517        +0.567
+memories, stated                 30.000       36.000       36.000        +6.000
+lanes, 4 own runs                8.400        8.400        8.400         0
+top: clock network               4.511        4.923        5.354         +0.843
+top: registers                   2.896        2.954        2.930         +0.035
+top: slew and load buffers       0.686        1.142        0.691         +0.005
+top: repair buffers              4.113        4.430        4.671         +0.558
+top: other cells                 2.428        2.399        2.469         +0.041
+total                            62.985       70.763       71.032        +8.047
+===============================  ===========  ===========  ============  ===========
+
+The release layout misses both caps, the total by 0.63 mW and the clock
+network by 0.65 mW. Trial M4, the best of three (M2 to M4), missed them by
+0.36 mW and 0.22 mW, and both stay open with their figures. The excess over the estimate lies in the clock network and in the repair
+buffers that carry the fetch and AHB read buses of the wider macros. In M4
+the tree's upper levels held 77 ``clkbuf_16`` (1.56 mW, against 54 and
+1.03 mW in release 3.1), which reach the output buffer's strip, and east of
+1,500 um the top held 625 repair buffers and 174 slew buffers more than
+release 3.1's. In M7 the skew step's 320 buffers draw 1.43 mW.
+
+16.6 Read paths and gate hazards
+--------------------------------
+
+The instruction macros' reads are half-cycle paths from ``dout`` after the
+falling edge. The hazards of the port gates on the flat design of run M7
+are listed below, from ``make gate-hazards``.
+
+================================================  ==========  ==========  =============================
+Hazard                                            ss (ns)     ff (ns)     Worst port at ss
+================================================  ==========  ==========  =============================
+select setup at the gate's enable                 +0.569      +7.581      register memories 0 and 1, port 1
+select setup at the memory's ``csb``              +1.134      +7.648      register memory 1, port 1
+half-cycle read from ``dout`` into a register     +0.473      +3.286      instruction store lo, port 0
+hold at the gate's enable                         +3.123      +0.918      register memory 2, port 0
+hold at the memory's inputs                       +1.281      +0.441      register memory 2, port 0
+memory clock pins through their gates             4.407 to    1.549 to
+                                                  4.632       1.659
+================================================  ==========  ==========  =============================
+
+The AHB read on ``u_imem_lo``'s port 0 is the worst half-cycle read, at
++0.473 ns against +1.309 ns in release 3.1, as its read bus now spreads over
+387 um and the macro's read arc is about 0.04 ns later. It came to +0.076 ns
+in trial M3 and +0.398 ns in M4. The selects keep at least 0.57 ns of setup
+at the gates' enables at ss (+2.343 ns in release 3.1), on register port 1.
+Every memory clock pin lies within
+the tree's spread at ss, under the 6.0 ns insertion limit.
+
+The spine's routed cuts of run M7 are listed in the spine cut record of
+release 4.0. The worst cut lies at x = 700 um with 1,145 nets, against 1,159
+in release 3.1, and the cuts east of the spine's middle carry 446 nets at
+2,000 um and 251 at 2,200 um.
+
+16.7 Verification
+-----------------
+
+The testbench's patched copy keeps every locked test and changes only what
+the wider store changes, each change named in the patch: the program
+registers read back masked with 0x1FF in the bench and in change request 1's
+register model, program lengths and addresses modulo 512, the ``hazard`` and
+``random2`` cases loaded as the same contiguous program, and OKAY at 0x0800 to
+0x0FFC. The reference model takes a store size, 256 by default, so the
+locked cases are written as before. The store run loads programs that cross
+from 255 to 256, wrap from 511 to 0 and fill all 512 instructions, with cases
+written from the model at 512, and reads and writes every instruction word
+over AHB. ``make im512-store`` runs it and reports 512 of 512 instructions
+reached by fetch and 1,024 of 1,024 words over AHB. The memory models'
+clock pin check runs on the new macros. ``make im512-mutants`` runs 24
+mutants of the changed lines, each caught by a short run. Sign-off runs the
+testbench on the RTL and on both netlists, and proves each netlist equal to
+the patched RTL.
+
+16.8 Variant, sign-off and targets
+----------------------------------
+
+``im512`` has its own design files, period and lane budget files with release
+3.1's values, the floorplan settings of sections 16.3 and 16.4, and sign-off
+modes that set ``VSU_VARIANT=im512``. The lane is rebuilt from release 3.1's
+files and ``make im512-lane`` shows its netlists, routed DEF and GDS equal to
+run M1's record. Sign-off's levels check needs a lane run on the same GDS
+file, and a GDS written again differs in its date, so the lane is signed off
+again as ``vsu_lane-im512``, with the top as ``vsu-im512``. The top's
+configuration includes the locked limits, constraints at 11.0 ns and a
+``[frozen]`` table against release 2.0's routed top, with the goals
+``period_ns`` at most 11.0, ``die_area_um2`` at most 3,677,782.36 um2,
+``power_mw`` at most 70.4 and ``clock_power_mw`` at most 4.70.
+
+``make release-4-targets`` compares a build with the targets of release 3.1,
+with the 70.4 mW cap, the lane's record and the store reached. Its power
+figures come from the own power sum and its top clock slew from the flat
+clock tree check. Release 3.1 is rebuilt by ``make lp91-rebuild`` against
+run M1's record.

@@ -25,6 +25,8 @@ bin records) reuse the names B1 and later. They are marked in the last
 column and are not the base rebuilds of the same names. The power recovery's
 trials for release 3.1 (power recovery records) reuse the names P1 and later
 in the same way, and are not the placement runs P0 and P4 of release 1.0.
+The runs M1 and later are those of release 4.0, the 512-instruction
+derivative (its records), M1 being the clean-checkout build of release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -830,3 +832,133 @@ in the same way, and are not the placement runs P0 and P4 of release 1.0.
      - 0
      - -
      - power recovery
+   * - M1
+     - both
+     - sign-off, release 3.1 recorded
+     - +0.114 / +0.582
+     - 0
+     - +0.141 / +0.104
+     - 0
+     - 0
+     - -
+     - 512-instruction derivative
+   * - M2
+     - both
+     - routed, flat, output buffer free
+     - +0.243
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - -
+     - 512-instruction derivative
+   * - M2a
+     - top
+     - placed, output buffer region
+     - +1.030
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 512-instruction derivative
+   * - M2b
+     - top
+     - global route, region, overflow
+     - +0.698
+     - 0
+     - -
+     - 109 edges
+     - -
+     - -
+     - 512-instruction derivative
+   * - M3
+     - both
+     - routed, flat, gate at registers
+     - +0.076
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - -
+     - 512-instruction derivative
+   * - M4
+     - both
+     - routed, flat, leaves 0.20 ns
+     - +0.209
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - -
+     - 512-instruction derivative
+   * - M4b
+     - top
+     - ECO stage, larger clusters
+     - -0.354
+     - -
+     - +0.072
+     - 0
+     - -
+     - -
+     - 512-instruction derivative
+   * - M5
+     - both
+     - sign-off, M4 rebuilt, frozen error
+     - +0.205
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 247,808
+     - 512-instruction derivative
+   * - M6
+     - top
+     - finished, shorts left
+     - -0.277
+     - -0.636
+     - +0.075
+     - 0
+     - 4,118
+     - -
+     - 512-instruction derivative
+   * - M7
+     - lane
+     - sign-off, release 4.0
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - 512-instruction derivative
+   * - M7
+     - top
+     - sign-off OPEN, release 4.0
+     - +0.121
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 254,334
+     - 512-instruction derivative
+   * - M7
+     - both
+     - routed, release 4.0, flat
+     - +0.131
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - -
+     - 512-instruction derivative
+   * - M9
+     - top
+     - ECO stage, piece after placement
+     - +0.405
+     - -
+     - +0.037
+     - 0
+     - -
+     - -
+     - 512-instruction derivative
