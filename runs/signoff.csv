@@ -67,6 +67,22 @@ vsu-cr1,setup_slack_ns,0.386944
 vsu-cr1,synth_cells,15696
 vsu-cr1,timed_endpoints,19181
 vsu-cr1,wire_length_um,3.35603e+06
+vsu-im512,bench_slot_cycles,2
+vsu-im512,bench_steady_end_ns,132457
+vsu-im512,bench_steady_start_ns,31785.2
+vsu-im512,bench_vertex_cycles,10
+vsu-im512,cell_area_um2,254334
+vsu-im512,core_area_um2,3.59747e+06
+vsu-im512,die_area_um2,3.67778e+06
+vsu-im512,excepted_endpoints,339
+vsu-im512,exceptions,13
+vsu-im512,hold_slack_ns,0.093587
+vsu-im512,max_delays_ns,54
+vsu-im512,period_ns,11
+vsu-im512,setup_slack_ns,0.120638
+vsu-im512,synth_cells,15129
+vsu-im512,timed_endpoints,19285
+vsu-im512,wire_length_um,3.55431e+06
 vsu-lp91,bench_slot_cycles,2
 vsu-lp91,bench_steady_end_ns,132457
 vsu-lp91,bench_steady_start_ns,31785.2
@@ -132,6 +148,22 @@ vsu_lane-compact,setup_slack_ns,0.679637
 vsu_lane-compact,synth_cells,4820
 vsu_lane-compact,timed_endpoints,2374
 vsu_lane-compact,wire_length_um,173906
+vsu_lane-im512,bench_slot_cycles,2
+vsu_lane-im512,bench_steady_end_ns,132457
+vsu_lane-im512,bench_steady_start_ns,31785.2
+vsu_lane-im512,bench_vertex_cycles,10
+vsu_lane-im512,cell_area_um2,51062.7
+vsu_lane-im512,core_area_um2,110306
+vsu_lane-im512,die_area_um2,114295
+vsu_lane-im512,excepted_endpoints,0
+vsu_lane-im512,exceptions,4
+vsu_lane-im512,hold_slack_ns,0.141324
+vsu_lane-im512,period_ns,11
+vsu_lane-im512,power_mw,2.09993
+vsu_lane-im512,setup_slack_ns,0.113721
+vsu_lane-im512,synth_cells,4724
+vsu_lane-im512,timed_endpoints,2374
+vsu_lane-im512,wire_length_um,180272
 vsu_lane-lp91,bench_slot_cycles,2
 vsu_lane-lp91,bench_steady_end_ns,132457
 vsu_lane-lp91,bench_steady_start_ns,31785.2
