@@ -225,8 +225,20 @@ Target               Time         Result
 ``lp91-rebuild``     5 min 38 s   pass, release 3.1's layout, as run M1 built it
 ===================  ===========  ====================================================================
 
-Run M8 signs off the release commit from a clean checkout without
-``--record``. Its record is the run table's row and the README.
+Run M8 was ``make VARIANT=im512 signoff`` from a clean checkout of the
+release commit 227c9ba, without ``--record`` (39 min 23 s, beside CI16). It
+rebuilt run M7's layout byte for byte, and sign-off's record check read the
+rows that the release commit holds:
+
+::
+
+    SIGNOFF PASS vsu_lane-im512: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF OPEN vsu-im512 (not signed off): 29 passed; open: power, ir, goals; not applicable: rebuilt, faults
+
+Every own check passed again but ``make power-sum``, which failed over both
+caps with M7's figures, so ``make VARIANT=im512 signoff`` exits with an error.
+The lane's ``--release`` run on M8's build passed (29 checks). The top's
+``--release`` run was not made, as it allows nothing open.
 
 7 Checks seen failing on bad inputs
 ===================================
@@ -260,7 +272,8 @@ no build of the lane's record or its log     ``make release-4-targets``    MISSE
 The test command ran on a clean clone of commit 416fe10 with an empty HOME
 (run CI15), beside runs M5 and M6, and passed 13 of its 14 steps in
 26 min 28 s. ``place-checks-im512`` failed on the pin check, the supply
-piece that the grid stage now draws. Release 3.0's placement and function
+piece that the grid stage now draws. On the release commit 227c9ba it passed
+all 14 steps in 29 min 10 s beside run M8 (CI16), over the aim of 20 minutes. Release 3.0's placement and function
 checks moved out of it to ``make test-bin91``, and ``im512``'s placement,
 function checks and mutants joined it.
 

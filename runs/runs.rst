@@ -962,3 +962,23 @@ derivative (its records), M1 being the clean-checkout build of release 3.1.
      - -
      - -
      - 512-instruction derivative
+   * - M8
+     - lane
+     - sign-off, release commit
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - 512-instruction derivative
+   * - M8
+     - top
+     - sign-off OPEN, release commit
+     - +0.121
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 254,334
+     - 512-instruction derivative
