@@ -73,13 +73,12 @@ M2a and M2b held the output buffer in a placement region. Over the whole of
 the spine's east end (1,540 to 2,330 um by 240 to 585 um) the region kept
 every other cell out, the rest packed west of it, and 34 pins of
 ``u_imem_hi`` stayed over their slew or load limit after placement repair.
-Over its east end alone (from 2,000 um) global routing ended with 109 edges
-over after repair:
+Over its east end alone (from 2,000 um) global routing found 11% of the die
+asking for more than detailed routing can fill, up to 369% of the tracks near
+(2,180.4, 593.4) um, and ended with 109 edges over after repair:
 
 ::
 
-    [WARNING GRT-9012] 11% of the die asks for more than detailed routing can fill,
-        up to 369% near (2180.4, 593.4) um.
     route: repaired global route overflows on 109 gcell edges
 
 The congestion lay under ``u_imem_hi``'s south-east corner, where its pins
@@ -128,9 +127,9 @@ from ``u_imem_lo``'s port 0. M4 let the leaf drivers see 0.20 ns at ss, as M3's
 register clock pins saw 128 ps at tt. Its register pins saw 137 ps, its setup
 came to +0.209 ns and the clock network to 4.923 mW. M4b's larger clusters
 spread the tree further. M6 brought the tree 0.4 ns earlier, but the spine's
-middle then asked for 165% of its tracks, detailed routing left shorts
-(``RCX-0577 4118 faults of the layout``) and ``u_lane3`` to the DP tree missed
-setup by 0.277 ns. M4 was the best layout, and run M5 rebuilt it byte for
+middle then asked for 165% of its tracks, detailed routing left shorts (the
+finish stage's extraction found 4,118 faults) and ``u_lane3`` to the DP tree
+missed setup by 0.277 ns. M4 was the best layout, and run M5 rebuilt it byte for
 byte. The release layout is M4's with release 2.0's supply piece drawn by the
 power grid stage (run M7, section 6), which moved its placement and tree.
 

@@ -182,9 +182,9 @@ that placement the tree builder, with the shared 0.25 ns skew limit, built a
 tree of 16 levels at 5.047 to 5.254 ns at the registers before routing, and
 5.645 to 6.589 ns routed, over the 6.0 ns limit. The builder had kept back
 386 ps of the 0.25 ns for what routing may add, as it did in every trial
-(350 to 431 ps), so the limit left it no room::
-
-    [INFO CTS-0911] The tree is balanced: 386 ps are kept back for what cells, legalizing and routing may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 250 ps. A limit of about 501 ps leaves room.
+(350 to 431 ps), so the limit left it no room. Its log reported the tree
+balanced with 386 ps kept back, which took up the limit of 250 ps, and named
+about 501 ps as a limit that would leave room.
 
 P4 and P5 built the tree again on P3's placement. With a limit of 0.5 ns (P4)
 the tree stood at 3.804 to 4.287 ns, and with no skew on purpose (P5) at
