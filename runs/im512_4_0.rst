@@ -239,6 +239,14 @@ caps with M7's figures, so ``make VARIANT=im512 signoff`` exits with an error.
 The lane's ``--release`` run on M8's build passed (29 checks). The top's
 ``--release`` run was not made, as it allows nothing open.
 
+Run M10 was plain ``make signoff`` (release 3.1) from a clean checkout of
+commit a273eaf, which holds release 4.0's shared scripts (32 min 45 s). It
+gave SIGNOFF PASS for ``vsu_lane-lp91`` (29 checks) and ``vsu-lp91`` (32) with
+their records compared, and every project check passed.
+``make VARIANT=bin91 signoff`` and ``make VARIANT=compact signoff`` were not
+run again; their layouts rebuilt byte for byte on 6171eec, and their
+configurations did not change.
+
 7 Checks seen failing on bad inputs
 ===================================
 

@@ -982,3 +982,23 @@ derivative (its records), M1 being the clean-checkout build of release 3.1.
      - 0
      - 254,334
      - 512-instruction derivative
+   * - M10
+     - lane
+     - sign-off, release 3.1 on a273eaf
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - 512-instruction derivative
+   * - M10
+     - top
+     - sign-off, release 3.1 on a273eaf
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - 512-instruction derivative
