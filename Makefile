@@ -533,13 +533,13 @@ all: lane-place lane-abstract top-place picture
 # ------------------------------------------------------------------------------
 
 # The README's test command. Each step is a make target; the summary line
-# counts them. Change request 1's steps are made on the compact variant.
-# Release 1.0's floorplan and release 3.0's speed bin, whose layout release
-# 3.1 keeps, are placed and checked by make test-base and make test-bin91
-# instead, to keep the run near 20 minutes.
+# counts them. Release 1.0's floorplan, release 3.0's speed bin, whose layout
+# release 3.1 keeps, and change request 1 of release 2.1 are checked by make
+# test-base, make test-bin91 and make test-cr1 instead, to keep the run near
+# 20 minutes. Change request 1's steps are made on the compact variant.
 CI_VARIANTS  := $(filter-out base bin91,$(VARIANTS))
 TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
-              cr1-function cr1-mutants cr1-frozen lp91-function lp91-mutants im512-function im512-mutants
+              lp91-function lp91-mutants im512-function im512-mutants
 
 test:
 	@passed=0; failed=0; \
@@ -573,6 +573,9 @@ test-base:
 test-bin91:
 	$(MAKE) --no-print-directory TEST_STEPS="ci-bin91 place-checks-bin91 bin91-function" test
 
+test-cr1:
+	$(MAKE) --no-print-directory TEST_STEPS="cr1-function cr1-mutants cr1-frozen" test
+
 # Each variant through placement, in its own build folder
 $(foreach variant,$(VARIANTS),ci-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst ci-%,%,$@) ci
@@ -580,7 +583,7 @@ $(foreach variant,$(VARIANTS),ci-$(variant)):
 $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
 
-.PHONY: test test-base test-bin91 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+.PHONY: test test-base test-bin91 test-cr1 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks
