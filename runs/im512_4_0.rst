@@ -280,7 +280,11 @@ The test command ran on a clean clone of commit 416fe10 with an empty HOME
 (run CI15), beside runs M5 and M6, and passed 13 of its 14 steps in
 26 min 28 s. ``place-checks-im512`` failed on the pin check, the supply
 piece that the grid stage now draws. On the release commit 227c9ba it passed
-all 14 steps in 29 min 10 s beside run M8 (CI16), over the aim of 20 minutes. Release 3.0's placement and function
+all 14 steps in 29 min 10 s beside run M8 (CI16), and alone on commit eeeb09e
+in 25 min 16 s (CI17), over the aim of 20 minutes. Change request 1's three
+steps then moved to ``make test-cr1``, and on commit 9f2ee56 the test command
+passed its 11 steps in 16 min 4 s (CI18), beside ``make test-cr1``, which
+passed in 6 min 1 s. Release 3.0's placement and function
 checks moved out of it to ``make test-bin91``, and ``im512``'s placement,
 function checks and mutants joined it.
 
