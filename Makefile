@@ -51,8 +51,14 @@ $(error $(VARIANT_DIR)/clock_period.sdc sets no core_period)
 endif
 
 # Each variant's sign-off configurations include the same locked limits. The
-# base variant's stand in signoff/, the others' in signoff/NAME.
-SIGNOFF_CONFIGS := $(if $(filter base,$(VARIANT)),signoff,signoff/$(VARIANT))
+# base variant's stand in signoff/, the others' in signoff/NAME. A variant
+# whose top includes other locked limits names its configuration and limits
+# files in its variant.mk.
+SIGNOFF_CONFIGS     := $(if $(filter base,$(VARIANT)),signoff,signoff/$(VARIANT))
+vsu_lane_SIGNOFF    ?= $(SIGNOFF_CONFIGS)/vsu_lane.toml
+vsu_SIGNOFF         ?= $(SIGNOFF_CONFIGS)/vsu.toml
+vsu_lane_LIMITS     ?= signoff/vsu_lane.limits.toml
+vsu_LIMITS          ?= signoff/vsu.limits.toml
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -375,12 +381,14 @@ ci:
 # Each release's variant rebuilds its layout exactly: base is layout R9 of
 # release 1.0, compact the layout of release 2.0 as run RS6 built it, bin91
 # the layout of release 3.0 as run B9 built it, lp91 the layout of release 3.1
-# as run M1 built it from a clean checkout of its release commit. The
+# as run M1 built it from a clean checkout of its release commit, im512 the
+# layout of release 4.0 as run M8 built it from a clean checkout of its
+# release commit (equal byte for byte to run M7's). The
 # checksums of the routed DEFs and the synthesized and routed netlists of both
 # levels are written once by NAME-record from the release's build folder, and
 # NAME-rebuild builds the variant and compares it with them. Only the variants
 # listed in RELEASED have these targets.
-RELEASED     := base compact bin91 lp91
+RELEASED     := base compact bin91 lp91 im512
 LAYOUT_FILES := vsu_lane/synth/netlist.v vsu_lane/final.v vsu_lane/final.def \
                 vsu/synth/netlist.v vsu/final.v vsu/final.def
 
@@ -403,14 +411,19 @@ bin91_LAYOUT     := release 3.0's layout, as run B9 built it
 lp91_SUMS        := variants/lp91/layout_m1.sha256
 lp91_DIGESTS     := variants/lp91/gds_m1.digest
 lp91_LAYOUT      := release 3.1's layout, as run M1 built it
+im512_SUMS       := variants/im512/layout_m8.sha256
+im512_DIGESTS    := variants/im512/gds_m8.digest
+im512_LAYOUT     := release 4.0's layout, as run M8 built it
 R9_BUILD         ?= $(BUILD_ROOT)/base
 RS6_BUILD        ?= $(BUILD_ROOT)/compact
 B9_BUILD         ?= $(BUILD_ROOT)/bin91
 M1_BUILD         ?= $(BUILD_ROOT)/lp91
+M8_BUILD         ?= $(BUILD_ROOT)/im512
 base_RECORD_FROM    = $(R9_BUILD)
 compact_RECORD_FROM = $(RS6_BUILD)
 bin91_RECORD_FROM   = $(B9_BUILD)
 lp91_RECORD_FROM    = $(M1_BUILD)
+im512_RECORD_FROM   = $(M8_BUILD)
 
 # $(call layout_record,VARIANT)
 define layout_record
@@ -493,7 +506,7 @@ $(foreach variant,$(RELEASED),$(variant)-rebuild):
 # paths into the lanes are judged by the placed lane's views at every corner.
 # $(call early_signoff,LEVEL,OPTIONS)
 define early_signoff
-signoff run $(SIGNOFF_CONFIGS)/$(1).toml --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/ci/early_$(1) $(2) \
+signoff run $($(1)_SIGNOFF) --early $(BUILD)/$(1)/4_place.def --out $(BUILD)/ci/early_$(1) $(2) \
     > $(BUILD)/$(1)/logs/early_signoff.log 2>&1 || { cat $(BUILD)/$(1)/logs/early_signoff.log; exit 1; }
 cat $(BUILD)/$(1)/logs/early_signoff.log
 grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early_signoff.log
@@ -1185,14 +1198,14 @@ $(TOP)_IR_BLOCKS   := $(VIEW_REPORTS)/ir_$(LANE).rpt
 define ir_rule
 
 $(VIEW_REPORTS)/ir_$(1).rpt: $$($(1)_DIR)/final.odb flow/ir_drop.tcl $$($(1)_SDC) $(SDC_FILES) \
-        $(call $(1)_corner_liberty,$(IR_CORNER)) $$($(1)_IR_BLOCKS) signoff/$(1).limits.toml
+        $(call $(1)_corner_liberty,$(IR_CORNER)) $$($(1)_IR_BLOCKS) $$($(1)_LIMITS)
 	@mkdir -p $(VIEW_LOGS)
 	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_IN=$$($(1)_DIR)/final.odb FLOW_SDC=$$($(1)_SDC) \
 	KIT_LIBERTY=$(CELLS)/lib/sky130_fd_sc_hd__$(IR_CORNER).lib \
 	FLOW_MACRO_LIBERTY="$(call $(1)_corner_liberty,$(IR_CORNER))" \
 	IR_SPEF=$$($(1)_DIR)/spef/$(1)_$(IR_CORNER).spef IR_CORNER=$(IR_CORNER) IR_VOLTAGE=$(IR_VOLTAGE) \
 	IR_SOURCES=$$($(1)_IR_SOURCES) IR_MACRO_POWER="$$($(1)_IR_POWER)" IR_BLOCK_REPORTS="$$($(1)_IR_BLOCKS)" \
-	IR_LIMITS=signoff/$(1).limits.toml IR_REPORT=$$@ IR_WORK=$(VIEW_LOGS) \
+	IR_LIMITS=$$($(1)_LIMITS) IR_REPORT=$$@ IR_WORK=$(VIEW_LOGS) \
 	$$(call layout,flow/ir_drop.tcl,$(VIEW_LOGS)/ir_$(1).log)
 
 endef
@@ -1278,8 +1291,8 @@ SIGNOFF_OPTIONS ?=
 
 signoff: gds views $(CR1_BUILT) $(SIGNOFF_PREREQS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIGS)/vsu_lane.toml $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(SIGNOFF_CONFIGS)/vsu.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(vsu_lane_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(vsu_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory -k checks $(SIGNOFF_CHECKS) || status=1; \
 	$(CR1_SIGNOFF) \
 	exit $$status

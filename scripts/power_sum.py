@@ -4,11 +4,14 @@
 # ==============================================================================
 """Add up a top's power at tt from the instance powers of its sign-off power
 run, the stated power of each memory in the layout and each lane's own run,
-and compare the total and the clock network with their caps.
+and set the total and the clock network beside their caps and beside the
+figures of the power step itself.
 
-This stands in for sign-off's power figure where its power step stops
-before it gives one: the locked [power.macro_mw] lists a memory part that the
-layout does not hold, which that step refuses.
+This is a report of the power by part: sign-off's power_mw and
+clock_power_mw judge the power, so a total over a cap is reported, not
+failed. The report fails when an input is missing or unreadable, and when
+the run's report.json holds sign-off's figures and the sum differs from them
+by more than the rounding of the instance powers.
 """
 
 import argparse
@@ -28,6 +31,8 @@ def main():
     parser.add_argument("--lane", required=True, help="sign-off output folder of the lane's run")
     parser.add_argument("--stated", required=True, help="TOML file holding [power.macro_mw]")
     parser.add_argument("--max-power", type=float, required=True, help="cap of the total, mW")
+    parser.add_argument("--tolerance", type=float, default=0.002,
+                        help="largest difference from sign-off's figure that counts as equal, mW")
     parser.add_argument("--max-clock-power", type=float, required=True, help="cap of the clock network, mW")
     args = parser.parse_args()
     try:
@@ -74,14 +79,36 @@ def report(args):
     print(f"power_sum: top's own cells ({len(rows) - len(memories) - len(lanes)})  {own:9.4f} mW")
     print(f"power_sum: clock network ({len(clock)}), within those     {clock_total:9.4f} mW")
 
+    figures = signoff_figures(top)
     passed = True
     for name, value, cap in (("power_mw", power, args.max_power),
                              ("clock_power_mw", clock_total, args.max_clock_power)):
-        met = value <= cap
-        passed &= met
-        print(f"power_sum: {name} {value:.4f}, cap {cap}: {'met' if met else 'FAIL over the cap'}")
+        state = "under the cap" if value <= cap else "over the cap"
+        print(f"power_sum: {name} {value:.4f}, cap {cap}: {state}")
+        if figures is None:
+            continue
+        if not isinstance(figures.get(name), (int, float)):
+            fail(f"{top}/report.json: figure {name} missing")
+        difference = value - figures[name]
+        equal = abs(difference) <= args.tolerance
+        passed &= equal
+        print(f"power_sum: {name} of sign-off {figures[name]:.4f}: "
+              f"{'equal to the sum' if equal else 'FAIL differs from the sum'} ({difference:+.4f} mW)")
+    if figures is None:
+        print(f"power_sum: {top}/report.json holds no power figure of sign-off, so none is compared")
     print(f"power_sum: {'pass' if passed else 'FAIL'}")
     return passed
+
+
+def signoff_figures(top):
+    """Sign-off's figures where the run wrote a report with a power figure."""
+    path = os.path.join(top, "report.json")
+    if not os.path.exists(path):
+        return None
+    _, figures = read_report(top, [])
+    if "power_mw" not in figures and "clock_power_mw" not in figures:
+        return None
+    return figures
 
 
 if __name__ == "__main__":

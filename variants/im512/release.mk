@@ -10,7 +10,7 @@
 # top, with its RTL and testbench copy
 im512-function:
 	$(MAKE) --no-print-directory VARIANT=im512 tree
-	signoff run signoff/im512/vsu.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/im512_function
+	signoff run signoff/im512/vsu-im512.toml --only lock,design,bench,mutants --out $(BUILD_ROOT)/ci/im512_function
 
 .PHONY: im512-function
 
@@ -64,21 +64,22 @@ im512-store:
 # Power
 # ------------------------------------------------------------------------------
 
-# Sign-off's power step stops on this layout, as the locked memory power names
-# the 1 kbyte part, which the derivative no longer holds. The power is added up
-# from the instance powers that the step wrote, the stated power of the
-# memories in the layout and the lane's own run, and held to the caps of
-# signoff/im512/vsu.toml.
-POWER_TOP_RUN   ?= $(BUILD_ROOT)/signoff/vsu-im512
-POWER_LANE_RUN  ?= $(BUILD_ROOT)/signoff/vsu_lane-im512
-IM512_POWER_LOG := $(CHECK_LOGS)/power_sum.log
-goal_max         = $(shell awk '/^figure *= *"$(1)"/ { found = 1; next } found && /^max *=/ { print $$3; exit }' signoff/im512/vsu.toml)
+# The power by part: the instance powers that sign-off's power step wrote,
+# the stated power of the memories in the layout and the lanes' own runs,
+# added up and set beside the caps of the variant's top configuration and
+# beside the step's own figures. Sign-off's figures judge the power, so a
+# build over a cap does not fail this report; a missing or unreadable input
+# does.
+POWER_TOP_RUN   ?= $(BUILD_ROOT)/signoff/$(TARGET_TOP_RUN)
+POWER_LANE_RUN  ?= $(BUILD_ROOT)/signoff/$(TARGET_LANE_RUN)
+POWER_SUM_LOG   := $(CHECK_LOGS)/power_sum.log
+goal_max         = $(shell awk '/^figure *= *"$(1)"/ { found = 1; next } found && /^max *=/ { print $$3; exit }' $(vsu_SIGNOFF))
 
 power-sum: scripts/power_sum.py scripts/power_parts.py
 	@mkdir -p $(CHECK_LOGS)
-	$(PYTHON_EXE) scripts/power_sum.py $(POWER_TOP_RUN) --lane $(POWER_LANE_RUN) --stated signoff/vsu.limits.toml \
+	$(PYTHON_EXE) scripts/power_sum.py $(POWER_TOP_RUN) --lane $(POWER_LANE_RUN) --stated $(vsu_LIMITS) \
 	    --max-power $(call goal_max,power_mw) --max-clock-power $(call goal_max,clock_power_mw) \
-	    2>&1 | tee $(IM512_POWER_LOG)
+	    2>&1 | tee $(POWER_SUM_LOG)
 
 .PHONY: power-sum
 

@@ -32,5 +32,10 @@ SIGNOFF_CHECKS  := lane-check top-check im512-lane im512-store gate-hazards powe
 # the variant's own files source.
 SETTINGS_FROM := variants/lp91 variants/bin91
 
+# The top's sign-off configuration includes the locked limits of a top with
+# 2 kbyte memories alone, in a file whose stem is not vsu.
+vsu_SIGNOFF := signoff/im512/vsu-im512.toml
+vsu_LIMITS  := signoff/vsu-im512.limits.toml
+
 # Six 2 kbyte macros, each drawing its stated 6.0 mW in the drop analysis
 MEMORY_POWER := sky130_sram_2kbyte_1rw1r_32x512_8 6.0

@@ -1,8 +1,12 @@
 # ==============================================================================
-# vsu.toml: sign-off configuration of the im512 top
+# vsu-im512.toml: sign-off configuration of the im512 top
 # ==============================================================================
 
-include = ["signoff/vsu.limits.toml", "signoff/vsu.timing.toml", "variants/im512/vsu.signoff.toml"]
+# The top's limits with the 2 kbyte memories alone stated, in place of
+# signoff/vsu.limits.toml, which states the 1 kbyte part that this top no
+# longer holds. The file's stem is not vsu, so that the lock asks for this
+# limits file alone.
+include = ["signoff/vsu-im512.limits.toml", "signoff/vsu.timing.toml", "variants/im512/vsu.signoff.toml"]
 name    = "vsu-im512"
 design  = "variants/im512/design.json"
 
