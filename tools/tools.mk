@@ -17,7 +17,8 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The speed bin, its power recovery and the 512-instruction derivative map at
+# The speed bin, its power recovery and the 512-instruction derivative (both
+# of its layouts) map at
 # high effort, which the bin's trial B3 took from -0.44 ns to +0.31 ns of flat
 # setup at 11.0 ns. The other variants keep the default.
 # The setting follows each make's own variant, so that a compact build made
@@ -25,6 +26,7 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_EFFORT_bin91 := high
 SYNTH_EFFORT_lp91  := high
 SYNTH_EFFORT_im512 := high
+SYNTH_EFFORT_im512b := high
 SYNTH_EFFORT        = $(SYNTH_EFFORT_$(VARIANT))
 export SYNTH_EFFORT
 
