@@ -13,13 +13,15 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 
 # The layout variant: lp91, the power recovery of release 3.1 (the default),
+# im512b, its 512-instruction derivative of release 4.1, im512, the same
+# derivative's first layout of release 4.0,
 # bin91, the 90.9 MHz speed bin of release 3.0 in release 2.0's outline,
 # compact, the outline of release 2.0, or base, release 1.0's floorplan
 # (layout R9). Each builds in a folder of its own, and what
 # its floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
-VARIANTS     := base compact bin91 lp91 im512
+VARIANTS     := base compact bin91 lp91 im512 im512b
 VARIANT      ?= lp91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
@@ -28,11 +30,9 @@ VARIANT_DIR  := variants/$(VARIANT)
 BUILD_ROOT   ?= build
 BUILD        ?= $(BUILD_ROOT)/$(VARIANT)
 
-# The lane's constraints read the values of their port budgets from the
-# variant that this names.
-export VSU_VARIANT := $(VARIANT)
-
 # The variant's own make settings
+CONSTRAINTS_FROM    :=
+DESIGN_FROM         :=
 TREE_PATCHES        :=
 SETTINGS_FROM       :=
 vsu_FLOORPLAN_FILES :=
@@ -40,14 +40,21 @@ VARIANT_CHECKS      :=
 SIGNOFF_PREREQS     :=
 SIGNOFF_CHECKS      :=
 include $(VARIANT_DIR)/variant.mk
+DESIGN_FILES        := $(if $(DESIGN_FROM),$(BUILD)/design.json $(BUILD)/vsu_lane.json)
 ifeq ($(filter database def,$(EXTRACTION)),)
 $(error $(VARIANT_DIR)/variant.mk sets EXTRACTION to database or def, not "$(EXTRACTION)")
 endif
 
+# The constraints read the core period and the values of the lane's port
+# budgets from the variant that this names: the variant itself, or the one
+# that its CONSTRAINTS_FROM names.
+export VSU_VARIANT := $(or $(CONSTRAINTS_FROM),$(VARIANT))
+CONSTRAINTS_DIR    := variants/$(VSU_VARIANT)
+
 # The core period, which the constraints read from the same file
-CORE_PERIOD  := $(shell sed -n 's/^set core_period  *\([0-9.]*\) *$$/\1/p' $(VARIANT_DIR)/clock_period.sdc)
+CORE_PERIOD  := $(shell sed -n 's/^set core_period  *\([0-9.]*\) *$$/\1/p' $(CONSTRAINTS_DIR)/clock_period.sdc)
 ifeq ($(CORE_PERIOD),)
-$(error $(VARIANT_DIR)/clock_period.sdc sets no core_period)
+$(error $(CONSTRAINTS_DIR)/clock_period.sdc sets no core_period)
 endif
 
 # Each variant's sign-off configurations include the same locked limits. The
@@ -114,7 +121,7 @@ TOP_DIR      := $(BUILD)/$(TOP)
 
 LANE_SDC     ?= constraints/$(LANE).sdc
 TOP_SDC      ?= constraints/$(TOP).sdc
-SDC_FILES    := $(wildcard constraints/*.sdc) $(wildcard $(VARIANT_DIR)/*.sdc)
+SDC_FILES    := $(wildcard constraints/*.sdc) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 
 # The SDC's port budgets come from the sign-off installation's procedures.
 SDC_LIBRARY_DIR ?= /opt/signoff
@@ -181,9 +188,18 @@ $(TREE)/patched: $(TREE_PATCHES) $(TREE_RTL) $(TREE_TB)
 $(TOP_RTL) $(patsubst tb/%,$(TB_DIR)/%,$(TREE_TB)): $(TREE)/patched ;
 endif
 
-tree: $(TOP_RTL) $(patsubst tb/%,$(TB_DIR)/%,$(TREE_TB))
+tree: $(TOP_RTL) $(patsubst tb/%,$(TB_DIR)/%,$(TREE_TB)) $(DESIGN_FILES)
 
 .PHONY: tree
+
+# A variant whose sign-off takes another variant's design files (DESIGN_FROM)
+# gets a copy of them in its build folder, with that variant's build paths
+# turned into its own, so that none of its checks reads the other's build.
+ifneq ($(DESIGN_FROM),)
+$(BUILD)/%.json: $(DESIGN_FROM)/%.json
+	@mkdir -p $(@D)
+	sed 's#"build/$(notdir $(DESIGN_FROM))/#"build/$(VARIANT)/#' $< > $@
+endif
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -221,7 +237,7 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/hash/synth.sha
 	SYNTH_REPORTS=$$($(1)_DIR)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(KIT_LIBERTY) $$($(1)_MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_MACRO_LEF)" \
-	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(VARIANT_DIR)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(CONSTRAINTS_DIR)" \
 	SYNTH_SOURCES="$$($(1)_RTL)" \
 	$$(call synthesize,$$($(1)_DIR)/logs/synth.log)
 
@@ -512,10 +528,10 @@ cat $(BUILD)/$(1)/logs/early_signoff.log
 grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early_signoff.log
 endef
 
-lane-early: $(LANE_DIR)/4_place.odb
+lane-early: $(LANE_DIR)/4_place.odb $(DESIGN_FILES)
 	$(call early_signoff,$(LANE))
 
-top-early: $(TOP_DIR)/4_place.odb $(LANE_VIEWS)
+top-early: $(TOP_DIR)/4_place.odb $(LANE_VIEWS) $(DESIGN_FILES)
 	$(call early_signoff,$(TOP),-D lane_views=$(LANE_DIR)/abstract)
 
 # ------------------------------------------------------------------------------
@@ -1289,7 +1305,7 @@ include variants/im512/release.mk
 # recorded figures from this run.
 SIGNOFF_OPTIONS ?=
 
-signoff: gds views $(CR1_BUILT) $(SIGNOFF_PREREQS)
+signoff: gds views $(CR1_BUILT) $(SIGNOFF_PREREQS) $(DESIGN_FILES)
 	@status=0; \
 	signoff run $(vsu_lane_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(vsu_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \

@@ -35,7 +35,7 @@ $(CR1_BUILD)/synth/netlist.v: $(CR1_TREE)/patched $(TOP_SDC) $(SDC_FILES) tools/
 	SYNTH_REPORTS=$(CR1_BUILD)/synth/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(KIT_LIBERTY) $($(TOP)_MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(TOP)_MACRO_LEF)" \
-	SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(VARIANT_DIR)" \
+	SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(CONSTRAINTS_DIR)" \
 	SYNTH_SOURCES="$(CR1_RTL)" \
 	$(call synthesize,$(CR1_BUILD)/synth/logs/synth.log)
 

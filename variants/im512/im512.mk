@@ -12,11 +12,13 @@
 # must report every instruction reached by fetch and every instruction word
 # over AHB. A mutant that does not elaborate fails the target, as it would
 # show nothing about the bench.
-IM512_TREE        := $(BUILD_ROOT)/im512/tree
+# The im512b variant reads the same patched copy in its own build folder.
+STORE_VARIANT     := $(if $(filter im512b,$(VARIANT)),im512b,im512)
+IM512_TREE        := $(BUILD_ROOT)/$(STORE_VARIANT)/tree
 IM512_MODELS      := $(foreach macro,$(SRAM_MACROS),$(IM512_TREE)/tb/models/$(macro).v)
 IM512_RTL         := $(patsubst rtl/%,$(IM512_TREE)/rtl/%,$(TREE_RTL))
 IM512_PERIOD      := $(shell sed -n 's/^set core_period  *\([0-9.]*\) *$$/\1/p' variants/im512/clock_period.sdc)
-IM512_MUTANTS     ?= $(BUILD_ROOT)/im512/checks/store_mutants
+IM512_MUTANTS     ?= $(BUILD_ROOT)/$(STORE_VARIANT)/checks/store_mutants
 IM512_MUTANT_RUNS := store:1 ahb:4
 
 # $(call im512_files,FILELIST,SOURCES)
@@ -55,7 +57,7 @@ im512_file = case "$(1)" in \
 esac
 
 im512-mutants: variants/im512/mutants.txt
-	$(MAKE) --no-print-directory VARIANT=im512 tree
+	$(MAKE) --no-print-directory VARIANT=$(STORE_VARIANT) tree
 	@[ -f variants/im512/rtl.patch ] || { echo "im512-mutants: FAIL no variants/im512/rtl.patch"; exit 1; }
 	@rm -rf $(IM512_MUTANTS) && mkdir -p $(IM512_MUTANTS)/none
 	@$(call im512_files,$(IM512_MUTANTS)/none/files.f,$(IM512_RTL))

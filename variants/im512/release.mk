@@ -20,8 +20,9 @@ im512-function:
 
 # The derivative's lane is rebuilt from release 3.1's files, and its netlists,
 # routed DEF and GDS must equal release 3.1's record. The lines of the record
-# that name the lane are compared in the derivative's build folder.
-IM512_BUILD     ?= $(BUILD_ROOT)/im512
+# that name the lane are compared in the build folder of the make's variant
+# (im512 or im512b).
+IM512_BUILD     ?= $(BUILD)
 IM512_LANE_DIR  := $(CHECK_DIR)/lane_record
 IM512_LANE_LOG  := $(CHECK_LOGS)/im512_lane.log
 
@@ -50,7 +51,7 @@ IM512_STORE_DIR := $(CHECK_DIR)/store
 IM512_STORE_LOG := $(CHECK_LOGS)/im512_store.log
 
 im512-store:
-	$(MAKE) --no-print-directory VARIANT=im512 tree
+	$(MAKE) --no-print-directory VARIANT=$(STORE_VARIANT) tree
 	@rm -rf $(IM512_STORE_DIR) && mkdir -p $(IM512_STORE_DIR) $(CHECK_LOGS)
 	@$(call im512_files,$(IM512_STORE_DIR)/files.f,$(IM512_RTL))
 	@( $(call im512_run,$(IM512_STORE_DIR),store,+test=store +seed=1) ) \
