@@ -832,6 +832,48 @@ release-2-targets: scripts/compare_targets.py
 .PHONY: clock-chain release-targets release-2-targets
 
 # ------------------------------------------------------------------------------
+# Clock network and repair buffers by part
+# ------------------------------------------------------------------------------
+
+# The routed top's clock network by tree level and region at tt, its latest
+# and earliest clk sinks before the skew step, and the repair buffers east of
+# CLOCK_PARTS_EAST um. The timing session repeats the ECO stage's own view:
+# 6_route.odb on the extraction in eco/, with the lanes' routed views and
+# insertion. Only CLOCK_PARTS_DIR and the report are written, so the build and
+# power folders can name any build, such as a released one.
+CLOCK_PARTS_BUILD   ?= $(BUILD)
+CLOCK_PARTS_POWER   ?= $(BUILD_ROOT)/signoff/$(TARGET_TOP_RUN)/power
+CLOCK_PARTS_KIT     ?= $(dir $(patsubst %/,%,$(CLOCK_PARTS_BUILD)))kit
+CLOCK_PARTS_DIR     ?= $(CHECK_LOGS)/clock_parts
+CLOCK_PARTS_REPORT  ?= $(CLOCK_PARTS_DIR)/clock_parts.txt
+CLOCK_PARTS_RUN     ?= $(VARIANT)
+CLOCK_PARTS_EAST    ?= 1500
+CLOCK_PARTS_THREADS ?= 2
+
+clock_parts_liberty = $(foreach macro,$(SRAM_MACROS),$(CLOCK_PARTS_KIT)/$(macro)_TT_1p8V_25C.lib) \
+    $(CLOCK_PARTS_BUILD)/$(LANE)/routed/$(LANE)_$(1).lib
+
+clock-parts: THREADS = $(CLOCK_PARTS_THREADS)
+clock-parts: scripts/clock_parts.py scripts/clock_parts.tcl scripts/power_parts.py
+	@mkdir -p $(CLOCK_PARTS_DIR)
+	CLOCK_PARTS_STAGE=layout CLOCK_PARTS_OUT=$(CLOCK_PARTS_DIR)/layout.txt \
+	FLOW_IN=$(CLOCK_PARTS_BUILD)/$(TOP)/final.odb \
+	$(call layout,scripts/clock_parts.tcl,$(CLOCK_PARTS_DIR)/layout.log)
+	CLOCK_PARTS_STAGE=timing CLOCK_PARTS_OUT=$(CLOCK_PARTS_DIR)/timing.txt \
+	FLOW_LEVEL=$(TOP) FLOW_THREADS=$(THREADS) FLOW_SDC=$($(TOP)_SDC) \
+	FLOW_SETTINGS=$(firstword $($(TOP)_LATE_SETTINGS)) FLOW_REPORTS=$(CLOCK_PARTS_DIR) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	FLOW_IN=$(CLOCK_PARTS_BUILD)/$(TOP)/6_route.odb FLOW_ECO_SPEF=$(CLOCK_PARTS_BUILD)/$(TOP)/eco \
+	FLOW_MACRO_LIBERTY="$(call clock_parts_liberty,$(SLOW_CORNER))" \
+	FLOW_MACRO_FAST_LIBERTY="$(call clock_parts_liberty,$(FAST_CORNER))" \
+	FLOW_PARTITION_INSERTION=$(CLOCK_PARTS_BUILD)/$(LANE)/reports/final_insertion.rpt \
+	$(call layout,scripts/clock_parts.tcl,$(CLOCK_PARTS_DIR)/timing.log)
+	$(PYTHON_EXE) scripts/clock_parts.py --build $(CLOCK_PARTS_BUILD)/$(TOP) --power $(CLOCK_PARTS_POWER) \
+	    --layout $(CLOCK_PARTS_DIR)/layout.txt --timing $(CLOCK_PARTS_DIR)/timing.txt \
+	    --east $(CLOCK_PARTS_EAST) --run "$(CLOCK_PARTS_RUN)" -o $(CLOCK_PARTS_REPORT)
+
+.PHONY: clock-parts
+
+# ------------------------------------------------------------------------------
 # Lane utilization
 # ------------------------------------------------------------------------------
 
