@@ -55,8 +55,8 @@ puts $summary
 # eco(skew_target_fast), a net whose pins come that much before the latest
 # early arrival at the fast corner is delayed too, because the branches part
 # by other amounts there.
-proc early_clock_nets {out} {
-    upvar #0 eco eco skew_threshold threshold
+proc clock_sink_arrivals {} {
+    upvar #0 eco eco
     set internal {}
     set internal_fast {}
     if {$::env(FLOW_PARTITION_INSERTION) ne ""} {
@@ -73,6 +73,7 @@ proc early_clock_nets {out} {
     }
 
     set ::skew_internal $internal
+    set ::skew_internal_fast $internal_fast
     set fast_target [info exists eco(skew_target_fast)]
 
     set arrivals {}
@@ -89,6 +90,7 @@ proc early_clock_nets {out} {
             set late  [expr {$arrival + $largest}]
         }
         set early_fast 0.0
+        set late_fast  0.0
         if {$fast_target} {
             set arrival_fast [get_property $pin arrival_min_rise]
             set early_fast   $arrival_fast
@@ -100,9 +102,16 @@ proc early_clock_nets {out} {
             }
             set latest_fast [expr {max($latest_fast, $late_fast)}]
         }
-        lappend arrivals [list $pin $early $early_fast]
+        lappend arrivals [list $pin $early $early_fast $late $late_fast]
         set latest [expr {max($latest, $late)}]
     }
+    return [list $arrivals $latest $latest_fast]
+}
+
+proc early_clock_nets {out} {
+    upvar #0 eco eco skew_threshold threshold
+    set fast_target [info exists eco(skew_target_fast)]
+    lassign [clock_sink_arrivals] arrivals latest latest_fast
 
     set threshold [expr {$latest - $eco(skew_target)}]
     set threshold_fast [expr {$fast_target ? $latest_fast - $eco(skew_target_fast) : -1e9}]
@@ -138,8 +147,9 @@ proc early_offset {pins} {
 }
 
 # Clock nets of the core clock whose register or macro pins see more than
-# SLEW at the slow corner, driven by a buffer of the tree or of the skew step
-proc slow_clock_nets {slew} {
+# SLEW at the slow corner, driven by a buffer of the tree or of the skew step,
+# or with INPUT CLK by a clock gate
+proc slow_clock_nets {slew {input A}} {
     set worst {}
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         set net [get_nets -quiet -of_objects $pin]
@@ -156,7 +166,7 @@ proc slow_clock_nets {slew} {
     dict for {name pin_slew} $worst {
         set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
         if {$pin_slew > $slew && [llength $driver] == 1
-                && [llength [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]] == 1} {
+                && [llength [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/$input]] == 1} {
             lappend nets $name
         }
     }
@@ -229,6 +239,107 @@ proc split_clock_net {name index} {
     return [llength $moved]
 }
 
+# The clock input of a tree cell: a buffer's or inverter's A, a clock
+# gate's CLK, or NULL for any other cell
+proc tree_cell_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# The highest tree cell of each branch whose earliest sink comes early and
+# whose latest comes eco(subtree_room) or more before the latest of all, at
+# the slow and the fast corner, with the sinks below it. A hardened block's
+# pin counts with its own insertion.
+proc early_subtrees {} {
+    upvar #0 eco eco
+    set fast_target [info exists eco(skew_target_fast)]
+    lassign [clock_sink_arrivals] arrivals latest latest_fast
+    set threshold [expr {$latest - $eco(skew_target)}]
+    set threshold_fast [expr {$fast_target ? $latest_fast - $eco(skew_target_fast) : -1e9}]
+
+    # Each sink's chain of tree cells, leaf first
+    set chains {}
+    set bounds {}
+    foreach item $arrivals {
+        lassign $item pin early early_fast late late_fast
+        set chain {}
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst  [$driver getInst]
+            set input [tree_cell_input $inst]
+            if {$input eq "NULL"} {
+                break
+            }
+            set name [$inst getName]
+            lappend chain $name
+            if {[dict exists $bounds $name]} {
+                lassign [dict get $bounds $name] least most least_fast most_fast
+                dict set bounds $name [list [expr {min($least, $early)}] [expr {max($most, $late)}] \
+                                           [expr {min($least_fast, $early_fast)}] [expr {max($most_fast, $late_fast)}]]
+            } else {
+                dict set bounds $name [list $early $late $early_fast $late_fast]
+            }
+            set net [$input getNet]
+        }
+        lappend chains $chain
+    }
+
+    # The highest cell of each chain that qualifies
+    set chosen {}
+    foreach chain $chains item $arrivals {
+        foreach name [lreverse $chain] {
+            lassign [dict get $bounds $name] least most least_fast most_fast
+            if {$least >= $threshold && $least_fast >= $threshold_fast} {
+                continue
+            }
+            if {$latest - $most < [lindex $eco(subtree_room) 0]} {
+                continue
+            }
+            if {$fast_target && $latest_fast - $most_fast < [lindex $eco(subtree_room) 1]} {
+                continue
+            }
+            dict lappend chosen $name [lindex $item 0]
+            break
+        }
+    }
+    return [list $chosen $threshold $latest $latest_fast]
+}
+
+# Earliest and latest arrival of the pins as timed now, at the slow corner and
+# the fast one, a hardened block's pin with its own insertion
+proc pin_bounds {pins} {
+    set least 1e9
+    set most -1e9
+    set most_fast -1e9
+    foreach pin $pins {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set early  [get_property $pin arrival_max_rise]
+        set late   $early
+        set fast   [get_property $pin arrival_min_rise]
+        if {[dict exists $::skew_internal $master]} {
+            lassign [dict get $::skew_internal $master] inner outer
+            set late  [expr {$early + $outer}]
+            set early [expr {$early + $inner}]
+        }
+        if {[dict exists $::skew_internal_fast $master]} {
+            set fast [expr {$fast + [lindex [dict get $::skew_internal_fast $master] 1]}]
+        }
+        set least     [expr {min($least, $early)}]
+        set most      [expr {max($most, $late)}]
+        set most_fast [expr {max($most_fast, $fast)}]
+    }
+    return [list $least $most $most_fast]
+}
+
 set early_nets {}
 set slow_nets {}
 set clock_changes 0
@@ -237,6 +348,10 @@ if {[info exists eco(skew_target)]} {
 }
 if {[info exists eco(split_slew)]} {
     set slow_nets [slow_clock_nets $eco(split_slew)]
+}
+set gated_nets {}
+if {[info exists eco(gated_slew_buffer)]} {
+    set gated_nets [slow_clock_nets $eco(split_slew) CLK]
 }
 
 # Memory input pins named by eco(memory_feed_pins) that share their net with
@@ -271,7 +386,8 @@ if {[info exists eco(memory_feed_pins)]} {
 set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 \
                   || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 \
                   || [dict get $before fanout] > 0 || [dict get $before antenna] > 0 \
-                  || [dict size $early_nets] > 0 || [llength $feed_pins] > 0 || [llength $slow_nets] > 0}]
+                  || [dict size $early_nets] > 0 || [llength $feed_pins] > 0 || [llength $slow_nets] > 0 \
+                  || [llength $gated_nets] > 0}]
 
 # ------------------------------------------------------------------------------
 # Fixes
@@ -305,12 +421,69 @@ if {$needed} {
         puts $out "split    $name, $moved pins to clock_split_$clock_changes"
         incr clock_changes
     }
-    if {[llength $slow_nets] > 0} {
+    # A clock gate has no copy to share its pins, so with
+    # eco(gated_slew_buffer) a gate's slow net takes a clock buffer at the
+    # centre of its pins. The skew step's buffers mended such nets before
+    # the early branches were delayed at their root.
+    foreach name $gated_nets {
+        set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+        lassign [lindex [pin_groups $pins [llength $pins]] 0] - x y
+        insert_buffer -buffer_cell $eco(gated_slew_buffer) -load_pins $pins -location [list $x $y] \
+            -buffer_name gated_buffer -net_name gated_net
+        puts $out "gated    $name, [llength $pins] pins buffered by $eco(gated_slew_buffer)"
+        incr clock_changes
+    }
+
+    if {[llength $slow_nets] > 0 || [llength $gated_nets] > 0} {
         # The copies come without supply connections
         global_connect
         if {[info exists eco(skew_target)]} {
             set early_nets [early_clock_nets $out]
         }
+    }
+
+    # With eco(subtree_delays), the highest tree cell of a branch whose sinks
+    # reach the threshold late enough first takes one delay cell at its clock
+    # input: the first of the list, weakest first, that brings its sinks past
+    # the threshold, or the last that keeps them before the latest sink at
+    # both corners. A branch qualifies where its earliest sink is early and
+    # its latest comes eco(subtree_room) before the latest of all (ss, ff),
+    # the least delay that the list gives. One such cell serves every leaf
+    # net below it, where the leaf nets took a strong buffer for each 24 pins.
+    # The leaf nets that stay early are delayed below.
+    if {[info exists eco(subtree_delays)] && [dict size $early_nets] > 0} {
+        lassign [early_subtrees] subtrees threshold latest latest_fast
+        set dbu [$block getDbUnitsPerMicron]
+        dict for {name pins} $subtrees {
+            set inst  [$block findInst $name]
+            set input [tree_cell_input $inst]
+            lassign [$input getAvgXY] - x y
+            set cell  [lindex $eco(subtree_delays) 0]
+            set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+                           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                           -buffer_name subtree_delay -net_name subtree_net]
+            foreach size [lrange $eco(subtree_delays) 1 end] {
+                if {[lindex [pin_bounds $pins] 0] >= $threshold} {
+                    break
+                }
+                replace_cell $delay $size
+                lassign [pin_bounds $pins] least most most_fast
+                if {$most > $latest || ([info exists eco(skew_target_fast)] && $most_fast > $latest_fast)} {
+                    replace_cell $delay $cell
+                    break
+                }
+                set cell $size
+            }
+            lassign [pin_bounds $pins] least most
+            puts $out [format "subtree  %s, %d sinks, delayed by %s to %.3f to %.3f ns" \
+                           $name [llength $pins] $cell $least $most]
+            incr clock_changes
+        }
+        set line "eco: [dict size $subtrees] early subtrees delayed at their root"
+        puts $out $line
+        puts $line
+        global_connect
+        set early_nets [early_clock_nets $out]
     }
 
     # A lightly loaded early net first takes a weaker driver, the strongest
