@@ -4,13 +4,14 @@
 # ==============================================================================
 """Print each figure of a build beside its release target.
 
-Five tables are kept. Release 1.1's holds the aims of its clock tree job and
+Six tables are kept. Release 1.1's holds the aims of its clock tree job and
 is the default, as make release-targets uses it. Release 2.0's bounds are
 release 1.0's own figures, with a smaller die. Release 3.0's are the speed
 bin's, at its period, and release 3.1's are the same with the power and clock
 network power of the power recovery. Release 4.0's are release 3.1's with the
 512-instruction derivative's power cap, the lane's record and the store that
-the bench reached. The figures come from the project's own clock tree, flat
+the bench reached, and release 4.1's are the same judged by sign-off's power
+and drop figures, with both levels' release runs. The figures come from the project's own clock tree, flat
 timing, utilization and pin checks (every mode, at ss, tt and ff), the ECO
 stage's report (table 1.1 only), the hand-off drop reports (tables 3.0 to
 4.0), the lane comparison and store count (table 4.0) and both levels'
@@ -117,6 +118,21 @@ TARGETS_4_0 = [
     ("lane_record", "lane files and GDS layers off release 3.1's record", "<=", 0),
     ("store_fetched", "instructions reached by fetch in the bench's store run", "==", 512),
     ("store_ahb_words", "instruction words written and read over AHB in the store run", "==", 1024),
+]
+
+# The derivative signed off keeps release 4.0's targets, judged by sign-off's
+# own power and drop figures, and adds the verdicts of both levels' release
+# runs.
+TARGETS_4_1 = [
+    (name, {
+        "power_mw": "top sign-off power_mw, tt workload (mW)",
+        "clock_power_mw": "top sign-off clock_power_mw (mW)",
+        "drop_top_pct": "top sign-off ir_drop_pct (%)",
+        "drop_lane_pct": "lane sign-off ir_drop_pct (%)",
+    }.get(name, what), comparison, bound)
+    for name, what, comparison, bound in TARGETS_4_0
+] + [
+    ("release_pass", "release runs of both levels not PASS or not made with --release", "<=", 0),
 ]
 
 MODES = ("func", "shift")
@@ -439,12 +455,36 @@ def readers_4_0(args):
 
 
 # targets, readers, decimals shown (None prints the figure as read)
+def release_runs_failed(signoff, runs):
+    failed = 0
+    for run in runs:
+        data, path = report(signoff, run)
+        if "verdict" not in data or "release" not in data:
+            raise Missing(f"no verdict or release flag in {path}")
+        failed += data["verdict"] != "PASS" or data["release"] is not True
+    return failed
+
+
+def readers_4_1(args):
+    readers = readers_4_0(args)
+    runs = (args.lane_run, args.top_run)
+    readers.update({
+        "power_mw": lambda: report_figure(args.signoff, args.top_run, "power_mw"),
+        "clock_power_mw": lambda: report_figure(args.signoff, args.top_run, "clock_power_mw"),
+        "drop_top_pct": lambda: report_figure(args.signoff, args.top_run, "ir_drop_pct"),
+        "drop_lane_pct": lambda: report_figure(args.signoff, args.lane_run, "ir_drop_pct"),
+        "release_pass": lambda: release_runs_failed(args.release_signoff, runs),
+    })
+    return readers
+
+
 TABLES = {
     "1.1": (TARGETS_1_1, readers_1_1, 3),
     "2.0": (TARGETS_2_0, readers_2_0, None),
     "3.0": (TARGETS_3_0, readers_3_0, 3),
     "3.1": (TARGETS_3_1, readers_3_0, 3),
     "4.0": (TARGETS_4_0, readers_4_0, 3),
+    "4.1": (TARGETS_4_1, readers_4_1, 3),
 }
 
 
@@ -503,14 +543,17 @@ def main():
     parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
     parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (tables 3.0 to 4.0)")
     parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 to 4.0)")
+    parser.add_argument("--release-signoff", help="folder of both levels' release runs (table 4.1)")
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--fast", default="ff_n40C_1v95")
     parser.add_argument("--typical", default="tt_025C_1v80")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")
-    if args.table in ("3.0", "3.1", "4.0") and (args.views is None or args.floorplan is None):
+    if args.table in ("3.0", "3.1", "4.0", "4.1") and (args.views is None or args.floorplan is None):
         parser.error(f"table {args.table} needs --views and --floorplan")
+    if args.table == "4.1" and args.release_signoff is None:
+        parser.error("table 4.1 needs --release-signoff")
     args.top_run = args.top_run or args.top
     args.lane_run = args.lane_run or args.lane
 

@@ -97,3 +97,26 @@ release-4-targets: scripts/compare_targets.py
 	    --floorplan $(TOP_DIR)/reports/check_floorplan.rpt
 
 .PHONY: release-4-targets
+
+# ------------------------------------------------------------------------------
+# Release runs and release 4.1 targets
+# ------------------------------------------------------------------------------
+
+# Both levels' sign-off runs with --release, one after the other, each in a
+# folder of its own, after make signoff has built and signed off the layout
+RELEASE_SIGNOFF ?= $(BUILD_ROOT)/signoff_release
+
+release-runs:
+	@status=0; \
+	signoff run $(vsu_lane_SIGNOFF) --release --out $(RELEASE_SIGNOFF)/$(TARGET_LANE_RUN) || status=1; \
+	signoff run $(vsu_SIGNOFF) --release --out $(RELEASE_SIGNOFF)/$(TARGET_TOP_RUN) || status=1; \
+	exit $$status
+
+# The figures of this build beside the targets of release 4.1: release 4.0's,
+# judged by sign-off's own power and drop figures, and both release runs
+release-41-targets: scripts/compare_targets.py
+	$(PYTHON_EXE) scripts/compare_targets.py --table 4.1 --logs $(TARGET_LOGS) --signoff $(TARGET_SIGNOFF) \
+	    --top-run $(TARGET_TOP_RUN) --lane-run $(TARGET_LANE_RUN) --views $(VIEW_REPORTS) \
+	    --floorplan $(TOP_DIR)/reports/check_floorplan.rpt --release-signoff $(RELEASE_SIGNOFF)
+
+.PHONY: release-runs release-41-targets
