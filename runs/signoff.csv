@@ -79,6 +79,7 @@ vsu-im512,exceptions,13
 vsu-im512,hold_slack_ns,0.093587
 vsu-im512,max_delays_ns,54
 vsu-im512,period_ns,11
+vsu-im512,power_mw,71.0322
 vsu-im512,setup_slack_ns,0.120638
 vsu-im512,synth_cells,15129
 vsu-im512,timed_endpoints,19285
