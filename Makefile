@@ -563,10 +563,12 @@ all: lane-place lane-abstract top-place picture
 
 # The README's test command. Each step is a make target; the summary line
 # counts them. Release 1.0's floorplan, release 3.0's speed bin, whose layout
-# release 3.1 keeps, and change request 1 of release 2.1 are checked by make
-# test-base, make test-bin91 and make test-cr1 instead, to keep the run near
-# 20 minutes. Change request 1's steps are made on the compact variant.
-CI_VARIANTS  := $(filter-out base bin91,$(VARIANTS))
+# release 3.1 keeps, release 4.0's layout, which release 4.1 replaces, and
+# change request 1 of release 2.1 are checked by make test-base, make
+# test-bin91, make test-im512 and make test-cr1 instead, to keep the run near
+# 20 minutes. Change request 1's steps are made on the compact variant. The
+# function checks of the 512-instruction store run once, on im512's tree.
+CI_VARIANTS  := $(filter-out base bin91 im512,$(VARIANTS))
 TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
               lp91-function lp91-mutants im512-function im512-mutants
 
@@ -605,6 +607,9 @@ test-bin91:
 test-cr1:
 	$(MAKE) --no-print-directory TEST_STEPS="cr1-function cr1-mutants cr1-frozen" test
 
+test-im512:
+	$(MAKE) --no-print-directory TEST_STEPS="ci-im512 place-checks-im512" test
+
 # Each variant through placement, in its own build folder
 $(foreach variant,$(VARIANTS),ci-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst ci-%,%,$@) ci
@@ -612,7 +617,7 @@ $(foreach variant,$(VARIANTS),ci-$(variant)):
 $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
 
-.PHONY: test test-base test-bin91 test-cr1 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+.PHONY: test test-base test-bin91 test-cr1 test-im512 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks
