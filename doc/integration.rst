@@ -8,9 +8,9 @@ Chongqing-VSU integration notes
 
 Chongqing-VSU is delivered as one hard block, ``vsu``, in sky130
 (sky130_fd_sc_hd and sky130_sram_macros): 2,348.76 x 1,565.84 um in releases
-2.0 to 4.0 (sections 11 to 15) and 2,700 x 1,800 um in release 1.0,
+2.0 to 4.1 (sections 11 to 16) and 2,700 x 1,800 um in release 1.0,
 which the sections before section 11 describe. Its core runs on ``clk`` at
-83.3 MHz, or 90.9 MHz in releases 3.0 to 4.0, and its AHB-Lite port on
+83.3 MHz, or 90.9 MHz in releases 3.0 to 4.1, and its AHB-Lite port on
 ``hclk`` at 50 MHz. The block contains six
 SRAM macros and four placements of the hardened lane partition ``vsu_lane``,
 routes on met1 to met5 and is supplied at the ends of its met5 straps on the
@@ -1149,11 +1149,13 @@ outline, every pin and the function outside the store are release 3.1's, so
 the SoC's floorplan, routing, timing and test for release 3.1 stay. Only the
 software that loads the store and sets the program bounds may need a change
 (section 15.2). Release 3.1
-stays the default of ``make`` and the 90.9 MHz part of record. Release 4.0 is
-built and checked by run M8 from a clean checkout of its release commit, and
-is not signed off (section 15.3). ``make
-views`` with ``VARIANT=im512`` writes the views into ``build/im512/views/``,
-with the files and reports of section 2.
+stays the default of ``make`` and the 90.9 MHz part of record. Run M8 built
+and checked release 4.0 from a clean checkout of its release commit, and run
+Q1 signed it off again against the locked limits of a top with 2 kbyte
+memories alone. Its lane passes, and its top is SIGNOFF OPEN on its two power
+goals by sign-off's own figures (section 15.3). Release 4.1 (section 16)
+replaces its top layout. ``make views`` with ``VARIANT=im512`` writes the
+views into ``build/im512/views/``, with the files and reports of section 2.
 
 15.1 What changes inside
 ------------------------
@@ -1207,12 +1209,12 @@ tt is capped at 70.4 mW and its clock network's at 4.70 mW, release 3.1's
 clock cap. The power cap is
 release 3.1's 62.98 mW with 6.0 mW more of stated power and 0.57 mW more of
 the larger memories' Liberty power, about 69.55 mW, and release 3.1's
-allowance of 0.8 mW. Sign-off's power step stops on release 4.0's layout,
-because the locked memory power names the 1 kbyte part as well, which the
-layout no longer holds. ``make power-sum`` adds the instance powers of that
-step, the stated power of the six memories and the lanes' own runs in the
-same way, and gives release 3.1's sign-off figures exactly. Its parts are
-listed below.
+allowance of 0.8 mW. The top's sign-off configuration includes the locked
+limits of a top with 2 kbyte memories alone, so sign-off's power step
+charges each of the six memories 6.0 mW. ``make power-sum`` adds the
+instance powers of that step, the stated power of the six memories and the
+lanes' own runs in the same way, and gives sign-off's own figures on release
+3.1 (run M1) and on release 4.0 (run Q1). Its parts are listed below.
 
 ===============================  ============  =================
 Part                             Release 3.1   Release 4.0
@@ -1227,9 +1229,10 @@ top's other cells                10.12         10.76
 ===============================  ============  =================
 
 Release 4.0 misses the power cap by 0.63 mW and the clock network's by
-0.65 mW (Chongqing-VSU specification, section 16.5). Sign-off's power and drop
-items and its two power goals stay open, and the top's verdict is SIGNOFF
-OPEN.
+0.65 mW (Chongqing-VSU specification, section 16.5). Sign-off's power step
+gives the same 71.032 mW and 5.354 mW (run Q1), so the goals ``power_mw`` and
+``clock_power_mw`` stay open and the top's verdict is SIGNOFF OPEN. Sign-off's
+drop step passes at 0.062% (run Q1).
 
 An SoC budget that counts each memory once must take either the stated
 36 mW or the views' share off sign-off's figure.
@@ -1253,6 +1256,8 @@ Command                         Result
 ``make im512-store``            the store run, which counts the instructions
                                 reached by fetch and the words reached over AHB
 ``make release-4-targets``      the figures of a build beside section 15.5
+``make im512-rebuild``          the build compared with release 4.0's layout as
+                                run M8 built it
 ==============================  ===================================================
 
 15.5 Release figures
@@ -1286,7 +1291,115 @@ lane layout                                  release 3.1's by checksum   as reco
 ``slot_cycles``, ``vertex_cycles``           2.0, 10                     2.0, 10           2.0, 10
 ===========================================  ==========================  ================  =========================
 
-16 Known limits
+16 Release 4.1
+==============
+
+Release 4.1 is the variant ``im512b``. Its function, RTL, store map, lane,
+outline, 571 top pin shapes and interface are release 4.0's, and its top has
+a new layout that meets the power caps of section 15.3. Nothing changes for
+the SoC against release 4.0: the pins, the port timing budgets, the clocks
+and the memory map stay, and the note of section 15.2 on moving a stored
+program that wraps at 255 stands. Release 3.1 stays the default of ``make``
+and the 90.9 MHz part of record. Release 4.1 is commit @@Q3-COMMIT@@, signed
+off by run @@Q3-RUN@@ from a clean checkout of that commit. ``make views``
+with ``VARIANT=im512b`` writes the views into ``build/im512b/views/``, with
+the files and reports of section 2.
+
+16.1 What changes inside
+------------------------
+
+The top's floorplan, power grid, placement and clock tree stages are release
+4.0's, and the power grid draws release 2.0's supply pins as release 4.0's
+does. The ECO stage delays each clock branch whose registers come early with
+one delay cell at the branch's root, in place of delay buffers on many leaf
+nets, and gives a clock gate whose net is slow a clock buffer of its own. Four
+branches took a delay cell, and 38 clock nets changed in all. No port,
+register map, reset or cycle count changes. The lane is release 3.1's hardened
+lane, and ``make im512-lane`` shows it equal to release 3.1's by checksum and
+GDS digest.
+
+16.2 Power
+----------
+
+The caps are release 4.0's, 70.4 mW for the top on the sign-off workload at
+tt and 4.70 mW for its clock network, and they are now judged by sign-off's
+own power step. The figures of release 4.0 (run Q1) and of trial T1b, the
+layout of release 4.1, are listed below. The memories and the lanes draw the
+same power in both.
+
+===============================  ============  ============
+Part                             Release 4.0   Release 4.1
+                                 (Q1), mW      (T1b), mW
+===============================  ============  ============
+memories' Liberty power          10.52         10.52
+stated memory power              36.00         36.00
+lanes                            8.40          8.40
+top's clock network              5.354         4.661
+top's other cells                10.76         10.748
+``power_mw``                     71.032        70.326
+===============================  ============  ============
+
+Release 4.1 meets the power cap by 0.074 mW and the clock network's by
+0.039 mW. A second layout of the same settings, made with a small change of
+input to the power grid stage (trial T1h), drew 70.495 mW and 4.941 mW, over
+both caps. The release run's figures are @@Q3-POWER@@. An SoC budget that
+counts each memory once must take either the stated 36 mW or the views'
+share off sign-off's figure, as in section 15.3.
+
+16.3 Clock tree
+---------------
+
+The core clock tree figures that the SoC sees are listed below, flat across
+the top and the lanes, beside release 4.0's and the targets of section 15.5.
+
+===========================================  ================  ================  ================
+Figure                                       Target            Release 4.0 (M7)  Release 4.1 (T1b)
+===========================================  ================  ================  ================
+core clock insertion at ss                   at most 6.0 ns    4.994 ns          4.978 ns
+core clock skew at ss                        at most 0.7 ns    0.604 ns          0.593 ns
+core clock skew at ff                        at most 0.7 ns    0.226 ns          0.217 ns
+register clock-pin slew at tt                at most 150 ps    134 ps            127 ps
+``clk`` setup at ss with OCV                 at least 0        +0.131 ns         +0.231 ns
+``clk`` hold at ff                           at least 0        +0.130 ns         +0.121 ns
+``hclk`` port hold at ff                     at least 0        +0.113 ns         +0.113 ns
+===========================================  ================  ================  ================
+
+The figures of trial T1b come from the flat timing and clock tree checks on
+its build. @@Q3-CLOCK@@
+
+16.4 Builds and sign-off
+------------------------
+
+Release 4.1 builds in ``build/im512b/``, and its sign-off names are
+``vsu_lane-im512b`` for the lane and ``vsu-im512b`` for the top. The lane is
+signed off again under its own name on this build, for the reason of section
+15.4. The commands are listed below.
+
+================================  =================================================
+Command                           Result
+================================  =================================================
+``make VARIANT=im512b``           both levels in ``build/im512b/``
+``make VARIANT=im512b signoff``   the build, ``vsu_lane-im512b``, ``vsu-im512b``
+                                  and the project's checks, the lane's comparison
+                                  and the store run included
+``make VARIANT=im512b views``     the views in ``build/im512b/views/``
+``make release-runs``             both levels' sign-off with ``--release``
+``make release-41-targets``       the figures of a build beside release 4.1's
+                                  25 targets
+================================  =================================================
+
+The release runs gave @@Q3-VERDICTS@@, and ``make release-41-targets`` met
+@@Q3-TARGETS@@ of its 25 targets.
+
+16.5 Release 4.0
+----------------
+
+Release 4.0 stays buildable as the variant ``im512`` (section 15.4), and
+``make im512-rebuild`` compares a build with its recorded layout. It is not
+signed off. Its top stays SIGNOFF OPEN, because it draws 71.032 mW and its clock network 5.354 mW by
+sign-off's own figures, over both caps (section 15.3).
+
+17 Known limits
 ===============
 
 The known limits of the hand-off are listed below.
@@ -1324,4 +1437,6 @@ The known limits of the hand-off are listed below.
   on the same GDS file (section 15.4).
 * Release 4.0's figures at every memory pin, the new instruction memories'
   included, rest on the memories' typical-only views (section 10) and are
-  estimates.
+  estimates. Release 4.1's do as well.
+* Release 4.1 meets its power caps by 0.074 mW and 0.039 mW, and a second
+  layout of the same settings missed both (section 16.2).
