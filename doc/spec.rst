@@ -12,7 +12,7 @@ threads, and runs fixed-function transform and lighting as microcode from the
 same instruction store. It is built in sky130 (sky130_fd_sc_hd and
 sky130_sram_macros) at 83.3 MHz, and at 90.9 MHz in the speed bin of
 section 14, its power recovery of section 15 and the 512-instruction
-derivative of section 16. What is seen at the ports and registers, and every result, is
+derivative of sections 16 and 17. What is seen at the ports and registers, and every result, is
 given in the interface document (Chongqing-VSU interface).
 This document gives the implementation: levels, pipeline, memories, floorplan,
 clocking, timing budgets, power and test.
@@ -1927,11 +1927,13 @@ both parts (0.00689 pF), so the clock network cap stays 4.70 mW.
 
 Sign-off's power step stops on this layout, because the locked
 ``[power.macro_mw]`` names the 1 kbyte part, which the layout no longer holds,
-and its drop step stops on the same entry. ``make power-sum`` adds up the
-instance powers that the power step writes before it stops, the stated power
-of the memories in the layout and each lane's own run. On release 3.1 (run
-M1) it gives sign-off's own 62.9846 mW and 4.5114 mW. The power by part is
-listed below (runs M1, M5 and M7). The change is M7's against release 3.1.
+and its drop step stops on the same entry. Section 17.2 gives release 4.0's
+sign-off under the limits that the lock now holds, with which both steps run.
+``make power-sum`` adds up the instance powers that the power step writes
+before it stops, the stated power of the memories in the layout and each
+lane's own run. On release 3.1 (run M1) it gives sign-off's own 62.9846 mW and
+4.5114 mW. The power by part is listed below (runs M1, M5 and M7). The change
+is M7's against release 3.1.
 
 ===============================  ===========  ===========  ============  ===========
 Part (mW)                        Release 3.1  M4           M7 (release)  Change
@@ -2027,3 +2029,498 @@ with the 70.4 mW cap, the lane's record and the store reached. Its power
 figures come from the own power sum and its top clock slew from the flat
 clock tree check. Release 3.1 is rebuilt by ``make lp91-rebuild`` against
 run M1's record.
+
+17 The derivative signed off (release 4.1)
+==========================================
+
+Release 4.1 is release 4.0 with a top layout of its own, the variant
+``im512b``, which meets the derivative's power caps. The function, the RTL,
+the lane, release 2.0's outline and its 571 top pin shapes are release
+4.0's. Release 4.0 stays buildable as ``im512``, and plain ``make`` still
+builds release 3.1. The attempts on the top are named T1 to T9 and H1 to H3
+in the record "512-instruction derivative signed off". Run Q1 signed off
+release 4.0 again under the lock of section 17.2, and run Q3 signs off the
+release commit from a clean checkout.
+
+17.1 Scope
+----------
+
+What release 4.1 keeps from release 4.0 and what it changes are listed below.
+
+============================  =======================================  =======================================
+Item                          Release 4.0                              Release 4.1
+============================  =======================================  =======================================
+Function, RTL, testbench      section 16                               unchanged
+Lane                          release 3.1's layout                     unchanged, equal by checksum and GDS
+                                                                       digest
+Outline, pins, period         release 2.0's, 11.0 ns                   unchanged, 571 pin shapes
+Power grid                    release 2.0's VDD piece drawn from its   unchanged (section 17.5)
+                              pin record
+ECO stage                     skew step of section 16.4                early branches delayed at their root,
+                                                                       a gate's slow net buffered (section
+                                                                       17.6)
+Layout variant, build folder  ``im512``, ``build/im512``               ``im512b``, ``build/im512b``
+Sign-off configurations       ``vsu_lane-im512``, ``vsu-im512``        ``vsu_lane-im512b``, ``vsu-im512b``
+Power goals                   70.4 mW, clock 4.70 mW                   unchanged
+Power, clock network          71.032 mW, 5.354 mW by sign-off (run     70.326 mW, 4.661 mW by sign-off (trial
+                              Q1), both caps missed                    T1b), both caps met
+============================  =======================================  =======================================
+
+``im512b`` includes ``im512``'s make settings, so the RTL patch, the
+testbench patch and the memories' stated power are release 4.0's. Its
+constraints read ``im512``'s core period and lane port budgets, and
+``im512``'s design files are copied into ``build/im512b`` with the variant's
+own paths. The stage settings are read from ``im512``, ``lp91`` and
+``bin91`` in turn, with the top's own settings of section 17.6 on top. Every
+setting that is keyed by the variant's name, synthesis effort among them, is
+given for ``im512b`` as for ``im512``, because a new name otherwise falls
+back to the default effort and the lane would no longer be release 3.1's.
+``make im512-lane`` in ``build/im512b`` shows the lane's netlists, routed DEF
+and GDS equal to release 3.1's record.
+
+17.2 Locked limits
+------------------
+
+The lock now holds ``signoff/vsu-im512.limits.toml``, the top's limits with
+the 2 kbyte memory alone stated at 6.0 mW (``power.macro_mw``) and otherwise
+equal to ``signoff/vsu.limits.toml``. It was copied into the project unchanged
+at commit 3544231. Sign-off's lock check requires a configuration to include
+every locked limits file that is named after the configuration's name or its
+file's stem. The configurations therefore moved as listed below.
+
+==========  ======================================  =======================================
+Variant     Top configuration                       Included limits
+==========  ======================================  =======================================
+``im512``   ``signoff/im512/vsu-im512.toml``        ``signoff/vsu-im512.limits.toml``
+            (was ``signoff/im512/vsu.toml``)
+``im512b``  ``signoff/im512b/vsu-im512b.toml``      ``signoff/vsu-im512.limits.toml``
+==========  ======================================  =======================================
+
+The make variables ``vsu_SIGNOFF`` and ``vsu_LIMITS``, set in each variant's
+make settings, take the top's sign-off, the early run, the own drop
+analysis, ``make im512-function`` and ``make power-sum`` to the moved file.
+The lock check on main passes for every configuration (``vsu``,
+``vsu_lane``, ``compact``, ``cr1``, ``bin91``, ``lp91``, ``im512`` and
+``im512b``).
+
+Sign-off's power and drop steps now judge a layout with 2 kbyte memories
+alone. The four pending rows of ``vsu-im512`` that marked the power step,
+the drop step and both power goals as faults of the tool are gone, and the
+power goals of release 4.0 stand in ``signoff/pending`` as ordinary misses
+with sign-off's figures. Release 4.0 was signed off again with ``--record``
+from a clean checkout of commit 3544231 (run Q1, 39 min 2 s). Its results
+are listed below.
+
+==============================  ==========================================================
+Check                           Run Q1
+==============================  ==========================================================
+``vsu_lane-im512``              SIGNOFF PASS, 28 checks
+``vsu-im512``                   SIGNOFF OPEN, 30 passed, open on its goals: ``power_mw``
+                                71.032 over 70.4 and ``clock_power_mw`` 5.3536 over 4.7
+top static drop                 ``ir_drop_pct`` 0.062%
+``make power-sum``              71.0322 and 5.3536 mW, 0.0000 mW from sign-off's figures
+``make im512-rebuild``          pass, layout equal to run M8's record
+project checks                  all passed
+==============================  ==========================================================
+
+The record gained the row ``power_mw`` 71.0322 of ``vsu-im512`` (commit
+cee165c). ``make im512-record`` wrote ``variants/im512/layout_m8.sha256`` and
+``variants/im512/gds_m8.digest`` from run M8's clean-checkout build of commit
+227c9ba, which equals run M7's build. ``make im512-rebuild`` passed on Q1's
+build and failed on a copy whose top DEF had a die edge moved. The ECO
+stage's refactor and its new options leave release 4.0's layout unchanged.
+Its ECO, finish and GDS of both levels were rebuilt and found equal to the
+record.
+
+``make power-sum`` is now a report of power by part. It no longer fails over
+a cap. It fails on a missing or unreadable input, and when its sum differs
+from sign-off's own figure by more than 0.002 mW.
+
+Every commit before 3544231, the release commits of 1.0 to 4.0 included,
+fails the lock check against the new lock, because the new limits file is
+missing from it (seen on commit 3959312, release 3.1). On commit 227c9ba
+(release 4.0) the top's configuration also does not include it. Earlier
+releases are therefore rebuilt from main by their rebuild targets and signed
+off from main by ``make VARIANT=... signoff``, release 3.1 by plain ``make
+signoff``.
+
+17.3 Budget
+-----------
+
+The memories and the lanes take a fixed share of the 70.4 mW cap, and the
+top's own cells take the rest, as listed below.
+
+==============================  ==========  ==========================================
+Part                            mW          Source
+==============================  ==========  ==========================================
+memories, Liberty               10.517      sign-off's power step
+memories, stated                36.000      locked limits, six 2 kbyte parts
+lanes                           8.400       four times the lane's own run
+memories and lanes              54.917
+top's own cells                 15.483      left under the cap of 70.4
+==============================  ==========  ==========================================
+
+The power of layouts of equal function varies. Trial M4 and the release layout M7, which
+differ only by the supply piece of section 16.3, differed by 0.43 mW in the
+clock network and 0.16 mW in the top's other cells (section 16.5). A layout
+just under a cap would not hold on such a change, so the attempts aimed at
+4.50 mW for the clock network and 10.70 mW for the top's other cells,
+70.12 mW in all. The caps stay 70.4 mW and 4.70 mW.
+
+17.4 Where the power went
+-------------------------
+
+``make clock-parts`` splits a routed top's clock network by tree level and
+by region, lists its ``clk`` sinks before the skew step, and counts the
+repair buffers east of x = 1,500 um. Release 3.1 (run P9) and release 4.0
+(run M7) are compared below (``runs/clock_parts_p9.txt``,
+``runs/clock_parts_m7.txt``). Power is at tt over the workload, in mW, with
+the cell count in parentheses.
+
+==================================  ====================  ====================
+Level                               Release 3.1 (P9)      Release 4.0 (M7)
+==================================  ====================  ====================
+trunk                               0.138 (2)             0.084 (1)
+upper branches                      1.354 (101)           1.868 (142)
+clock gates                         0.195 (46)            0.194 (46)
+leaf drivers                        1.634 (219)           1.534 (321)
+skew step                           0.984 (286)           1.451 (328)
+``clk`` network                     4.305                 5.131
+``hclk`` network                    0.206                 0.223
+clock group (``clock_power_mw``)    4.511                 5.354
+routed ``clk`` wire (mm)            91.6                  104.6
+==================================  ====================  ====================
+
+The growth lies in the upper branches (+0.514 mW) and the skew step
+(+0.467 mW). By region, the ``clk`` network is listed below.
+
+==============================  ====================  ====================
+Region (mW)                     Release 3.1 (P9)      Release 4.0 (M7)
+==============================  ====================  ====================
+lanes                           0.304                 0.381
+register block                  0.176                 0.317
+instruction column              0.098                 0.018
+sequencer                       0.655                 0.949
+output buffer                   0.360                 0.501
+rest of the spine               2.712                 2.964
+==============================  ====================  ====================
+
+In M7 all 1,130 clock pins of the output buffer (x 2,142 to 2,334 um, y 543
+to 1,166 um) hang from ``clkbuf_2_2_0_clk`` at (1,717, 243) um, a branch of
+195 cells and 31.0 mm of wire that draws 0.718 mW. In release 3.1 the same
+pins lay at y 507 to 834 um and hung from ``clkbuf_leaf_2_clk`` at (1,606,
+570) um, 182 cells, 27.5 mm and 0.497 mW. The pins now spread over 623 um
+from south to north, against 327 um.
+
+Before the skew step the routed tree of M7 parted by 1.093 ns at ss (3.904
+to 4.997 ns, as ``reports/eco.rpt`` gives it), against 0.909 ns in release
+3.1. The latest sinks are ``u_operand.op_c[117]``, ``[118]`` and ``[127]`` at
+(1,866, 578) um, at 4.997 ns. Their clock goes north from
+``clkbuf_3_3_0_clk`` (1,632, 575) um to the clock gate
+``u_operand.g_c_gate[3]`` at (1,474, 1,195) um, and comes back south
+through a net of 2,067 um to a leaf at (1,809, 581) um. The gate serves 32
+registers spread over x 763 to 1,863 um and y 576 to 1,509 um, and stands
+about 620 um from these three. The earliest sinks are the clock pins of
+``u_lane0`` and ``u_lane1`` (2.289 ns at the pin and 1.615 ns inside the
+lane, 3.904 ns, six cells from the port), then ``u_reset_sync`` and
+``u_ahb_core.rdata_q`` at 4.09 ns. In release 3.1 the latest were ``op_c``
+registers on the north edge at 4.772 ns and the earliest lanes 3 and 2 at
+3.862 ns. Whole branches of M7 were early, and the skew step delayed them
+leaf net by leaf net.
+
+The repair, slew and long-wire buffers whose centre lies east of x =
+1,500 um are counted below.
+
+==============================  ====================  ====================  ==========
+Buffers east of 1,500 um        Release 3.1 (P9)      Release 4.0 (M7)      More
+==============================  ====================  ====================  ==========
+repair (``rebuffer*``)          1,291                 1,732                 441
+slew (``load_slew*``)           301                   311                   10
+long wire (``wire*``)           163                   202                   39
+==============================  ====================  ====================  ==========
+
+Section 16.5 gave 625 repair buffers and 174 slew buffers more, from a first
+count made another way. Counted by cell name and centre, the difference is
+441, 10 and 39. It lies in the DP tree's nets. The repair buffers on the
+lane products into ``u_dptree.carry_a`` rose from 174 to 289, and those on
+``u_dptree.sum_a`` into ``u_dptree.result_b`` from 58 to 166.
+
+Placement and the clock tree stage leave nearly the same count east of
+1,500 um in both releases (824 and 878 after placement, 1,271 and 1,282
+after the tree). The routing stage's repair on global routes adds the
+difference (1,290 against 1,732), as trials H1 to H3 of section 17.6
+confirmed. In M7 it started from 182 failing ends
+(worst -0.858 ns against its margin of 0.25 ns) and inserted 873 buffers,
+against 132 ends and 586 buffers in release 3.1. The cause lies in the
+repair after the tree. In M7 that repair went by the reset broadcast from
+``test_mode`` to the ``rst_n`` pins of lanes 2 and 3, which it could not
+close (-0.040 ns). The broadcast runs through 17 buffers along the spine to
+(1,890, 552) um and back to the lane pins, 10.13 ns against 7.61 ns in
+release 3.1. The DP tree was therefore left 0.00 to 0.09 ns over the margin,
+where release 3.1 had lifted every end to 0.469 ns, and global routing costs
+the tree about 0.9 ns in both releases. Crowding is not the cause (cell
+density east of 1,500 um 28.6% against 28.0%), nor are route detours (1.08
+against 1.09 of the half perimeter). Global routing reports 10% of the die
+over capacity near the instruction channel at (1,518, 787) um, which costs
+``u_ahb_core.rdata_q`` 0.72 ns.
+
+The read data pins of the instruction memories lie at x 1,670 to 2,059 um.
+Their heights and the loads of the read data nets that hold buffers east of
+1,500 um are listed below.
+
+=============  ============  ==========  =================================================
+Memory         ``dout0``     ``dout1``   Loads
+               y (um)        y (um)
+=============  ============  ==========  =================================================
+``u_imem_hi``  592           1,007       33 to ``u_sequencer.instruction`` at x 1,505 to
+                                         2,227 um, y 445 to 1,019 um
+``u_imem_lo``  1,490, the    1,075       11 to ``u_ahb_core.rdata_q`` at x 773 to
+               north edge                1,499 um, 16 to ``u_sequencer.instruction``
+                                         at x 1,740 to 1,931 um
+=============  ============  ==========  =================================================
+
+The read buses are not the cause. ``u_imem_hi``'s ``dout1`` into the
+sequencer's instruction register holds 21 repair buffers and 14 slew
+buffers, a small share of the 441 more.
+
+17.5 Supply piece of the grid
+-----------------------------
+
+Release 2.0's VDD pin holds a horizontal met5 piece at y = 1,514.7 um
+(1,513.1 to 1,516.3 um) from x = 1,479.32 to 1,880.92 um, which the grid of
+release 4.0 did not draw (section 16.3). No grid setting asks for it. With
+``pdn(top_pitch)`` 60 and ``pdn(top_offset)`` 15 the last met5 VDD strap lies
+at y = 1,494.28 to 1,497.48 um, inside the 5 um halo of the upper memory row,
+whose edge is at 1,491.2 um. The met4 straps of the strip above the memories
+stop at the halo's edge (1,496.2 um) and overlap that strap by 1.28 um, less
+than the 1.6 um via. A via is therefore made only where the layout tool can
+push the met4 strap down into the halo, and the memory's pins under it
+decide where it can.
+
+With release 3.1's 1 kbyte part, the pins ``dout0[2]`` and ``dout0[18]`` lie
+under the met4 VDD straps at x = 1,679.32 and 1,779.32 um. Both vias fail, and
+the tool draws a met5 VDD piece of its own in the strip at y = 1,514.7 um,
+with five vias, to feed the two straps. That piece became one of release
+2.0's pins. The 2 kbyte part has no pins there, so both vias fit (two cuts
+at (1,679.32, 1,494.28) um and one cut at (1,779.32, 1,495.88) um), and no
+piece is drawn. The wider column is not the cause. The piece over ``u_rf3``
+(x = 779.32 to 1,080.92 um) comes from the same mechanism and is drawn in
+both releases.
+
+A trial with met4 blockages in the halo under those two straps during the
+grid stage confirmed the cause. The tool then drew exactly the recorded
+piece, and the pin check passed on 571 shapes with no pin record. The strap
+cannot move, because it is a pin of release 2.0. ``im512b`` keeps release
+4.0's drawn piece (``pdn(pin_record)``), so its grid equals release 4.0's and
+every attempt started from it. The blockage version serves only as the small
+input change of each attempt's second layout (T1h, T4h and T7h), built in
+clones and not kept in the flow.
+
+17.6 Attempts
+-------------
+
+Every attempt was built from release 4.0's placement flow in ``im512b`` to
+GDS. Each was judged after routing and the ECO stage by sign-off's power
+step on the routed top, with the lanes' 8.400 mW from the lane's own run,
+its timing by ``make check-flat-timing`` and ``make check-clock-tree``, and
+its clock network by ``make clock-parts``. Trial B0 first built ``im512b``
+with ``im512``'s settings and gave run M7's layout byte for byte (checksums
+and GDS digests of both levels). The attempts went at three measured parts
+of M7's excess: the skew step (T1), the upper levels of the tree (T2 to T9)
+and the repair buffers (H1 to H3, T5). Each is listed below with the reason
+it was kept or rejected.
+
+=======  ================================================  ==============================================
+Trial    Change from release 4.0's layout                  Outcome
+=======  ================================================  ==============================================
+T1       one delay cell at the root of each early branch   four branches delayed, 37 clock nets changed
+         (``eco(subtree_delays)``)                         (M7 312), 876 cells added by the ECO stage
+                                                           (M7 1,668), rejected on 161 ps of register
+                                                           clock-pin slew at tt
+T1b      T1, and a clock buffer on a clock gate's slow     38 clock nets changed, 883 cells added,
+         net (``eco(gated_slew_buffer)``)                  chosen
+T1h      T1b's second layout, with the supply piece        8 branches delayed, 11 clock nets changed,
+         drawn by the grid                                 over both caps
+T2       every logic clock gate at the median of its       branch into the output buffer 104 cells and
+         registers (``place(gates_at_registers)``), the    0.249 mW (M7 195, 0.718), rejected on setup
+         skew step of M7                                   -0.423 ns at ``u_lane3`` ``c3[16]``
+T3       T2 with the branch delays of T1                   8 branches delayed, 9 clock nets changed,
+                                                           rejected on setup -0.233 ns
+T4       T1b with the output buffer's eight gates at       5 branches delayed, 9 clock nets changed,
+         their registers                                   2,187 cells added and 1,451 resized, not
+                                                           chosen on 24 ps of setup and T4h
+T4h      T4's second layout                                over both caps
+T7       T1b with leaf clusters of 80 sinks over 200 um    1,466 repair buffers east of 1,500 um, not
+         (64 over 160 um before)                           chosen, as T7h did not route
+T7h      T7's second layout                                stopped at global routing with 51 gcell edges
+                                                           over capacity near (1,518, 718) um
+T9       leaf clusters of 100 sinks over 240 um            rejected on setup -1.287 ns at
+                                                           ``u_ahb_core.rdata_q[0]``
+T6, T6h  upper levels on ``clkbuf_4`` and ``clkbuf_8``     arrivals up to 6.705 ns (6.461 ns in T6h)
+         alone (``cts(buffers)``)                          before the skew step, over the 6.0 ns
+                                                           insertion cap, setup -0.715 ns at the ECO
+                                                           stage before repair, rejected there
+H1       ``cts(setup_margin)`` 0.5 ns                      repair after the tree stopped on the reset
+                                                           broadcast at -0.273 ns, 1,877 repair and 435
+                                                           slew buffers east, not measured further
+H2       repair after the tree closing every reachable     reset broadcast closed, every end at
+         end, margin 0.45 ns (a hook of the tools, since   0.706 ns after the tree, the routing stage's
+         removed)                                          535 buffers moved to the tree stage (east
+                                                           1,728, 429 and 185), rejected on power
+H3       as H2 with a margin of 0.1 ns                     east 1,721, 320 and 0, rejected on setup
+                                                           -1.484 ns at ``u_ahb_core.rdata_q[14]``
+T5       T1b, and the lanes' ``rst_n`` pins fed by a       repair after the tree closed (worst
+         buffer of their own at their centre before        +0.523 ns at ss), the routing stage still
+         placement repair (a placement option, not kept)   inserted 845 buffers (east 1,716, 386 and
+                                                           220), rejected on setup -0.094 ns
+=======  ================================================  ==============================================
+
+The figures of each attempt are listed below. Power and clock are
+sign-off's ``power_mw`` and ``clock_power_mw``. Spread is that of the
+``clk`` arrivals at ss before the skew step. Setup is the flat ``clk`` setup
+at ss and hold the flat ``clk`` hold at ff, with insertion, skew and
+register clock-pin slew from the flat clock tree check. "Not kept" marks a
+figure that the record does not hold, and "not run" a step that the attempt
+did not reach.
+
+=======  ========  ========  ========  ========  ==========  ==========  =========  ==========  ========
+Trial    Power     Clock     Skew      Spread    Setup ss    Hold ff     Insertion  Skew ss,    Slew tt
+         (mW)      (mW)      step      (ns)      (ns)        (ns)        (ns)       ff (ns)     (ps)
+                             cells
+=======  ========  ========  ========  ========  ==========  ==========  =========  ==========  ========
+M7       71.032    5.354     328       1.093     met         met         4.994      0.604,      134
+                                                                                    0.226
+T1       70.320    4.655     not kept  not kept  +0.227      +0.121      not kept   not kept    161
+T1b      70.326    4.661     40        0.834     +0.231      +0.121      4.978      0.593,      127
+                                                                                    0.217
+T1h      70.495    4.941     not kept  not kept  +0.270      +0.134      4.796      0.596,      140
+                                                                                    not kept
+T2       70.819    4.897     not kept  0.798     -0.423      not kept    not kept   not kept    not kept
+T3       70.565    4.635     not kept  not kept  -0.233      not kept    not kept   not kept    not kept
+T4       70.275    4.577     not kept  0.977     +0.024      not kept    not kept   not kept    not kept
+T4h      70.514    5.161     not kept  not kept  not kept    not kept    not kept   not kept    not kept
+T7       70.203    4.646     not kept  not kept  +0.079      +0.126      4.958      0.598,      138
+                                                                                    0.244
+T7h      not run   not run   not run   not run   not run     not run     not run    not run     not run
+T9       70.306    4.511     not kept  not kept  -1.287      not kept    not kept   not kept    not kept
+T6       not run   not run   not run   not kept  not run     not run     not run    not run     not run
+H1       not run   not run   not run   not kept  not run     not run     not run    not run     not run
+H2       71.162    5.437     not kept  not kept  +0.202      +0.106      not kept   not kept    not kept
+H3       70.901    5.346     not kept  not kept  -1.484      not kept    not kept   not kept    not kept
+T5       70.394    4.676     not kept  not kept  -0.094      not kept    not kept   not kept    not kept
+=======  ========  ========  ========  ========  ==========  ==========  =========  ==========  ========
+
+The flat timing of M7 met every target of release 4.0. T7 drew the least
+power of the layouts that met timing, but its second layout did not route,
+and its setup at ss kept 79 ps (at ``u_ahb_core.rdata_q[30]``). The added
+repair buffers are needed by the DP tree on global routes in release 4.0's
+placement, and no setting of ``im512b`` removed them. Attempt 1 gave the
+release layout, and attempts 2 and 3 did not succeed.
+
+Release 4.1's top is trial T1b. Release 4.0's routed tree was early by whole
+branches, and the skew step met them leaf net by leaf net, with 320 buffers
+on 225 leaf nets (1.43 mW). The ECO stage now first finds the highest tree
+cell of each branch whose earliest sink lies before the skew threshold and
+whose latest sink still has room before the latest of all (0.25 ns at ss,
+0.10 ns at ff, ``eco(subtree_room)``). That cell takes one delay cell at its
+clock input, the least delay of ``clkbuf_1``, ``clkdlybuf4s15_1``,
+``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1`` that serves. In T1 four branches
+took one (``clkbuf_3_4_0_clk`` with 1,139 sinks, ``clkbuf_1_0_0_clk`` with
+1,862, ``clkbuf_2_3_0_clk`` with 416 and ``clkbuf_4_3_0_clk`` with 4), three
+``clkbuf_1`` and one ``clkdlybuf4s15_1``. They brought 3,421 sinks past the
+threshold and left 19 leaf nets to the skew step. The arrivals at ss came to
+4.139 to 4.973 ns after the branch delays and 4.373 to 4.973 ns at the end.
+
+The ECO stage's split of section 15.5 handles nets driven by buffers alone.
+In T1 the net of ``u_between_gate`` (``sdlclkp_4``, 13 pins) saw 0.269 ns at
+ss, and ``u_sequencer.cand_valid`` read 161 ps at tt, as M7's skew buffers had
+taken those pins before. A clock gate's net over the split slew of 0.22 ns at
+ss now takes a ``clkbuf_8`` at the centre of its pins
+(``eco(gated_slew_buffer)``). In T1b one gated net was buffered.
+
+The power of M7 and T1b by part is listed below, from sign-off's power step.
+
+==============================  ============  ============  ============  ============
+Part (mW)                       M7 (release   T1b (release  Aim           Cap
+                                4.0)          4.1)
+==============================  ============  ============  ============  ============
+memories, Liberty               10.517        10.517
+memories, stated                36.000        36.000
+lanes, 4 own runs               8.400         8.400
+top: clock network              5.354         4.661         4.50          4.70
+top: other cells                10.762        10.748        10.70
+``power_mw``                    71.032        70.326        70.12         70.4
+==============================  ============  ============  ============  ============
+
+T1b meets both caps, by 0.074 mW and 0.039 mW, and misses all three aims.
+Its clock network by tree level is listed below against M7's, with the cell
+count in parentheses.
+
+==============================  ====================  ====================
+Level (mW)                      M7                    T1b
+==============================  ====================  ====================
+trunk                           0.084 (1)             0.082
+upper branches                  1.868 (142)           1.883 (146)
+clock gates                     0.194 (46)            0.195
+leaf drivers                    1.534 (321)           2.031 (321)
+skew step                       1.451 (328)           0.247 (40)
+``clk`` network                 5.131                 4.438
+``hclk`` network                0.223                 0.223
+clock group                     5.354                 4.661
+==============================  ====================  ====================
+
+The skew step fell by 1.204 mW to 40 cells (19 ``clkbuf_8``, 16 ``clkbuf_4``
+and 5 ``clkbuf_16``), and the leaf drivers rose by 0.497 mW with the same
+count. The top's own cells draw 15.409 mW. The flat ``clk`` setup at ss is
++0.231 ns (``u_dptree.carry_a[46]``), the ``clk`` hold at ff +0.121 ns, the
+``hclk`` hold +0.094 ns and the ``hclk`` port hold +0.113 ns.
+
+T1h is T1b's layout built again with the small input change of section 17.5,
+the supply piece drawn by the grid itself with halo blockages and no pin
+record. The ECO stage then delayed 8 branches and changed 11 clock nets, and
+the upper branches held 183 cells at 2.330 mW. Power came to 70.495 mW and the
+clock network to 4.941 mW, both over the caps. The flat ``clk`` setup at ss
+was +0.270 ns, the hold at ff +0.134 ns, insertion 4.796 ns, skew at ss
+0.596 ns and register clock-pin slew 140 ps. The release therefore rests on
+one draw that meets the caps by 0.074 mW and 0.039 mW, while a draw of equal
+function missed them by 0.095 mW and 0.241 mW. The margin stays open.
+
+17.7 Release targets
+--------------------
+
+Release 4.1's targets are release 4.0's (section 16.8), with the power and
+drop rows judged by sign-off's own figures and both levels' release runs
+added. ``make release-41-targets`` compares a build with them after ``make
+VARIANT=im512b signoff`` and ``make release-runs``, prints each figure beside
+its target, and fails on a miss or on a figure that it cannot read. The
+targets and the figures of run Q3, the sign-off of a clean checkout of the
+release commit, are listed below.
+
+===========================================================  ======================  ======================
+Target                                                       Limit                   Run Q3
+===========================================================  ======================  ======================
+sign-off verdict, ``vsu_lane-im512b`` and ``vsu-im512b``     PASS                    @@Q3-VERDICT@@
+release runs (``--release``) of both levels                  PASS                    @@Q3-RELEASE-RUNS@@
+``power_mw``, sign-off's figure, tt workload (mW)            at most 70.4            @@Q3-POWER@@
+``clock_power_mw``, sign-off's figure (mW)                   at most 4.70            @@Q3-CLOCK-POWER@@
+static drop of the top, sign-off's ``ir_drop_pct``           at most 2.0%            @@Q3-DROP-TOP@@
+static drop of the lane, sign-off's ``ir_drop_pct``          at most 1.0%            @@Q3-DROP-LANE@@
+``clk`` setup at ss, flat (ns)                               at least 0              @@Q3-SETUP@@
+hold at ff, flat, ``clk``, ``hclk`` and ``hclk`` ports (ns)  at least 0 each         @@Q3-HOLD@@
+``clk`` insertion at ss, flat (ns)                           at most 6.0             @@Q3-INSERTION@@
+``clk`` skew at ss and ff, flat (ns)                         at most 0.7 each        @@Q3-SKEW@@
+register clock-pin slew at tt (ps)                           at most 150             @@Q3-SLEW@@
+lane                                                         release 3.1's by        @@Q3-LANE@@
+                                                             checksum and GDS
+                                                             digest
+die area (um2)                                               at most 3,677,782.36    @@Q3-AREA@@
+top pins and outline                                         release 2.0's, 571      @@Q3-PINS@@
+                                                             shapes
+instruction store                                            512 by fetch, 1,024     @@Q3-STORE@@
+                                                             words over AHB
+``bench_slot_cycles`` and ``bench_vertex_cycles``            at most 2.0 and 10      @@Q3-CYCLES@@
+===========================================================  ======================  ======================
+
+``make release-41-targets`` on run Q3's build gave @@Q3-TARGETS@@. The
+period of 11.0 ns, the lane's utilization and the channel between lanes are
+judged as in release 4.0. The outline and the power caps do not move to meet a miss.
