@@ -657,3 +657,126 @@ to 39). The runs named are those of the record "512-instruction derivative".
        on ``u_imem_lo``'s port 0 as the path to watch.
      - ``make gate-hazards`` on ``im512``'s routed layout (run M7), and
        the placement trials recorded in section 16.
+
+8 Derivative sign-off findings
+==============================
+
+A review of the plan's section 16, the derivative's sign-off for release 4.1
+(specification, section 17), against the requirements added eight findings,
+numbered as in the design review of the architecture, section 10 (findings
+40 to 47). The runs named are those of the record "512-instruction
+derivative signed off".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 10.40
+     - Meeting the clock network cap does not meet the total. Release 4.0's
+       top holds 0.558 mW more repair buffers than release 3.1's besides its
+       0.843 mW more of clock network (specification, section 16.5), and the
+       plan judged its attempts by the tree before routing, while routing
+       and the ECO stage move both figures.
+     - serious
+     - The budget splits the 15.483 mW left to the top's own cells into aims
+       of 4.50 mW for the clock network and 10.70 mW for the other cells
+       (specification, section 17.3). One attempt goes at the repair
+       buffers, and every attempt is judged after routing and the ECO stage
+       by sign-off's power step.
+     - Sign-off's power step on each attempt's routed top (T1 to T9, H1 to
+       H3), with the parts listed in the record. T6 stopped at the ECO
+       stage and T7h at global routing, and H1 was not measured further.
+   * - 10.41
+     - The plan put the clock network's excess in the leaf drivers, so one
+       of its three attempts repeated trial M4's leaves sized for 0.20 ns at
+       ss. Release 4.0's leaf drivers draw 1.534 mW against 1.634 mW in
+       release 3.1, and the excess lies in the upper branches (+0.514 mW)
+       and the skew step (+0.467 mW).
+     - serious
+     - The leaves and the skew step are stated as they are (specification,
+       section 17.4), and each of three attempts is aimed at a measured
+       part: the skew step (attempt 1), the upper levels (attempt 2) and the
+       repair buffers (attempt 3).
+     - The record's tables of each attempt's parts against M7, from ``make
+       clock-parts``. Attempt 1 brought the skew step from 1.451 mW to
+       0.247 mW (T1b, the release layout). Attempts 2 and 3 did not
+       succeed: T2, T3, T9, H3 and T5 failed flat setup, H2 drew more power,
+       T4 kept 24 ps of setup with a second layout over both caps, and T7's
+       second layout did not route.
+   * - 10.42
+     - With the new locked limits, release 4.0's top configuration fails the
+       lock check, as it does not include the limits file named after it,
+       and moving it breaks every make target that reads it by path (the
+       top's sign-off, the early run, the own drop analysis, ``make
+       im512-function`` and ``make power-sum``). ``make power-sum`` failing
+       over a cap also stops ``make VARIANT=im512 signoff``.
+     - serious
+     - The configuration moves to ``signoff/im512/vsu-im512.toml`` and
+       includes the new limits, and every target follows it through
+       ``vsu_SIGNOFF`` and ``vsu_LIMITS``. The pending rows that blamed the
+       tool are gone, ``make power-sum`` is a report, and release 4.0 is
+       signed off again with ``--record`` on a byte-equal rebuild.
+     - ``make VARIANT=im512 signoff`` from a clean checkout of commit
+       3544231 (run Q1): SIGNOFF PASS on the lane, SIGNOFF OPEN on the top's
+       power goals alone (71.032 mW and 5.354 mW), record written. ``make
+       im512-rebuild``: pass on Q1's build, fail on a copy with the top's
+       die edge moved. The lock check passes on every configuration.
+   * - 10.43
+     - A new variant name falls back to the default synthesis effort, so
+       the lane of ``im512b`` would no longer be release 3.1's, and the
+       release targets named ``build/im512``, so they would judge release
+       4.0's build.
+     - serious
+     - ``im512b`` gets every setting that is keyed by the variant's name
+       (the synthesis effort in the tools' make include), its own build
+       folder, run names (``vsu_lane-im512b``, ``vsu-im512b``) and target
+       paths, and copies of ``im512``'s design files with its own paths.
+     - ``make im512-lane`` in ``build/im512b``: release 3.1's lane, equal by
+       checksum and GDS digest. ``make release-41-targets`` reading
+       ``im512b``'s files on run Q3's build: @@Q3-TARGETS@@.
+   * - 10.44
+     - The plan did not settle the grid's supply piece before the tree
+       attempts. The piece drawn from the pin record moved release 4.0's
+       placement and tree (specification, section 16.4), and its cause was
+       unknown, so a later change to the grid could undo every attempt.
+     - serious
+     - The cause was found first: the last met5 strap inside the memories'
+       halo and the 1 kbyte part's pins under two met4 straps
+       (specification, section 17.5). ``im512b`` keeps release 4.0's grid,
+       the attempts start from it, and a second layout with the piece drawn
+       by the tool is recorded.
+     - B0: ``im512b`` with ``im512``'s settings equal to M7 byte for byte.
+       The grid stage with halo blockages: 571 shapes as recorded, with no
+       pin record. T1h and T4h through the power step, T7h stopped at global
+       routing. ``make im512-rebuild`` after the ECO stage's changes.
+   * - 10.45
+     - The plan misstated the skew step's bounds and its size.
+     - minor
+     - The figures are corrected: 0.60 ns at ss and 0.40 ns at ff for
+       ``im512``, at most 24 pins on a skew buffer, clock nets split over
+       0.22 ns at ss, and 320 buffers on 225 early leaf nets in M7.
+     - ``reports/eco.rpt`` of M7, and ``make clock-parts`` on P9 and M7.
+   * - 10.46
+     - A fourth layout variant in CI would push the test command past its
+       time aim.
+     - minor
+     - The placement of ``im512b`` takes the place of ``im512``'s in CI,
+       whose placement moves to ``make test-im512``, and the store's shared
+       function checks run once.
+     - The test command's time: @@CI-TIME@@.
+   * - 10.47
+     - A clock figure just under its cap would not hold. Trial M4 and run M7,
+       of equal function, differed by 0.43 mW in the clock network and
+       0.16 mW in the top's other cells.
+     - minor
+     - Aims under the caps (4.50 mW for the clock network, 70.12 mW in
+       all), and a second layout of the chosen attempt recorded.
+     - T1h (70.495 mW, 4.941 mW, over both caps) against T1b (70.326 mW,
+       4.661 mW). The aims were not met, and the second layout missed the
+       caps by 0.095 mW and 0.241 mW. The release rests on one layout that
+       meets the caps by 0.074 mW and 0.039 mW, and this stays open.
