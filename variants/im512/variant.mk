@@ -23,8 +23,8 @@ VARIANT_CHECKS := check-pins bin91-user-mode
 
 # make signoff also builds release 2.0's routed top for sign-off's [frozen],
 # and runs the floorplan checks, the lane's comparison with release 3.1's
-# record, the store run, the port gate hazards and the own power sum, whose
-# reports the target comparison and the record read.
+# record, the store run, the port gate hazards and the power report by part,
+# whose reports the target comparison and the record read.
 SIGNOFF_PREREQS := release-2-0-def
 SIGNOFF_CHECKS  := lane-check top-check im512-lane im512-store gate-hazards power-sum
 
