@@ -27,6 +27,10 @@ trials for release 3.1 (power recovery records) reuse the names P1 and later
 in the same way, and are not the placement runs P0 and P4 of release 1.0.
 The runs M1 and later are those of release 4.0, the 512-instruction
 derivative (its records), M1 being the clean-checkout build of release 3.1.
+Runs Q1 and later, trials B0 and T1 to T9 and layouts H1 to H3 are those of
+release 4.1 (records of the derivative signed off). Their trials were built
+in clones on release 4.0's placement flow, and their rows give the flat
+timing check's figures of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -1002,3 +1006,173 @@ derivative (its records), M1 being the clean-checkout build of release 3.1.
      - 0
      - 245,352
      - 512-instruction derivative
+   * - Q1
+     - lane
+     - sign-off, release 4.0 under the new lock
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - derivative signed off
+   * - Q1
+     - top
+     - sign-off OPEN (power goals), release 4.0
+     - +0.121
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 254,334
+     - derivative signed off
+   * - B0
+     - both
+     - routed, im512b with im512's settings
+     - +0.131
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - -
+     - derivative signed off
+   * - T1
+     - both
+     - routed, subtree delays, flat
+     - +0.227
+     - 0
+     - +0.121
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T1b
+     - both
+     - routed, T1 and gated net buffer, flat
+     - +0.231
+     - 0
+     - +0.121
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T1h
+     - both
+     - routed, T1b with tool-drawn piece, flat
+     - +0.270
+     - 0
+     - +0.136
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T2
+     - both
+     - routed, gates at registers, flat
+     - -0.423
+     - -7.402
+     - +0.141
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T3
+     - both
+     - routed, T2 and subtree delays, flat
+     - -0.233
+     - -3.654
+     - +0.141
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T4
+     - both
+     - routed, T1b and output buffer gates, flat
+     - +0.024
+     - 0
+     - +0.141
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T4h
+     - both
+     - routed, T4 with tool-drawn piece, flat
+     - +0.147
+     - 0
+     - +0.137
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T5
+     - both
+     - routed, T1b and lane reset feed, flat
+     - -0.094
+     - -0.094
+     - +0.141
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T6
+     - top
+     - ECO stage, clkbuf_4 and clkbuf_8 tree
+     - -0.715
+     - -
+     - +0.001
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T7
+     - both
+     - routed, T1b and clusters 80/200, flat
+     - +0.079
+     - 0
+     - +0.132
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - T7h
+     - top
+     - global route, T7 with tool-drawn piece
+     - -
+     - -
+     - -
+     - 51
+     - -
+     - -
+     - derivative signed off
+   * - T9
+     - both
+     - routed, clusters 100/240, flat
+     - -1.287
+     - -1.751
+     - +0.140
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - H2
+     - both
+     - routed, every end repaired, flat
+     - +0.202
+     - -
+     - +0.106
+     - 0
+     - -
+     - -
+     - derivative signed off
+   * - H3
+     - both
+     - routed, every end at 0.1 ns, flat
+     - -1.484
+     - -
+     - +0.108
+     - 0
+     - -
+     - -
+     - derivative signed off

@@ -84,6 +84,23 @@ vsu-im512,setup_slack_ns,0.120638
 vsu-im512,synth_cells,15129
 vsu-im512,timed_endpoints,19285
 vsu-im512,wire_length_um,3.55431e+06
+vsu-im512b,bench_slot_cycles,2
+vsu-im512b,bench_steady_end_ns,132457
+vsu-im512b,bench_steady_start_ns,31785.2
+vsu-im512b,bench_vertex_cycles,10
+vsu-im512b,cell_area_um2,247858
+vsu-im512b,core_area_um2,3.59747e+06
+vsu-im512b,die_area_um2,3.67778e+06
+vsu-im512b,excepted_endpoints,339
+vsu-im512b,exceptions,13
+vsu-im512b,hold_slack_ns,0.093594
+vsu-im512b,max_delays_ns,54
+vsu-im512b,period_ns,11
+vsu-im512b,power_mw,70.3258
+vsu-im512b,setup_slack_ns,0.221543
+vsu-im512b,synth_cells,15129
+vsu-im512b,timed_endpoints,19285
+vsu-im512b,wire_length_um,3.54628e+06
 vsu-lp91,bench_slot_cycles,2
 vsu-lp91,bench_steady_end_ns,132457
 vsu-lp91,bench_steady_start_ns,31785.2
@@ -165,6 +182,22 @@ vsu_lane-im512,setup_slack_ns,0.113721
 vsu_lane-im512,synth_cells,4724
 vsu_lane-im512,timed_endpoints,2374
 vsu_lane-im512,wire_length_um,180272
+vsu_lane-im512b,bench_slot_cycles,2
+vsu_lane-im512b,bench_steady_end_ns,132457
+vsu_lane-im512b,bench_steady_start_ns,31785.2
+vsu_lane-im512b,bench_vertex_cycles,10
+vsu_lane-im512b,cell_area_um2,51062.7
+vsu_lane-im512b,core_area_um2,110306
+vsu_lane-im512b,die_area_um2,114295
+vsu_lane-im512b,excepted_endpoints,0
+vsu_lane-im512b,exceptions,4
+vsu_lane-im512b,hold_slack_ns,0.141324
+vsu_lane-im512b,period_ns,11
+vsu_lane-im512b,power_mw,2.09993
+vsu_lane-im512b,setup_slack_ns,0.113721
+vsu_lane-im512b,synth_cells,4724
+vsu_lane-im512b,timed_endpoints,2374
+vsu_lane-im512b,wire_length_um,180272
 vsu_lane-lp91,bench_slot_cycles,2
 vsu_lane-lp91,bench_steady_end_ns,132457
 vsu_lane-lp91,bench_steady_start_ns,31785.2
