@@ -1176,3 +1176,43 @@ timing check's figures of the routed layout.
      - -
      - -
      - derivative signed off
+   * - Q2
+     - lane
+     - sign-off, --record, 37e58d7
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - derivative signed off
+   * - Q2
+     - top
+     - sign-off PASS, --record, 37e58d7
+     - +0.222
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 247,858
+     - derivative signed off
+   * - Q3
+     - lane
+     - sign-off and release run, release commit
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - derivative signed off
+   * - Q3
+     - top
+     - sign-off and release run, release commit
+     - +0.222
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 247,858
+     - derivative signed off
