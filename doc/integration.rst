@@ -1300,8 +1300,8 @@ a new layout that meets the power caps of section 15.3. Nothing changes for
 the SoC against release 4.0: the pins, the port timing budgets, the clocks
 and the memory map stay, and the note of section 15.2 on moving a stored
 program that wraps at 255 stands. Release 3.1 stays the default of ``make``
-and the 90.9 MHz part of record. Release 4.1 is commit @@Q3-COMMIT@@, signed
-off by run @@Q3-RUN@@ from a clean checkout of that commit. ``make views``
+and the 90.9 MHz part of record. Release 4.1 is commit 3da074e, signed
+off by run Q3 from a clean checkout of that commit. ``make views``
 with ``VARIANT=im512b`` writes the views into ``build/im512b/views/``, with
 the files and reports of section 2.
 
@@ -1342,7 +1342,7 @@ top's other cells                10.76         10.748
 Release 4.1 meets the power cap by 0.074 mW and the clock network's by
 0.039 mW. A second layout of the same settings, made with a small change of
 input to the power grid stage (trial T1h), drew 70.495 mW and 4.941 mW, over
-both caps. The release run's figures are @@Q3-POWER@@. An SoC budget that
+both caps. The release run's figures are 70.326 mW and 4.661 mW (run Q3), equal to trial T1b's. An SoC budget that
 counts each memory once must take either the stated 36 mW or the views'
 share off sign-off's figure, as in section 15.3.
 
@@ -1365,7 +1365,7 @@ register clock-pin slew at tt                at most 150 ps    134 ps           
 ===========================================  ================  ================  ================
 
 The figures of trial T1b come from the flat timing and clock tree checks on
-its build. @@Q3-CLOCK@@
+its build. Run Q3 rebuilt the same layout byte for byte, and its flat timing and clock tree checks gave the same figures.
 
 16.4 Builds and sign-off
 ------------------------
@@ -1388,8 +1388,8 @@ Command                           Result
                                   25 targets
 ================================  =================================================
 
-The release runs gave @@Q3-VERDICTS@@, and ``make release-41-targets`` met
-@@Q3-TARGETS@@ of its 25 targets.
+The release runs gave SIGNOFF PASS for ``vsu_lane-im512b`` (29 checks) and ``vsu-im512b`` (32), and both ``--release`` runs passed, and ``make release-41-targets`` met
+all 25 of its 25 targets.
 
 16.5 Release 4.0
 ----------------

@@ -2499,28 +2499,28 @@ release commit, are listed below.
 ===========================================================  ======================  ======================
 Target                                                       Limit                   Run Q3
 ===========================================================  ======================  ======================
-sign-off verdict, ``vsu_lane-im512b`` and ``vsu-im512b``     PASS                    @@Q3-VERDICT@@
-release runs (``--release``) of both levels                  PASS                    @@Q3-RELEASE-RUNS@@
-``power_mw``, sign-off's figure, tt workload (mW)            at most 70.4            @@Q3-POWER@@
-``clock_power_mw``, sign-off's figure (mW)                   at most 4.70            @@Q3-CLOCK-POWER@@
-static drop of the top, sign-off's ``ir_drop_pct``           at most 2.0%            @@Q3-DROP-TOP@@
-static drop of the lane, sign-off's ``ir_drop_pct``          at most 1.0%            @@Q3-DROP-LANE@@
-``clk`` setup at ss, flat (ns)                               at least 0              @@Q3-SETUP@@
-hold at ff, flat, ``clk``, ``hclk`` and ``hclk`` ports (ns)  at least 0 each         @@Q3-HOLD@@
-``clk`` insertion at ss, flat (ns)                           at most 6.0             @@Q3-INSERTION@@
-``clk`` skew at ss and ff, flat (ns)                         at most 0.7 each        @@Q3-SKEW@@
-register clock-pin slew at tt (ps)                           at most 150             @@Q3-SLEW@@
-lane                                                         release 3.1's by        @@Q3-LANE@@
+sign-off verdict, ``vsu_lane-im512b`` and ``vsu-im512b``     PASS                    PASS, 29 and 32 checks
+release runs (``--release``) of both levels                  PASS                    PASS, 29 and 32 checks
+``power_mw``, sign-off's figure, tt workload (mW)            at most 70.4            70.326
+``clock_power_mw``, sign-off's figure (mW)                   at most 4.70            4.661
+static drop of the top, sign-off's ``ir_drop_pct``           at most 2.0%            0.062%
+static drop of the lane, sign-off's ``ir_drop_pct``          at most 1.0%            0.007%
+``clk`` setup at ss, flat (ns)                               at least 0              +0.231
+hold at ff, flat, ``clk``, ``hclk`` and ``hclk`` ports (ns)  at least 0 each         +0.121, +0.094, +0.113
+``clk`` insertion at ss, flat (ns)                           at most 6.0             4.978
+``clk`` skew at ss and ff, flat (ns)                         at most 0.7 each        0.593, 0.217
+register clock-pin slew at tt (ps)                           at most 150             127
+lane                                                         release 3.1's by        equal
                                                              checksum and GDS
                                                              digest
-die area (um2)                                               at most 3,677,782.36    @@Q3-AREA@@
-top pins and outline                                         release 2.0's, 571      @@Q3-PINS@@
+die area (um2)                                               at most 3,677,782.36    3,677,782.36
+top pins and outline                                         release 2.0's, 571      none of 571 off
                                                              shapes
-instruction store                                            512 by fetch, 1,024     @@Q3-STORE@@
+instruction store                                            512 by fetch, 1,024     512, 1,024
                                                              words over AHB
-``bench_slot_cycles`` and ``bench_vertex_cycles``            at most 2.0 and 10      @@Q3-CYCLES@@
+``bench_slot_cycles`` and ``bench_vertex_cycles``            at most 2.0 and 10      2.0, 10
 ===========================================================  ======================  ======================
 
-``make release-41-targets`` on run Q3's build gave @@Q3-TARGETS@@. The
+``make release-41-targets`` on run Q3's build gave all 25 met (``runs/release_targets_4_1_q3.txt``). The
 period of 11.0 ns, the lane's utilization and the channel between lanes are
 judged as in release 4.0. The outline and the power caps do not move to meet a miss.
