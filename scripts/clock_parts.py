@@ -9,7 +9,7 @@ import re
 import sys
 from collections import Counter
 
-from power_parts import (Design, Unreadable, fail, mw, open_text, read_groups, read_instances,
+from power_parts import (Design, Unreadable, fail, write_text, mw, open_text, read_groups, read_instances,
                          read_liberty, read_power_script, read_text, render, sums)
 
 LIBRARY = "sky130_fd_sc_hd__"
@@ -236,49 +236,43 @@ class Reach:
     # Endpoints that a cell's outputs reach through logic, at most DEPTH cells on
     def forward(self, name, depth=12):
         key = (name, depth)
-        if key in self.memo:
-            return self.memo[key]
-        found = Counter()
-        frontier, seen = [name], {name}
-        for _ in range(depth):
-            following = []
-            for node in frontier:
-                for _, net in self.design.outputs.get(node, []):
-                    for load in self.design.loads.get(net, []):
-                        if load in seen:
-                            continue
-                        seen.add(load)
-                        pins = [] if load.startswith("port:") else \
-                            [pin for pin, wire in self.design.inputs[load] if wire == net]
-                        label = self.endpoint(load, pins[0] if pins else None)
-                        if label:
-                            found[label] += 1
-                        else:
-                            following.append(load)
-            frontier = following
-            if found or not frontier:
-                break
-        self.memo[key] = found
-        return found
+        if key not in self.memo:
+            self.memo[key] = self.search(name, depth, self.loads_of)
+        return self.memo[key]
 
+    # Endpoints that drive a cell's inputs through logic
     def backward(self, name, depth=12):
+        return self.search(name, depth, self.sources_of)
+
+    def loads_of(self, node):
+        for _, net in self.design.outputs.get(node, []):
+            for load in self.design.loads.get(net, []):
+                yield load, net, self.design.inputs
+
+    def sources_of(self, node):
+        for _, net in self.design.inputs.get(node, []):
+            source = self.design.driver.get(net)
+            if source is not None:
+                yield source, net, self.design.outputs
+
+    # Breadth-first search that stops at the first level holding an endpoint
+    def search(self, name, depth, neighbours):
         found = Counter()
         frontier, seen = [name], {name}
         for _ in range(depth):
             following = []
             for node in frontier:
-                for _, net in self.design.inputs.get(node, []):
-                    source = self.design.driver.get(net)
-                    if source is None or source in seen:
+                for other, net, pins_of in neighbours(node):
+                    if other in seen:
                         continue
-                    seen.add(source)
-                    pins = [] if source.startswith("port:") else \
-                        [pin for pin, wire in self.design.outputs[source] if wire == net]
-                    label = self.endpoint(source, pins[0] if pins else None)
+                    seen.add(other)
+                    pins = [] if other.startswith("port:") else \
+                        [pin for pin, wire in pins_of[other] if wire == net]
+                    label = self.endpoint(other, pins[0] if pins else None)
                     if label:
                         found[label] += 1
                     else:
-                        following.append(source)
+                        following.append(other)
             frontier = following
             if found or not frontier:
                 break
@@ -621,11 +615,7 @@ def main():
     except Unreadable as error:
         print(f"clock_parts: FAIL {error}")
         return 1
-    if args.output:
-        with open(args.output, "w") as handle:
-            handle.write(text)
-    else:
-        sys.stdout.write(text)
+    write_text(text, args.output)
     print("clock_parts: pass" if args.output else "", end="\n" if args.output else "")
     return 0
 

@@ -50,6 +50,14 @@ class Unreadable(Exception):
     pass
 
 
+def write_text(text, output):
+    if output:
+        with open(output, "w") as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+
+
 def fail(message):
     raise Unreadable(message)
 
@@ -866,11 +874,7 @@ def main():
     except Unreadable as error:
         print(f"power_parts: FAIL {error}", file=sys.stderr)
         return 1
-    if args.output:
-        with open(args.output, "w") as handle:
-            handle.write(text)
-    else:
-        sys.stdout.write(text)
+    write_text(text, args.output)
     return 0
 
 
