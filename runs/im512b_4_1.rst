@@ -333,7 +333,9 @@ checks in place of ``im512``'s, which moved to ``make test-im512``, and the
 store's function checks run once. The test command passed all 11 steps with
 an empty HOME on a clean clone of commit 37e58d7 in 14 min 18 s (CI19),
 beside run Q2, and on the release commit 3da074e in 18 min 54 s (CI20),
-beside run Q3's release runs.
+beside run Q3's release runs. On commit 3796e3a, which adds the documents
+and a tidy-up of the power report scripts, it passed all 11 steps alone in
+16 min 52 s (CI21).
 
 12 Not checked
 ==============
