@@ -399,12 +399,14 @@ ci:
 # the layout of release 3.0 as run B9 built it, lp91 the layout of release 3.1
 # as run M1 built it from a clean checkout of its release commit, im512 the
 # layout of release 4.0 as run M8 built it from a clean checkout of its
-# release commit (equal byte for byte to run M7's). The
+# release commit (equal byte for byte to run M7's), im512b the layout of
+# release 4.1 as run Q3 built it from a clean checkout of its release commit
+# (equal byte for byte to run Q2's). The
 # checksums of the routed DEFs and the synthesized and routed netlists of both
 # levels are written once by NAME-record from the release's build folder, and
 # NAME-rebuild builds the variant and compares it with them. Only the variants
 # listed in RELEASED have these targets.
-RELEASED     := base compact bin91 lp91 im512
+RELEASED     := base compact bin91 lp91 im512 im512b
 LAYOUT_FILES := vsu_lane/synth/netlist.v vsu_lane/final.v vsu_lane/final.def \
                 vsu/synth/netlist.v vsu/final.v vsu/final.def
 
@@ -430,16 +432,21 @@ lp91_LAYOUT      := release 3.1's layout, as run M1 built it
 im512_SUMS       := variants/im512/layout_m8.sha256
 im512_DIGESTS    := variants/im512/gds_m8.digest
 im512_LAYOUT     := release 4.0's layout, as run M8 built it
+im512b_SUMS      := variants/im512b/layout_q3.sha256
+im512b_DIGESTS   := variants/im512b/gds_q3.digest
+im512b_LAYOUT    := release 4.1's layout, as run Q3 built it
 R9_BUILD         ?= $(BUILD_ROOT)/base
 RS6_BUILD        ?= $(BUILD_ROOT)/compact
 B9_BUILD         ?= $(BUILD_ROOT)/bin91
 M1_BUILD         ?= $(BUILD_ROOT)/lp91
 M8_BUILD         ?= $(BUILD_ROOT)/im512
+Q3_BUILD         ?= $(BUILD_ROOT)/im512b
 base_RECORD_FROM    = $(R9_BUILD)
 compact_RECORD_FROM = $(RS6_BUILD)
 bin91_RECORD_FROM   = $(B9_BUILD)
 lp91_RECORD_FROM    = $(M1_BUILD)
 im512_RECORD_FROM   = $(M8_BUILD)
+im512b_RECORD_FROM  = $(Q3_BUILD)
 
 # $(call layout_record,VARIANT)
 define layout_record
