@@ -432,10 +432,13 @@ proc scan_loads {net} {
     return $found
 }
 
+# Keyed by the database's instance names, which the tracing below reads. The
+# timing names drop the DEF's escapes (op_c[37] against op_c\[37\]) and would
+# leave every flip-flop of a bus without a clock.
 set clock_of {}
 foreach {index clock} $scan(chains) {
     foreach cell [all_registers -clock $clock -cells] {
-        dict set clock_of [get_full_name $cell] $clock
+        dict set clock_of [[sta::sta_to_db_inst $cell] getName] $clock
     }
 }
 
@@ -449,6 +452,7 @@ foreach {index clock} $scan(chains) {
     set clocks {}
     set last   ""
     set ended  0
+    set unnamed {}
     while {$length < 100000} {
         set loads [scan_loads $net]
         set steps [lsearch -all -inline -not -index 0 $loads port]
@@ -477,6 +481,8 @@ foreach {index clock} $scan(chains) {
                 if {[lsearch -exact $clocks $flop_clock] < 0} {
                     lappend clocks $flop_clock
                 }
+            } else {
+                lappend unnamed $last
             }
             set net [[$inst findITerm Q] getNet]
         } else {
@@ -492,6 +498,15 @@ foreach {index clock} $scan(chains) {
         }
     }
     incr scan_flops $length
+    if {[llength $unnamed] > 0} {
+        set text "chain $index has no clock that the check can name at [lindex $unnamed 0]"
+        if {[llength $unnamed] > 1} {
+            append text " and [expr {[llength $unnamed] - 1}] other flip-flops"
+        }
+        lappend chain_faults $text
+    } elseif {$ended && [llength $clocks] == 0} {
+        lappend chain_faults "chain $index has no clock that the check can name"
+    }
     if {[llength $clocks] > 1} {
         lappend chain_faults "chain $index mixes $clocks"
     }
