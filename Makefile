@@ -13,15 +13,16 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 
 # The layout variant: lp91, the power recovery of release 3.1 (the default),
-# im512b, its 512-instruction derivative of release 4.1, im512, the same
-# derivative's first layout of release 4.0,
+# wide83, its 83.3 MHz grade for -40 to 100 °C of release 5.0, im512b, its
+# 512-instruction derivative of release 4.1, im512, the same derivative's
+# first layout of release 4.0,
 # bin91, the 90.9 MHz speed bin of release 3.0 in release 2.0's outline,
 # compact, the outline of release 2.0, or base, release 1.0's floorplan
 # (layout R9). Each builds in a folder of its own, and what
 # its floorplan decides lies in variants/NAME: the core period, the die, the
 # lanes' outline, orientations and pins, the macros' channels, the values of
 # the lane's port budgets and the floorplan check's targets.
-VARIANTS     := base compact bin91 lp91 im512 im512b
+VARIANTS     := base compact bin91 lp91 im512 im512b wide83
 VARIANT      ?= lp91
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
@@ -39,6 +40,9 @@ vsu_FLOORPLAN_FILES :=
 VARIANT_CHECKS      :=
 SIGNOFF_PREREQS     :=
 SIGNOFF_CHECKS      :=
+COLD_CORNER         :=
+HOT_CORNER          :=
+SYNTH_CORNER        :=
 include $(VARIANT_DIR)/variant.mk
 DESIGN_FILES        := $(if $(DESIGN_FROM),$(BUILD)/design.json $(BUILD)/vsu_lane.json)
 ifeq ($(filter database def,$(EXTRACTION)),)
@@ -83,6 +87,15 @@ SLOW_CORNER    := ss_100C_1v60
 TYPICAL_CORNER := tt_025C_1v80
 FAST_CORNER    := ff_n40C_1v95
 KIT_LIBERTY    := $(CELLS)/lib/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+
+# A variant may add a cold slow and a hot fast corner (wide83), which its
+# repairs, checks and views then take too, and map against another corner.
+# The other variants keep the three corners above.
+SLOW_CORNERS   := $(SLOW_CORNER) $(COLD_CORNER)
+FAST_CORNERS   := $(FAST_CORNER) $(HOT_CORNER)
+ALL_CORNERS    := $(SLOW_CORNER) $(COLD_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER) $(HOT_CORNER)
+SYNTH_LIBERTY  := $(CELLS)/lib/sky130_fd_sc_hd__$(or $(SYNTH_CORNER),$(SLOW_CORNER)).lib
+kit_liberty     = $(CELLS)/lib/sky130_fd_sc_hd__$(1).lib
 
 SRAM_MACROS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -146,7 +159,7 @@ TOP_RTL      := $(patsubst rtl/%,$(RTL_DIR)/%,$(TREE_RTL))
 # view of the placed lane. The typical and fast views serve sign-off.
 LANE_LEF     := $(LANE_DIR)/abstract/$(LANE).lef
 LANE_LIBERTY := $(LANE_DIR)/abstract/$(LANE)_$(SLOW_CORNER).lib
-LANE_VIEWS   := $(foreach corner,$(TYPICAL_CORNER) $(FAST_CORNER),$(LANE_DIR)/abstract/$(LANE)_$(corner).lib)
+LANE_VIEWS   := $(foreach corner,$(filter-out $(SLOW_CORNER),$(ALL_CORNERS)),$(LANE_DIR)/abstract/$(LANE)_$(corner).lib)
 
 $(LANE)_RTL            := $(LANE_RTL)
 $(LANE)_SDC            := $(LANE_SDC)
@@ -168,6 +181,20 @@ $(LANE)_SETTINGS       := $(VARIANT_DIR)/$(LANE).cfg.tcl
 $(TOP)_SETTINGS        := $(VARIANT_DIR)/$(TOP).cfg.tcl
 $(LANE)_SETTINGS_FILES := $(VARIANT_DIR)/$(LANE).cfg.tcl $(SETTINGS_FROM:%=%/$(LANE).cfg.tcl) flow/$(LANE).cfg.tcl
 $(TOP)_SETTINGS_FILES  := $(VARIANT_DIR)/$(TOP).cfg.tcl $(SETTINGS_FROM:%=%/$(TOP).cfg.tcl) flow/$(TOP).cfg.tcl
+
+# With a cold and a hot corner, placement and the later stages repair at four
+# scenes, each with the kit's cells and the macros' views of its corner. The
+# placed top takes the placed lane's views, the later stages the routed
+# lane's. Without them the stages read the slow and fast corners alone.
+$(LANE)_place_liberty   =
+$(TOP)_place_liberty    = $(SRAM_LIBERTY) $(LANE_DIR)/abstract/$(LANE)_$(1).lib
+SCENE_CORNERS          := slow:$(SLOW_CORNER) fast:$(FAST_CORNER) cold:$(COLD_CORNER) hot:$(HOT_CORNER)
+scene_corner            = $(word 2,$(subst :, ,$(1)))
+
+# $(call flow_scenes,LIBERTY_FUNCTION) and $(call scene_files,LIBERTY_FUNCTION)
+flow_scenes = $(if $(COLD_CORNER),$(foreach scene,$(SCENE_CORNERS),$(firstword $(subst :, ,$(scene))) \
+    {$(call kit_liberty,$(call scene_corner,$(scene))) $(call $(1),$(call scene_corner,$(scene)))}))
+scene_files = $(if $(COLD_CORNER),$(foreach corner,$(SLOW_CORNERS) $(FAST_CORNERS),$(call kit_liberty,$(corner)) $(call $(1),$(corner))))
 
 # The lane's chain length comes with its placement
 $(LANE_DIR)/reports/scan_chains.rpt: $(LANE_DIR)/4_place.odb
@@ -227,7 +254,7 @@ define level_rules
 
 $(1)_DIR := $(BUILD)/$(1)
 
-$$($(1)_DIR)/hash/synth.sha: $$($(1)_RTL) $$($(1)_SDC) $(SDC_FILES) tools/synth.tcl $(KIT_LIBERTY) \
+$$($(1)_DIR)/hash/synth.sha: $$($(1)_RTL) $$($(1)_SDC) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIBERTY) \
         $$($(1)_MACRO_LIBERTY) $$($(1)_MACRO_LEF) FORCE
 	$$(call content_hash,$(1) $$($(1)_BLACKBOXES) $(DONT_USE)$$(if $$(SYNTH_EFFORT), effort $$(SYNTH_EFFORT)))
 
@@ -235,7 +262,7 @@ $$($(1)_DIR)/synth/netlist.v: $$($(1)_DIR)/hash/synth.sha
 	@mkdir -p $$(@D)/stages $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_STAGES=$$(@D)/stages \
 	SYNTH_REPORTS=$$($(1)_DIR)/reports SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBERTY="$(KIT_LIBERTY) $$($(1)_MACRO_LIBERTY)" \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY) $$($(1)_MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$($(1)_MACRO_LEF)" \
 	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR="$(SDC_LIBRARY_DIR) $(CONSTRAINTS_DIR)" \
 	SYNTH_SOURCES="$$($(1)_RTL)" \
@@ -272,11 +299,11 @@ $$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/hash/scan.sha
 	$$(call layout,flow/scan_swap.tcl,$$($(1)_DIR)/logs/3_scan.log)
 
 $$($(1)_DIR)/hash/place.sha: $$($(1)_DIR)/3_scan.odb flow/place.tcl flow/pins.tcl flow/spares.tcl $$($(1)_SETTINGS_FILES) \
-        $(FLOW_SCRIPTS) $$($(1)_PARTITION_SCAN) FORCE
+        $(FLOW_SCRIPTS) $$($(1)_PARTITION_SCAN) $$(call scene_files,$(1)_place_liberty) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/hash/place.sha
-	$$($(1)_FLOW_ENV) FLOW_IN=$$($(1)_DIR)/3_scan.odb FLOW_OUT=$$@ \
+	$$($(1)_FLOW_ENV) FLOW_SCENES="$$(call flow_scenes,$(1)_place_liberty)" FLOW_IN=$$($(1)_DIR)/3_scan.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/place.tcl,$$($(1)_DIR)/logs/4_place.log)
 
 endef
@@ -575,7 +602,7 @@ all: lane-place lane-abstract top-place picture
 # test-bin91, make test-im512 and make test-cr1 instead, to keep the run near
 # 20 minutes. Change request 1's steps are made on the compact variant. The
 # function checks of the 512-instruction store run once, on im512's tree.
-CI_VARIANTS  := $(filter-out base bin91 im512,$(VARIANTS))
+CI_VARIANTS  := $(filter-out base bin91 im512 wide83,$(VARIANTS))
 TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
               lp91-function lp91-mutants im512-function im512-mutants
 
@@ -789,10 +816,10 @@ exit $$failed
 endef
 
 check-clock-tree: scripts/check_clock_tree.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
-	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER))
+	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl,$(ALL_CORNERS))
 
 check-flat-timing: scripts/flat_timing.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
-	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl,$(SLOW_CORNER) $(FAST_CORNER))
+	$(call flat_sessions,flat_timing,scripts/flat_timing.tcl,$(SLOW_CORNERS) $(FAST_CORNERS))
 
 # Worst setup slack of each pipeline stage at ss in func, and each chain's sum,
 # from the flat design. A report for closure, not a check: it fails only when
@@ -955,6 +982,9 @@ checks: check-reset check-scan check-clock-tree check-flat-timing check-utilizat
 # ------------------------------------------------------------------------------
 
 KIT_FAST_LIBERTY := $(CELLS)/lib/sky130_fd_sc_hd__$(FAST_CORNER).lib
+
+# The cold and hot corners take the slow and fast corners' extraction rules.
+EXTRA_RC_CORNERS := $(if $(COLD_CORNER),$(COLD_CORNER) max $(HOT_CORNER) min)
 RC_RULES         := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.$(PDK)
 KIT_GDS          := $(CELLS)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS         := $(foreach macro,$(SRAM_MACROS),$(SRAMS)/gds/$(macro).gds)
@@ -986,6 +1016,10 @@ $(TOP)_LATE_LEF       := $(SRAM_LEF) $(ROUTED_LANE_LEF)
 $(TOP)_INSERTION      := $(LANE_DIR)/reports/final_insertion.rpt
 $(TOP)_PARTITION_LEF  := $(ROUTED_LANE_LEF)
 $(TOP)_GDS            := $(LANE_DIR)/final.gds $(KIT_GDS) $(SRAM_GDS)
+
+# Macro views of one corner at each level
+$(LANE)_corner_liberty  =
+$(TOP)_corner_liberty   = $(SRAM_LIBERTY) $(call routed_lane_lib,$(1))
 
 # Set to 1 to route in detail despite global overflow, for a first layout
 ALLOW_OVERFLOW ?= 0
@@ -1043,12 +1077,15 @@ $(1)_LATE_ENV = FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$$($(1)_SDC) \
 	FLOW_SETTINGS=$$(firstword $$($(1)_LATE_SETTINGS)) FLOW_REPORTS=$$($(1)_DIR)/reports \
 	FLOW_MACRO_LIBERTY="$$($(1)_SLOW_LIBERTY)" FLOW_MACRO_FAST_LIBERTY="$$($(1)_FAST_LIBERTY)" \
 	FLOW_PARTITION_INSERTION="$$($(1)_INSERTION)" FLOW_PARTITION_LEF="$$($(1)_PARTITION_LEF)" \
-	FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_SCENES="$$(call flow_scenes,$(1)_corner_liberty)" \
+	FLOW_EXTRA_RC_CORNERS="$(EXTRA_RC_CORNERS)" \
 	FLOW_SPEF=$$($(1)_DIR)/spef FLOW_ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)
+
+$(1)_SCENE_LIBERTY = $$(call scene_files,$(1)_corner_liberty)
 
 $$($(1)_DIR)/hash/cts.sha: $$($(1)_DIR)/4_place.odb flow/cts.tcl flow/clock_trunk.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
         $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) \
-        $$($(1)_PARTITION_LEF) FORCE
+        $$($(1)_PARTITION_LEF) $$($(1)_SCENE_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/hash/cts.sha
@@ -1056,7 +1093,7 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/hash/cts.sha
 	$$(call layout,flow/cts.tcl,$$($(1)_DIR)/logs/5_cts.log)
 
 $$($(1)_DIR)/hash/route.sha: $$($(1)_DIR)/5_cts.odb flow/route.tcl $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
-        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
+        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_SCENE_LIBERTY) FORCE
 	$$(call content_hash,$(1) $(ALLOW_OVERFLOW))
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
@@ -1066,7 +1103,8 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/hash/route.sha
 # The ECO stage judges the routed database on its own extraction, made in a
 # session that writes no database, and fixes what is left on it.
 $$($(1)_DIR)/hash/eco.sha: $$($(1)_DIR)/6_route.odb flow/eco.tcl flow/pins.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) \
-        $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) FORCE
+        $(SDC_FILES) $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) \
+        $$($(1)_SCENE_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
 $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/hash/eco.sha
@@ -1075,7 +1113,8 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/hash/eco.sha
 	$$(call layout,flow/eco.tcl,$$($(1)_DIR)/logs/6_eco.log)
 
 $$($(1)_DIR)/hash/finish.sha: $$($(1)_DIR)/6_eco.odb flow/finish.tcl $(EXTRACT_SCRIPTS) $$($(1)_LATE_SETTINGS) $$($(1)_SDC) $(SDC_FILES) \
-        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) FORCE
+        $(LATE_SCRIPTS) $(wildcard $(LAYOUT_HOOKS)/*.tcl) $$($(1)_SLOW_LIBERTY) $$($(1)_FAST_LIBERTY) $$($(1)_INSERTION) \
+        $$($(1)_SCENE_LIBERTY) FORCE
 	$$(call content_hash,$(1))
 
 # The final database and DEF, the routed netlist, the SPEF of each corner and
@@ -1084,7 +1123,7 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/hash/finish.sha
 	$$($(1)_LATE_ENV) FLOW_IN=$$($(1)_DIR)/6_eco.odb FLOW_OUT=$$@ \
 	$$(call layout,flow/finish.tcl,$$($(1)_DIR)/logs/7_finish.log)
 	$$(if $$(filter def,$(EXTRACTION)),$$(call extract_from_def,$(1),$$($(1)_DIR)/final.def,$$($(1)_DIR)/spef,\
-	    $(SLOW_CORNER) max $(TYPICAL_CORNER) nom $(FAST_CORNER) min,7_finish_extract))
+	    $(SLOW_CORNER) max $(TYPICAL_CORNER) nom $(FAST_CORNER) min $(EXTRA_RC_CORNERS),7_finish_extract))
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/final.odb
 
@@ -1117,11 +1156,7 @@ $(LANE_DIR)/reports/final_insertion.rpt: $(LANE_DIR)/final.odb
 # Routed views
 # ------------------------------------------------------------------------------
 
-# Macro views of one corner at each level
-$(LANE)_corner_liberty  =
-$(TOP)_corner_liberty   = $(SRAM_LIBERTY) $(call routed_lane_lib,$(1))
-
-VIEW_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+VIEW_CORNERS := $(ALL_CORNERS)
 VIEW_MODES   := func shift
 
 # One session for each corner, each with its own cells and extraction. The
@@ -1346,6 +1381,9 @@ include variants/lp91/lp91.mk
 # and targets
 include variants/im512/im512.mk
 include variants/im512/release.mk
+
+# The -40 to 100 °C grade's measurement of release 3.1, checks and targets
+include variants/wide83/grade.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

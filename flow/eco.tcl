@@ -17,21 +17,26 @@ set level $::env(FLOW_LEVEL)
 
 # The slow and fast extraction of the routed database, made in a session of
 # its own, so that the fixes are judged on the wires that sign-off reads
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_ECO_SPEF)/${level}_$corner.spef
+foreach scene $::flow_scenes {
+    read_spef -corner $scene $::env(FLOW_ECO_SPEF)/${level}_[dict get $::scene_extraction $scene].spef
 }
 
 # ------------------------------------------------------------------------------
 # Violations
 # ------------------------------------------------------------------------------
 
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
+# Worst slack of a side over every scene
+proc worst_of_scenes {side} {
+    set worst 1e30
+    foreach scene $::flow_scenes {
+        set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] $side])}]
+    }
+    return $worst
+}
+
 set before [dict create \
-    setup       [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow max]], \
-                           [sta::time_sta_ui [sta::worst_slack_scene $fast max]])}] \
-    hold        [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], \
-                           [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}] \
+    setup       [sta::time_sta_ui [worst_of_scenes max]] \
+    hold        [sta::time_sta_ui [worst_of_scenes min]] \
     slew        [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout      [sta::max_fanout_violation_count] \
@@ -556,10 +561,10 @@ if {$needed} {
     # difference between this extraction and sign-off's.
     set setup_margin [sta::time_ui_sta $route(setup_margin)]
     set hold_margin  [sta::time_ui_sta $route(hold_margin)]
-    if {[sta::worst_slack_scene $slow max] < $setup_margin || [sta::worst_slack_scene $fast max] < $setup_margin} {
+    if {[worst_of_scenes max] < $setup_margin} {
         repair_timing -setup -setup_margin $route(setup_margin)
     }
-    if {[sta::worst_slack_scene $slow min] < $hold_margin || [sta::worst_slack_scene $fast min] < $hold_margin} {
+    if {[worst_of_scenes min] < $hold_margin} {
         repair_timing -hold -hold_margin $route(hold_margin)
     }
 

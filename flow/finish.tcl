@@ -27,7 +27,8 @@ write_verilog -remove_cells [concat $kit(tap_master) $route(fillers)] $final.v
 # One file per corner, each from the kit's rules for its RC corner
 set spef_dir $::env(FLOW_SPEF)
 file mkdir $spef_dir
-set rc_corners [list $::env(SLOW_CORNER) max $::env(TYPICAL_CORNER) nom $::env(FAST_CORNER) min]
+set rc_corners [list $::env(SLOW_CORNER) max $::env(TYPICAL_CORNER) nom $::env(FAST_CORNER) min \
+                    {*}[expr {[info exists ::env(FLOW_EXTRA_RC_CORNERS)] ? $::env(FLOW_EXTRA_RC_CORNERS) : ""}]]
 foreach {corner rc} $rc_corners {
     extract_parasitics -ext_model_file $::env(RC_RULES).$rc.calibre
     write_spef $spef_dir/${level}_$corner.spef
@@ -35,6 +36,11 @@ foreach {corner rc} $rc_corners {
 
 read_spef -corner slow $spef_dir/${level}_$::env(SLOW_CORNER).spef
 read_spef -corner fast $spef_dir/${level}_$::env(FAST_CORNER).spef
+foreach {scene corner} [list cold [lindex $rc_corners 6] hot [lindex $rc_corners 8]] {
+    if {$scene in $::flow_scenes} {
+        read_spef -corner $scene $spef_dir/${level}_$corner.spef
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Results
@@ -59,3 +65,11 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -sort_by_slack \
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
                                                                  > $reports/final_hold_ff.rpt
+if {"cold" in $::flow_scenes} {
+    report_checks -path_delay max -scenes cold -group_path_count 20 -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
+                                                                 > $reports/final_setup_cold.rpt
+    report_checks -path_delay min -scenes hot -group_path_count 20 -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
+                                                                 > $reports/final_hold_hot.rpt
+}

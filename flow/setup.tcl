@@ -18,9 +18,20 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
     }
 }
 
-read_liberty $::env(KIT_LIBERTY)
-foreach liberty $::env(FLOW_MACRO_LIBERTY) {
-    read_liberty $liberty
+# A variant with more corners places against each scene that FLOW_SCENES
+# names with its Liberty, and against the slow corner alone otherwise.
+if {[info exists ::env(FLOW_SCENES)] && $::env(FLOW_SCENES) ne ""} {
+    define_corners {*}[dict keys $::env(FLOW_SCENES)]
+    dict for {scene libraries} $::env(FLOW_SCENES) {
+        foreach liberty $libraries {
+            read_liberty -corner $scene $liberty
+        }
+    }
+} else {
+    read_liberty $::env(KIT_LIBERTY)
+    foreach liberty $::env(FLOW_MACRO_LIBERTY) {
+        read_liberty $liberty
+    }
 }
 
 if {![info exists ::env(FLOW_IN)] || $::env(FLOW_IN) eq ""} {

@@ -8,18 +8,34 @@ set_thread_count $::env(FLOW_THREADS)
 # Views
 # ------------------------------------------------------------------------------
 
-define_corners slow fast
+# A variant with a cold and a hot corner names four scenes in FLOW_SCENES,
+# slow and fast among them, each with its Liberty. The cold and hot scenes take
+# the slow and fast extraction.
+if {[info exists ::env(FLOW_SCENES)] && $::env(FLOW_SCENES) ne ""} {
+    set ::flow_scenes [dict keys $::env(FLOW_SCENES)]
+    define_corners {*}$::flow_scenes
+    read_db $::env(FLOW_IN)
+    dict for {scene libraries} $::env(FLOW_SCENES) {
+        foreach liberty $libraries {
+            read_liberty -corner $scene $liberty
+        }
+    }
+} else {
+    set ::flow_scenes {slow fast}
+    define_corners slow fast
 
-read_db $::env(FLOW_IN)
+    read_db $::env(FLOW_IN)
 
-read_liberty -corner slow $::env(KIT_LIBERTY)
-foreach liberty $::env(FLOW_MACRO_LIBERTY) {
-    read_liberty -corner slow $liberty
+    read_liberty -corner slow $::env(KIT_LIBERTY)
+    foreach liberty $::env(FLOW_MACRO_LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    read_liberty -corner fast $::env(KIT_FAST_LIBERTY)
+    foreach liberty $::env(FLOW_MACRO_FAST_LIBERTY) {
+        read_liberty -corner fast $liberty
+    }
 }
-read_liberty -corner fast $::env(KIT_FAST_LIBERTY)
-foreach liberty $::env(FLOW_MACRO_FAST_LIBERTY) {
-    read_liberty -corner fast $liberty
-}
+set ::scene_extraction {slow slow fast fast cold slow hot fast}
 
 # Stages after the tree read the SDC with propagated clocks, so that the port
 # budgets count from the mean arrival at the registers.
@@ -88,7 +104,7 @@ file mkdir $reports
 # Worst and total slack, setup and hold, at each corner
 proc report_corners {file} {
     set out [open $file w]
-    foreach corner {slow fast} {
+    foreach corner $::flow_scenes {
         foreach side {max min} {
             set scene [sta::find_scene $corner]
             set worst [sta::worst_slack_scene $scene $side]
@@ -104,7 +120,7 @@ proc report_corners {file} {
 # Insertion and skew of every clock, at each corner
 proc report_clock_tree {file} {
     set out [open $file w]
-    foreach corner {slow fast} {
+    foreach corner $::flow_scenes {
         puts $out "corner $corner"
         with_output_to_variable text {report_clock_latency -scenes $corner -digits 3}
         puts $out $text
@@ -155,7 +171,7 @@ proc report_insertion {file {internal_file ""}} {
     foreach clock_object [all_clocks] {
         set clock [get_name $clock_object]
         set port [lindex [get_ports -quiet $clock] 0]
-        foreach corner {slow fast} {
+        foreach corner $::flow_scenes {
             set flops {}
             set memories {}
             set blocks {}

@@ -28,7 +28,7 @@ include variants/lp91/bench.mk
 # that it cannot read.
 gate-hazards: scripts/gate_hazards.tcl scripts/flat_design.tcl $(SRAM_LIBERTY) $(CHECK_SPEF)
 	@mkdir -p $(CHECK_LOGS)
-	@failed=0; for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	@failed=0; for corner in $(SLOW_CORNERS) $(FAST_CORNERS); do \
 	    log=$(CHECK_LOGS)/gate_hazards_$${corner}.log; \
 	    $(call flat_env,$$corner,func) $(STA_EXE) -no_init -no_splash -exit scripts/gate_hazards.tcl > $$log 2>&1 \
 	        || failed=1; \

@@ -1,0 +1,112 @@
+{
+  "top": "vsu",
+  "files": [
+    "build/wide83/tree/rtl/vsu.v",
+    "build/wide83/tree/rtl/vsu_ahb_core.v",
+    "build/wide83/tree/rtl/vsu_ahb_slave.v",
+    "build/wide83/tree/rtl/vsu_bit_sync.v",
+    "build/wide83/tree/rtl/vsu_clock_gate.v",
+    "build/wide83/tree/rtl/vsu_dptree.v",
+    "build/wide83/tree/rtl/vsu_dptree_zeros.v",
+    "build/wide83/tree/rtl/vsu_imem_sram.v",
+    "build/wide83/tree/rtl/vsu_input_buffer.v",
+    "build/wide83/tree/rtl/vsu_lane.v",
+    "build/wide83/tree/rtl/vsu_lane_add_align.v",
+    "build/wide83/tree/rtl/vsu_lane_add_norm.v",
+    "build/wide83/tree/rtl/vsu_lane_compare.v",
+    "build/wide83/tree/rtl/vsu_lane_csa_level.v",
+    "build/wide83/tree/rtl/vsu_lane_mul_round.v",
+    "build/wide83/tree/rtl/vsu_lane_mul_tree.v",
+    "build/wide83/tree/rtl/vsu_lane_operand.v",
+    "build/wide83/tree/rtl/vsu_lane_saturate.v",
+    "build/wide83/tree/rtl/vsu_operand.v",
+    "build/wide83/tree/rtl/vsu_output_buffer.v",
+    "build/wide83/tree/rtl/vsu_reset_sync.v",
+    "build/wide83/tree/rtl/vsu_rf_sram.v",
+    "build/wide83/tree/rtl/vsu_scalar.v",
+    "build/wide83/tree/rtl/vsu_scalar_product.v",
+    "build/wide83/tree/rtl/vsu_scalar_table_ex2.v",
+    "build/wide83/tree/rtl/vsu_scalar_table_lg2.v",
+    "build/wide83/tree/rtl/vsu_scalar_table_rcp.v",
+    "build/wide83/tree/rtl/vsu_scalar_table_rsq.v",
+    "build/wide83/tree/rtl/vsu_scalar_zeros.v",
+    "build/wide83/tree/rtl/vsu_sequencer.v",
+    "build/wide83/tree/rtl/vsu_sequencer_thread.v",
+    "build/wide83/tree/rtl/vsu_writeback.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vsu_tb",
+    "files": [
+      "build/wide83/tree/tb/vsu_tb.sv"
+    ],
+    "inc": [
+      "build/wide83/tree/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=transform",
+      "+test=ops +seed=1",
+      "+test=random +seed=2",
+      "+test=threads +seed=3",
+      "+test=ahb +seed=4",
+      "+test=latency",
+      "+test=reset_core +seed=5",
+      "+test=reset_fabric +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=race +seed=8",
+      "+test=user_mode +seed=9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vsu_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "vsu_lane"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vsu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
