@@ -17,16 +17,18 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The speed bin, its power recovery and the 512-instruction derivative (both
-# of its layouts) map at
-# high effort, which the bin's trial B3 took from -0.44 ns to +0.31 ns of flat
-# setup at 11.0 ns. The other variants keep the default.
+# The speed bin, its power recovery, the 512-instruction derivative (both
+# of its layouts) and the -40 to 100 °C grade map at high effort, which the
+# bin's trial B3 took from -0.44 ns to +0.31 ns of flat setup at 11.0 ns. The
+# grade's lane took 41,972 um2 there against 43,943 um2 at the default effort.
+# The other variants keep the default.
 # The setting follows each make's own variant, so that a compact build made
 # from the bin's make does not inherit the bin's effort.
 SYNTH_EFFORT_bin91 := high
 SYNTH_EFFORT_lp91  := high
 SYNTH_EFFORT_im512 := high
 SYNTH_EFFORT_im512b := high
+SYNTH_EFFORT_wide83 := high
 SYNTH_EFFORT        = $(SYNTH_EFFORT_$(VARIANT))
 export SYNTH_EFFORT
 
