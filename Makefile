@@ -1384,6 +1384,7 @@ include variants/im512/release.mk
 
 # The -40 to 100 °C grade's measurement of release 3.1, checks and targets
 include variants/wide83/grade.mk
+include variants/wide83/release.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -4,20 +4,23 @@
 # ==============================================================================
 """Print each figure of a build beside its release target.
 
-Six tables are kept. Release 1.1's holds the aims of its clock tree job and
-is the default, as make release-targets uses it. Release 2.0's bounds are
+Seven tables are kept. Release 1.1's holds the aims of its clock tree job
+and is the default, as make release-targets uses it. Release 2.0's bounds are
 release 1.0's own figures, with a smaller die. Release 3.0's are the speed
 bin's, at its period, and release 3.1's are the same with the power and clock
 network power of the power recovery. Release 4.0's are release 3.1's with the
 512-instruction derivative's power cap, the lane's record and the store that
 the bench reached, and release 4.1's are the same judged by sign-off's power
-and drop figures, with both levels' release runs. The figures come from the project's own clock tree, flat
-timing, utilization and pin checks (every mode, at ss, tt and ff), the ECO
-stage's report (table 1.1 only), the hand-off drop reports (tables 3.0 to
-4.0), the lane comparison and store count (table 4.0) and both levels'
-sign-off reports. These targets are not the specification's,
-whose limits stay the bars of make signoff. A figure that cannot be read
-counts as missed, never as met.
+and drop figures, with both levels' release runs. Release 5.0's are the grade
+of release 3.1 at 12.0 ns, judged at five corners.
+
+The figures come from the project's own clock tree, flat timing, utilization
+and pin checks (every mode, at ss, tt and ff, and for table 5.0 at its own
+corners), the ECO stage's report (table 1.1 only), the hand-off drop reports
+(tables 3.0 to 4.0), the lane comparison and store count (table 4.0) and both
+levels' sign-off reports. These targets are not the specification's, whose
+limits stay the bars of make signoff. A figure that cannot be read counts as
+missed, never as met.
 """
 
 import argparse
@@ -133,6 +136,47 @@ TARGETS_4_1 = [
     for name, what, comparison, bound in TARGETS_4_0
 ] + [
     ("release_pass", "release runs of both levels not PASS or not made with --release", "<=", 0),
+]
+
+# The -40 to 100 °C grade of release 3.1 at 12.0 ns. Each figure that the
+# earlier tables read at ss or ff is the worst over both slow or both fast
+# corners here, and a corner without its log or item misses the row.
+PERIOD_5_0 = 12.0
+SLOW_5_0 = ("ss_100C_1v60", "ss_n40C_1v60")
+TYPICAL_5_0 = "tt_025C_1v80"
+FAST_5_0 = ("ff_n40C_1v95", "ff_100C_1v95")
+CORNERS_5_0 = SLOW_5_0 + (TYPICAL_5_0,) + FAST_5_0
+
+TARGETS_5_0 = [
+    ("signoff_pass", "sign-off verdicts not PASS, both levels", "<=", 0),
+    ("signoff_corners", "corners of the five not timed in both modes, both levels' sign-off and release runs",
+     "<=", 0),
+    ("release_pass", "release runs of both levels not PASS or not made with --release", "<=", 0),
+    ("period_signoff", "sign-off period_ns, both levels (ns)", "==", PERIOD_5_0),
+    ("period_flat", "clk period of the flat timing in func, both ss and both ff (ns)", "==", PERIOD_5_0),
+    ("clk_setup_flat_ss", "clk setup, flat, ss_100C_1v60 and ss_n40C_1v60, worst of func and shift (ns)",
+     ">=", 0.0),
+    ("clk_hold_flat", "clk hold, flat, both ss and both ff, worst mode (ns)", ">=", 0.0),
+    ("hclk_hold_flat", "hclk hold, flat, both ss and both ff, worst mode (ns)", ">=", 0.0),
+    ("hclk_port_hold_flat", "hclk port hold from ahb_*, flat, both ss and both ff, worst mode (ns)", ">=", 0.0),
+    ("electrical_failed", "sign-off slew and capacitance items not passed, both levels, five corners",
+     "<=", 0),
+    ("insertion_ss", "clk insertion, flat, both ss, worst mode (ns)", "<=", 6.0),
+    ("skew_ss", "clk skew, flat, both ss, worst mode (ns)", "<=", 0.7),
+    ("skew_ff", "clk skew, flat, both ff, worst mode (ns)", "<=", 0.7),
+    ("lane_skew", "lane sign-off clock_skew_ns (ns)", "<=", 0.7),
+    ("clock_slew_ps", "register clock-pin slew at tt, flat check and sign-off clock_slew_ps, both levels (ps)",
+     "<=", 150.0),
+    ("lane_utilization_pct", "routed lane utilization (%)", "within", 48.0),
+    ("lane_channel_um", "widest channel between lanes, placed top (um)", "<=", 40.0),
+    ("drop_top_pct", "top sign-off ir_drop_pct (%)", "<=", 2.0),
+    ("drop_lane_pct", "lane sign-off ir_drop_pct (%)", "<=", 1.0),
+    ("power_mw", "top sign-off power_mw, tt workload (mW)", "<=", 63.0),
+    ("clock_power_mw", "top sign-off clock_power_mw (mW)", "<=", 4.31),
+    ("die_area_um2", "top sign-off die_area_um2 (um2)", "<=", 3677782.36),
+    ("top_pins", "top pin shapes or outline off release 2.0's, routed top", "<=", 0),
+    ("slot_cycles", "top sign-off bench_slot_cycles (cycles)", "<=", 2.0),
+    ("vertex_cycles", "top sign-off bench_vertex_cycles (cycles)", "<=", 10.0),
 ]
 
 MODES = ("func", "shift")
@@ -454,7 +498,6 @@ def readers_4_0(args):
     return readers
 
 
-# targets, readers, decimals shown (None prints the figure as read)
 def release_runs_failed(signoff, runs):
     failed = 0
     for run in runs:
@@ -478,6 +521,100 @@ def readers_4_1(args):
     return readers
 
 
+# Release 5.0
+
+def flat_worst_over(logs, corners, key):
+    """Worst flat figure over the corners and both modes."""
+    worst = None
+    for corner in corners:
+        for mode in MODES:
+            figures = flat_timing(logs, corner, mode)
+            if key not in figures:
+                raise Missing(f"no {key} in {os.path.join(logs, f'flat_timing_{corner}_{mode}.log')}")
+            worst = figures[key] if worst is None else min(worst, figures[key])
+    return worst
+
+
+def tree_worst_over(logs, corners, key):
+    return max(tree_worst(logs, corner, key) for corner in corners)
+
+
+def check_items(signoff, run, check):
+    """Name and status of each item of one sign-off check."""
+    data, path = report(signoff, run)
+    checks = data.get("checks")
+    entry = checks.get(check) if isinstance(checks, dict) else None
+    items = entry.get("items") if isinstance(entry, dict) else None
+    if not isinstance(items, list) or not items:
+        raise Missing(f"no {check} items in {path}")
+    return [(str(item.get("name")), item.get("status")) for item in items if isinstance(item, dict)], path
+
+
+def corners_missing(signoff, runs, corners):
+    """Corners at which a run has no setup or hold item in either mode."""
+    missing = 0
+    for run in runs:
+        items, _ = check_items(signoff, run, "slack")
+        names = {name for name, _ in items}
+        for corner in corners:
+            missing += any(f"{side}/{mode}/{corner}" not in names
+                           for side in ("setup", "hold") for mode in MODES)
+    return missing
+
+
+def electrical_failed(signoff, runs, corners):
+    """Slew and capacitance items not passed, with every corner and mode present."""
+    failed = 0
+    for run in runs:
+        items, path = check_items(signoff, run, "electrical")
+        names = {name for name, _ in items}
+        for kind in ("slew", "capacitance"):
+            for mode in MODES:
+                for corner in corners:
+                    if f"{kind}/{mode}/{corner}" not in names:
+                        raise Missing(f"no item {kind}/{mode}/{corner} in {path}")
+        failed += sum(status != "pass" for name, status in items
+                      if name.split("/")[0] in ("slew", "capacitance"))
+    return failed
+
+
+def readers_5_0(args):
+    runs = (args.lane_run, args.top_run)
+    flat_corners = SLOW_5_0 + FAST_5_0
+    return {
+        "signoff_pass": lambda: verdicts_failed(args.signoff, runs),
+        "signoff_corners": lambda: (corners_missing(args.signoff, runs, CORNERS_5_0)
+                                    + corners_missing(args.release_signoff, runs, CORNERS_5_0)),
+        "release_pass": lambda: release_runs_failed(args.release_signoff, runs),
+        "period_signoff": lambda: period_equal([report_figure(args.signoff, run, "period_ns") for run in runs],
+                                               PERIOD_5_0),
+        "period_flat": lambda: period_equal(flat_periods(args.logs, flat_corners), PERIOD_5_0),
+        "clk_setup_flat_ss": lambda: flat_worst_over(args.logs, SLOW_5_0, "clk_setup"),
+        "clk_hold_flat": lambda: flat_worst_over(args.logs, flat_corners, "clk_hold"),
+        "hclk_hold_flat": lambda: flat_worst_over(args.logs, flat_corners, "hclk_hold"),
+        "hclk_port_hold_flat": lambda: flat_worst_over(args.logs, flat_corners, "hclk_port_hold"),
+        "electrical_failed": lambda: electrical_failed(args.signoff, runs, CORNERS_5_0),
+        "insertion_ss": lambda: tree_worst_over(args.logs, SLOW_5_0, "insertion"),
+        "skew_ss": lambda: tree_worst_over(args.logs, SLOW_5_0, "skew"),
+        "skew_ff": lambda: tree_worst_over(args.logs, FAST_5_0, "skew"),
+        "lane_skew": lambda: report_figure(args.signoff, args.lane_run, "clock_skew_ns"),
+        "clock_slew_ps": lambda: max([register_slew_ps(args.logs, TYPICAL_5_0)]
+                                     + [report_figure(args.signoff, run, "clock_slew_ps") for run in runs]),
+        # The band is the table's 0.30 points, whatever tolerance the check prints.
+        "lane_utilization_pct": lambda: (utilization(args.logs)[0], 0.30),
+        "lane_channel_um": lambda: lane_channel(args.floorplan),
+        "drop_top_pct": lambda: report_figure(args.signoff, args.top_run, "ir_drop_pct"),
+        "drop_lane_pct": lambda: report_figure(args.signoff, args.lane_run, "ir_drop_pct"),
+        "power_mw": lambda: report_figure(args.signoff, args.top_run, "power_mw"),
+        "clock_power_mw": lambda: report_figure(args.signoff, args.top_run, "clock_power_mw"),
+        "die_area_um2": lambda: report_figure(args.signoff, args.top_run, "die_area_um2"),
+        "top_pins": lambda: pin_differences(args.logs),
+        "slot_cycles": lambda: report_figure(args.signoff, args.top_run, "bench_slot_cycles"),
+        "vertex_cycles": lambda: report_figure(args.signoff, args.top_run, "bench_vertex_cycles"),
+    }
+
+
+# targets, readers, decimals shown (None prints the figure as read)
 TABLES = {
     "1.1": (TARGETS_1_1, readers_1_1, 3),
     "2.0": (TARGETS_2_0, readers_2_0, None),
@@ -485,6 +622,7 @@ TABLES = {
     "3.1": (TARGETS_3_1, readers_3_0, 3),
     "4.0": (TARGETS_4_0, readers_4_0, 3),
     "4.1": (TARGETS_4_1, readers_4_1, 3),
+    "5.0": (TARGETS_5_0, readers_5_0, 3),
 }
 
 
@@ -542,11 +680,11 @@ def main():
     parser.add_argument("--top-run", help="top's run folder under --signoff (default: --top)")
     parser.add_argument("--lane-run", help="lane's run folder under --signoff (default: --lane)")
     parser.add_argument("--views", help="folder of the hand-off reports with the drop reports (tables 3.0 to 4.0)")
-    parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 to 4.0)")
-    parser.add_argument("--release-signoff", help="folder of both levels' release runs (table 4.1)")
-    parser.add_argument("--slow", default="ss_100C_1v60")
-    parser.add_argument("--fast", default="ff_n40C_1v95")
-    parser.add_argument("--typical", default="tt_025C_1v80")
+    parser.add_argument("--floorplan", help="the placed top's floorplan check report (tables 3.0 to 5.0)")
+    parser.add_argument("--release-signoff", help="folder of both levels' release runs (tables 4.1 and 5.0)")
+    parser.add_argument("--slow", default="ss_100C_1v60", help="slow corner (table 5.0 reads its own)")
+    parser.add_argument("--fast", default="ff_n40C_1v95", help="fast corner (table 5.0 reads its own)")
+    parser.add_argument("--typical", default="tt_025C_1v80", help="typical corner (table 5.0 reads its own)")
     args = parser.parse_args()
     if args.table == "1.1" and (args.eco is None or args.record is None):
         parser.error("table 1.1 needs --eco and --record")
@@ -554,6 +692,8 @@ def main():
         parser.error(f"table {args.table} needs --views and --floorplan")
     if args.table == "4.1" and args.release_signoff is None:
         parser.error("table 4.1 needs --release-signoff")
+    if args.table == "5.0" and (args.floorplan is None or args.release_signoff is None):
+        parser.error("table 5.0 needs --floorplan and --release-signoff")
     args.top_run = args.top_run or args.top
     args.lane_run = args.lane_run or args.lane
 
