@@ -596,13 +596,15 @@ all: lane-place lane-abstract top-place picture
 # ------------------------------------------------------------------------------
 
 # The README's test command. Each step is a make target; the summary line
-# counts them. Release 1.0's floorplan, release 3.0's speed bin, whose layout
-# release 3.1 keeps, release 4.0's layout, which release 4.1 replaces, and
-# change request 1 of release 2.1 are checked by make test-base, make
-# test-bin91, make test-im512 and make test-cr1 instead, to keep the run near
-# 20 minutes. Change request 1's steps are made on the compact variant. The
-# function checks of the 512-instruction store run once, on im512's tree.
-CI_VARIANTS  := $(filter-out base bin91 im512 wide83,$(VARIANTS))
+# counts them. Release 1.0's floorplan, release 2.0's compact outline, which
+# the later releases keep, release 3.0's speed bin, whose layout release 3.1
+# keeps, release 4.0's layout, which release 4.1 replaces, and change request
+# 1 of release 2.1 are checked by make test-base, make test-compact, make
+# test-bin91, make test-im512 and make test-cr1 instead, so that CI places
+# three layout variants and keeps near 20 minutes. Change request 1's steps
+# are made on the compact variant. The function checks of the 512-instruction
+# store run once, on im512's tree.
+CI_VARIANTS  := $(filter-out base compact bin91 im512,$(VARIANTS))
 TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
               lp91-function lp91-mutants im512-function im512-mutants
 
@@ -635,6 +637,9 @@ place-checks:
 test-base:
 	$(MAKE) --no-print-directory TEST_STEPS="ci-base place-checks-base" test
 
+test-compact:
+	$(MAKE) --no-print-directory TEST_STEPS="ci-compact place-checks-compact" test
+
 test-bin91:
 	$(MAKE) --no-print-directory TEST_STEPS="ci-bin91 place-checks-bin91 bin91-function" test
 
@@ -651,7 +656,7 @@ $(foreach variant,$(VARIANTS),ci-$(variant)):
 $(foreach variant,$(VARIANTS),place-checks-$(variant)):
 	$(MAKE) --no-print-directory VARIANT=$(patsubst place-checks-%,%,$@) place-checks
 
-.PHONY: test test-base test-bin91 test-cr1 test-im512 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
+.PHONY: test test-base test-compact test-bin91 test-cr1 test-im512 function-check place-checks $(foreach variant,$(VARIANTS),ci-$(variant) place-checks-$(variant))
 
 # ------------------------------------------------------------------------------
 # Project checks
