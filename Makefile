@@ -1391,6 +1391,9 @@ include variants/im512/release.mk
 include variants/wide83/grade.mk
 include variants/wide83/release.mk
 
+# Flat timing of the releases of record across temperature
+include variants/range.mk
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
