@@ -909,6 +909,7 @@ clock-parts: scripts/clock_parts.py scripts/clock_parts.tcl scripts/power_parts.
 	FLOW_IN=$(CLOCK_PARTS_BUILD)/$(TOP)/6_route.odb FLOW_ECO_SPEF=$(CLOCK_PARTS_BUILD)/$(TOP)/eco \
 	FLOW_MACRO_LIBERTY="$(call clock_parts_liberty,$(SLOW_CORNER))" \
 	FLOW_MACRO_FAST_LIBERTY="$(call clock_parts_liberty,$(FAST_CORNER))" \
+	FLOW_SCENES="$(call flow_scenes,clock_parts_liberty)" \
 	FLOW_PARTITION_INSERTION=$(CLOCK_PARTS_BUILD)/$(LANE)/reports/final_insertion.rpt \
 	$(call layout,scripts/clock_parts.tcl,$(CLOCK_PARTS_DIR)/timing.log)
 	$(PYTHON_EXE) scripts/clock_parts.py --build $(CLOCK_PARTS_BUILD)/$(TOP) --power $(CLOCK_PARTS_POWER) \

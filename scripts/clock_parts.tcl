@@ -71,8 +71,8 @@ if {$stage eq "layout"} {
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup_corners.tcl]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_ECO_SPEF)/$::env(FLOW_LEVEL)_$corner.spef
+foreach scene $::flow_scenes {
+    read_spef -corner $scene $::env(FLOW_ECO_SPEF)/$::env(FLOW_LEVEL)_[dict get $::scene_extraction $scene].spef
 }
 set block [ord::get_db_block]
 
