@@ -67,4 +67,11 @@ wide83-measure: wide83-measure-views
 	-$(MAKE) --no-print-directory -k CHECK_BUILD=$(MEASURE_LAYOUT) CHECK_DIR=$(MEASURE_DIR)/checks \
 	    check-flat-timing check-clock-tree gate-hazards
 
-.PHONY: wide83-measure wide83-measure-layout wide83-measure-views
+# ------------------------------------------------------------------------------
+# Liberty at the grade's corners
+# ------------------------------------------------------------------------------
+
+liberty-corners: scripts/liberty_compare.py
+	$(PYTHON_EXE) scripts/liberty_compare.py --lib-dir $(CELLS)/lib --output runs/liberty_corners.txt
+
+.PHONY: wide83-measure wide83-measure-layout wide83-measure-views liberty-corners
