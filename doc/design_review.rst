@@ -780,3 +780,95 @@ derivative signed off".
        4.661 mW). The aims were not met, and the second layout missed the
        caps by 0.095 mW and 0.241 mW. The release rests on one layout that
        meets the caps by 0.074 mW and 0.039 mW, and this stays open.
+
+9 Findings on the -40 to 100 °C grade
+=====================================
+
+A review of the plan's section 17, the grade of release 5.0 (specification,
+section 18), against the requirements added eight findings, numbered as in
+the design review of the architecture, section 11 (findings 48 to 55). The
+runs named are those of the record "The -40 to 100 °C grade at 83.3 MHz".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11.48
+     - One make variable set both the 11.0 ns build and the 12.0 ns checks,
+       so the grade would either lay out release 3.1 again at another
+       effort or run its checks at 11.0 ns.
+     - serious
+     - ``wide83`` has its own design files at 12.0 ns, its own period and
+       lane budget files and its own synthesis effort, which its
+       constraints, checks, bench period and views all read.
+     - Run W0 timed release 3.1's routed layout at 12.0 ns through links,
+       writing nothing of it. The grade's sign-off at 12.0 ns (runs W4 and
+       W6). Release 3.1's layout was not kept, so no layout of ``lp91``
+       is taken and no checksum comparison applies.
+   * - 11.49
+     - The cold capacitance limits were not budgeted, and the ECO stage
+       could not see them.
+     - serious
+     - Every repair stage of the grade loads the slow, cold, fast and hot
+       scenes and repairs slew and load against the worst of them. The pins
+       over the cold limits are counted by ``scripts/limit_pins.py``.
+     - Run W0 counted 39 capacitance and 87 slew misses at ss_n40C_1v60 on
+       release 3.1's top, 52 of them on setup repair cells, and none in the
+       lane. Sign-off's electrical check at five corners passed on runs W4
+       and W6 (31 items at the top).
+   * - 11.50
+     - The cold slowdown was understated, and the half-cycle read missing.
+     - serious
+     - The Liberty is compared at equal load by the worst arc (``make
+       liberty-corners``), the half-cycle reads are listed, and a new
+       implementation of both levels is the branch taken.
+     - Run W0's worst paths at ss_n40C_1v60 (lane -0.302 ns in the
+       multiplier's carry-save stage, top -0.388 ns on the operand
+       broadcast) and half-cycle read (+1.445 ns). The comparison gives a
+       median of 1.094 and 1.055 to 1.190 for the clock buffers.
+   * - 11.51
+     - A changed lane would either rebuild the top or leave the old lane in
+       it.
+     - serious
+     - The grade's top is placed, clocked, routed and repaired against the
+       new lane's views in the same build folder, and its GDS merge, views,
+       macro entries and flat checks read that lane.
+     - Sign-off's levels check of ``vsu-wide83`` and the flat timing on the
+       grade's build (runs W4 and W6).
+   * - 11.52
+     - The power caps were for the wrong period.
+     - minor
+     - The caps are release 3.1's scaled to 12.0 ns, 63.0 mW and 4.31 mW.
+     - Sign-off's power step: run W4 drew 60.907 mW with a clock group of
+       4.638 mW over its cap, and the ECO stage's delay cells brought the
+       group to 4.195 mW (trial W5, run W6).
+   * - 11.53
+     - The lane utilization and channel targets were left out.
+     - minor
+     - Both stand in the targets, 48% within 0.30 points and channels of at
+       most 40 um.
+     - The floorplan and utilization checks on the grade's build: 48.07%
+       after the lane was widened by two sites (trial W3, where W2 read
+       48.31%).
+   * - 11.54
+     - CI could not run the grade's early sign-off.
+     - minor
+     - The placed lane's views are written at five corners, the grade's
+       placement and early sign-off run in CI, and ``compact``'s placement
+       moved to ``make test-compact``, so CI keeps three layout variants.
+     - CI22 ran the grade's placement, early sign-off and checks
+       within 18 min 12 s, and failed its floorplan checks on the
+       lane's target outline, which was then set.
+   * - 11.55
+     - Five corners in the shared corner lists would fail earlier releases.
+     - minor
+     - The cold and hot corners are settings of ``wide83`` and of the range
+       report alone, and the other variants keep three.
+     - The rebuild targets of releases 1.0 to 4.1 passed on commit
+       6debee5, with the flow's changed corner handling, so releases 3.1
+       and 4.1 build to their records.

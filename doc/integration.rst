@@ -1399,7 +1399,119 @@ Release 4.0 stays buildable as the variant ``im512`` (section 15.4), and
 signed off. Its top stays SIGNOFF OPEN, because it draws 71.032 mW and its clock network 5.354 mW by
 sign-off's own figures, over both caps (section 15.3).
 
-17 Known limits
+17 Release 5.0
+==============
+
+Release 5.0 is the variant ``wide83``, the 83.3 MHz grade of release 3.1
+for -40 to 100 °C. Its function, interface, memory map, outline and 571 top
+pin shapes are release 3.1's, and both levels are laid out again at
+12.0 ns. The top's port budgets are those of the shared constraints at the
+core period of 12.0 ns, and the lane's are release 2.0's at 12.0 ns. The
+lane is two sites wider, 513.36 x 223.04 um, which the SoC does not see.
+Run W7 signs off the release commit from a clean checkout. ``make VARIANT=wide83 views`` writes the views into
+``build/wide83/views/``.
+
+17.1 Temperature range of each release
+--------------------------------------
+
+Every release is signed off in the corners listed below, and only there.
+Setup at -40 °C and hold at 100 °C are timed for the earlier releases by the
+range report (specification, section 18.3), which signs nothing off.
+
+=======  ===========  ==========================================  ==========================================
+Release  Period       Signed off at                               At -40 °C (ss_n40C_1v60), flat
+=======  ===========  ==========================================  ==========================================
+1.0      12.0 ns      ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95    not timed
+2.0      12.0 ns      the same                                    not timed (2.1's layout, below)
+2.1      12.0 ns      the same                                    setup -2.395 ns, closes at 14.4 ns
+3.0      11.0 ns      the same                                    not timed (3.1's floorplan, below)
+3.1      11.0 ns      the same                                    setup -1.392 ns, closes at 12.4 ns
+4.0      11.0 ns      the same                                    not timed (4.1's lane and floorplan)
+4.1      11.0 ns      the same                                    setup -1.429 ns, closes at 12.5 ns
+5.0      12.0 ns      the five corners of section 17.2            setup +0.241 ns, signed off
+=======  ===========  ==========================================  ==========================================
+
+An SoC that must run at -40 °C takes release 5.0, or clocks an earlier
+release no faster than the period of the last column. Hold is met
+at ff_100C_1v95 by every release timed there (+0.066 ns in release 2.1,
++0.115 ns and +0.117 ns in releases 3.1 and 4.1).
+
+17.2 Corners and views
+----------------------
+
+The grade's views are written at five corners, each in a session with that
+corner's cells and extraction alone. The cold and hot corners take the
+slow and fast corners' maximum and minimum RC, as the kit's extraction rules
+carry no temperature.
+
+==============  ========  ====  ==========================================
+CORNER          Role      RC    Views and reports
+==============  ========  ====  ==========================================
+ss_100C_1v60    slow      max   Liberty, SPEF, timing and clock reports
+ss_n40C_1v60    slow      max   Liberty, SPEF, timing and clock reports
+tt_025C_1v80    typical   nom   Liberty, SPEF, timing and clock reports,
+                                drop
+ff_n40C_1v95    fast      min   Liberty, SPEF, timing and clock reports
+ff_100C_1v95    fast      min   Liberty, SPEF, timing and clock reports
+==============  ========  ====  ==========================================
+
+The files are those of section 2 with CORNER taking the five names, so each
+level has five Liberty views and five SPEF files, and the reports cover the
+five corners in both modes. A flow that times the block at -40 °C must load
+the ``ss_n40C_1v60`` view of each level, never the ``ss_100C_1v60`` view by
+its role. The memories' view is typical alone at every corner, with the 10%
+derate of section 10, so every figure at a memory pin is an estimate at both
+temperatures.
+
+17.3 Figures
+------------
+
+The figures of release 5.0 that the SoC sees are listed below, flat across
+the top and the lanes, from run W6, the sign-off with ``--record`` of the layout that the
+release run rebuilt.
+
+===========================================  ================  ================  ================
+Figure                                       Target            ss_100C_1v60      ss_n40C_1v60
+===========================================  ================  ================  ================
+``clk`` setup with OCV, both modes           at least 0        +1.147 ns         +0.241 ns
+core clock insertion, every sink             at most 6.0 ns    4.515 ns          5.289 ns
+core clock skew, every sink                  at most 0.7 ns    0.502 ns          0.541 ns
+===========================================  ================  ================  ================
+
+===========================================  ================  ================  ================
+Figure                                       Target            ff_n40C_1v95      ff_100C_1v95
+===========================================  ================  ================  ================
+``clk`` hold                                 at least 0        +0.133 ns         +0.152 ns
+``hclk`` port hold                           at least 0        +0.133 ns         +0.142 ns
+core clock skew, every sink                  at most 0.7 ns    0.173 ns          0.187 ns
+===========================================  ================  ================  ================
+
+At tt the register clock pins see 116 ps, and the top draws 60.465 mW on
+the sign-off workload at 12.0 ns, with 4.195 mW in its clock group, under
+caps of 63.0 mW and 4.31 mW. The caps are release 3.1's scaled to 12.0 ns,
+and the power counts the memories twice as in section 15.3. The figures at
+a memory pin rest on the memories' typical view.
+
+17.4 Builds and sign-off
+------------------------
+
+Release 5.0 builds in ``build/wide83/``, and its sign-off names are
+``vsu_lane-wide83`` and ``vsu-wide83``. The commands are listed below.
+
+==========================================  ==============================================
+Command                                     Result
+==========================================  ==============================================
+``make VARIANT=wide83``                     both levels in ``build/wide83/``
+``make VARIANT=wide83 signoff``             the build, ``vsu_lane-wide83``, ``vsu-wide83``
+                                            and the project's checks at five corners
+``make VARIANT=wide83 views``               the views in ``build/wide83/views/``
+``make VARIANT=wide83 release-runs``        both levels' sign-off with ``--release``
+``make VARIANT=wide83 release-50-targets``  the figures of a build beside release 5.0's
+                                            targets
+``make range-report``                       the range of releases 2.1, 3.1 and 4.1
+==========================================  ==============================================
+
+18 Known limits
 ===============
 
 The known limits of the hand-off are listed below.

@@ -2524,3 +2524,222 @@ instruction store                                            512 by fetch, 1,024
 ``make release-41-targets`` on run Q3's build gave all 25 met (``runs/release_targets_4_1_q3.txt``). The
 period of 11.0 ns, the lane's utilization and the channel between lanes are
 judged as in release 4.0. The outline and the power caps do not move to meet a miss.
+
+18 The -40 to 100 °C grade at 83.3 MHz (release 5.0)
+=====================================================
+
+Release 5.0 is release 3.1's function at 12.0 ns, signed off from -40 to
+100 °C, for an SoC that must start at -40 °C. It is the variant ``wide83``,
+with the sign-off names ``vsu_lane-wide83`` and ``vsu-wide83``. Release
+2.0's outline and its 571 top pin shapes stay, and both levels are laid out
+again. Every earlier release was signed off at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold alone, and at 1.60 V the kit's cells are slower cold
+than hot, so none of them was timed at its slowest temperature. The runs are
+named W0 and later in the record "The -40 to 100 °C grade at 83.3 MHz".
+
+18.1 Corners
+------------
+
+The grade is timed in both modes at the five kit corners listed below.
+
+==============  ========  ====  =============================================
+Corner          Role      RC    Checks
+==============  ========  ====  =============================================
+ss_100C_1v60    slow      max   setup, slew and load, insertion, skew
+ss_n40C_1v60    slow      max   setup, slew and load, insertion, skew
+tt_025C_1v80    typical   nom   power, drop, clock-pin slew
+ff_n40C_1v95    fast      min   hold, skew
+ff_100C_1v95    fast      min   hold, skew
+==============  ========  ====  =============================================
+
+The extraction rules carry no temperature, so both slow corners take the
+maximum RC and both fast ones the minimum. That is pessimistic at -40 °C,
+where metal resistance is lower. The corners are settings of ``wide83`` and
+of the range report (section 18.3) alone. Releases 3.1 and 4.1 keep their
+three corners, and their sign-off from main is unchanged. The grade's
+sign-off configurations include the locked limits of the lane and the top
+(12.0 ns) and list the five corners, and no locked file is added.
+
+The lane is timed at the top by a view of each corner, written in a session
+with that corner's cells and extraction alone, and the top's macro entry
+keys the five views by corner name. A view keyed by role would time the
+lane at -40 °C with its 100 °C view. The memories have a typical view alone,
+which sign-off derates by 10% at every corner, so every figure at a memory
+pin stays an estimate at both temperatures.
+
+18.2 Liberty at the cold and hot corners
+----------------------------------------
+
+The kit's Liberty is compared at equal input slew and load, at the middle
+point of the reference corner's table, by the worst arc of each output edge
+(``make liberty-corners``). The figures are listed below.
+
+========================================  =====================  =====================
+Figure                                    ss_n40C / ss_100C      ff_100C / ff_n40C
+========================================  =====================  =====================
+cell delay, median (842 edges)            1.094                  0.991
+cell delay, 10th to 90th percentile       0.922 to 1.325         0.849 to 1.115
+edges faster at the second corner         175                    451
+``xor2_1`` rise, fall                     1.321, 1.177           0.849, 0.907
+``fa_2`` carry fall, sum rise             1.208, 1.194           0.997, 0.997
+``dfxtp_1`` clock to output rise, fall    1.118, 1.011           1.008, 1.058
+``clkbuf_4`` to ``clkbuf_16`` rise        1.055 to 1.058         1.025 to 1.034
+``clkbuf_4`` to ``clkbuf_16`` fall        1.146 to 1.190         0.929 to 0.941
+``max_capacitance``, median (421 pins)    0.744                  n/a
+``max_capacitance``, 10th to 90th         0.702 to 0.786         n/a
+========================================  =====================  =====================
+
+The adders and the clock buffers' falling edges slow most at -40 °C, while
+the falling edges of inverting cells speed up. The load limits fall by a
+quarter (``dfxtp_1`` Q 102.5 to 77.8 fF, ``buf_4`` 353.4 to 259.1 fF,
+``clkbuf_16`` 1,017.2 to 746.2 fF), so a net repaired to 80% or 90% of the
+hot limit can be over the cold one. At the fast end the hot corner is about
+as fast as the cold one, and hold is timed at both.
+
+18.3 Release 3.1 at 12.0 ns
+---------------------------
+
+Release 3.1's routed layout was timed at 12.0 ns and the five corners before
+any change (run W0, ``make VARIANT=wide83 wide83-measure``). Its figures are
+listed below, in ns.
+
+==========================  ============  ============  ============  ============
+Figure                      ss_100C_1v60  ss_n40C_1v60  ff_n40C_1v95  ff_100C_1v95
+==========================  ============  ============  ============  ============
+lane setup (sign-off)       +1.114        -0.302        +4.659        +4.655
+top setup (sign-off)        +1.582        -0.388        +4.134        +4.152
+flat ``clk`` setup          +1.296        -0.392        +4.134        +4.152
+flat hold                   +0.296        +0.208        +0.104        +0.115
+insertion                   4.774         5.784         1.734         1.740
+skew                        0.502         0.860         0.189         0.201
+half-cycle read             +1.809        +1.445        +4.134        +4.152
+==========================  ============  ============  ============  ============
+
+The lane misses in its multiplier's last carry-save stage, seven ``fa_1``
+cells deep on falling edges, and the top on the operand broadcast into lane
+3. The tree's insertion grows 21% cold, as the clock gates and the skew
+step's delay cells slow like logic, and its skew exceeds 0.7 ns. The top
+holds 39 pins over the cold capacitance limit and 87 over the slew limit,
+all but five on repair cells sized to the hot limits, and the lane none.
+The lane could not be mended by an ECO on the top, so the grade is a new
+implementation of both levels.
+
+Every release of record was timed at its own period in the same way by
+``make range-report``, which finds the period at which each closes at
+-40 °C. Its figures are listed below, in ns.
+
+=======  =======  ======  =============  =============  =============  =============  ==========
+Release  Variant  Period  Setup ss_100C  Hold ff_n40C   Setup ss_n40C  Hold ff_100C   Closes at
+=======  =======  ======  =============  =============  =============  =============  ==========
+2.1      cr1      12.0    +0.406         +0.082         -2.395         +0.066         14.4
+3.1      lp91     11.0    +0.296         +0.104         -1.392         +0.115         12.4
+4.1      im512b   11.0    +0.231         +0.094         -1.429         +0.117         12.5
+=======  =======  ======  =============  =============  =============  =============  ==========
+
+No release before 5.0 holds its clock at -40 °C. Their hold is met at the
+hot fast corner.
+
+18.4 What is built
+------------------
+
+The grade keeps release 3.1's RTL, testbench, floorplan and stage settings,
+and changes what the table below lists.
+
+==============================  ===================================  ===================================
+Item                            Release 3.1                          Release 5.0
+==============================  ===================================  ===================================
+period, design file             11.0 ns                              12.0 ns, own design files
+lane budgets                    products 9.2 ns                      release 2.0's at 12.0 ns, products
+                                                                     9.5 ns
+synthesis                       ss_100C_1v60, high effort            ss_n40C_1v60, high effort
+repair stages                   slow and fast scenes                 slow, cold, fast and hot scenes
+lane outline                    1,114 sites by 80 rows               1,116 sites by 80 rows
+views and checks                three corners                        five corners
+==============================  ===================================  ===================================
+
+Placement, the clock tree, routing and the ECO stage load four scenes (the
+slow, cold, fast and hot corners) with the cells and macro views of each,
+and repair setup, hold, slew and load against the worst of them, the cold
+limits included. The cold and hot scenes take the slow and fast extraction.
+At the default effort the lane mapped to 43,943 um2 and its placement
+reached 49.6% and overflowed (trial W1). At high effort it mapped to
+41,972 um2 and routed at 48.31% of release 3.1's outline (trial W2), so the
+lane is two sites wider, 513.36 um, and routed at 48.07% (trial W3). The
+channels between lanes narrow by 1.2 um. No RTL change was needed, so none
+was made.
+
+18.5 Closure
+------------
+
+The grade's first sign-off (run W4, on trial W3) passed every check but the
+clock network's cap, 4.638 mW against 4.31 mW. Timed at the cold corner,
+the ECO stage's skew step had put 278 cells on 68 early leaf nets (1.184 mW).
+With release 4.1's delay cells at the roots of early branches in its place,
+and a clock buffer of its own for a clock gate's slow net, the group drew
+4.195 mW (trial W5), and that layout was signed off. The figures of the
+release layout at every corner are listed below, in ns, from run W6 (its
+sign-off with ``--record``) and the project's checks on its build. Setup
+and hold are the worst of the modes func and shift.
+
+==========================  ============  ============  ============  ============  ============
+Figure                      ss_100C_1v60  ss_n40C_1v60  tt_025C_1v80  ff_n40C_1v95  ff_100C_1v95
+==========================  ============  ============  ============  ============  ============
+lane setup (sign-off)       +0.827        +0.273        +1.482        +1.729        +1.724
+lane hold (sign-off)        +0.444        +0.238        +0.245        +0.137        +0.147
+top setup (sign-off)        +1.146        +0.237        +3.269        +4.039        +4.010
+top hold (sign-off)         +0.404        +0.439        +0.237        +0.133        +0.142
+flat ``clk`` setup          +1.147        +0.241        n/a           +4.039        +4.010
+flat ``clk`` hold           +0.549        +0.514        n/a           +0.133        +0.152
+flat ``hclk`` port hold     +0.613        +0.683        n/a           +0.133        +0.142
+insertion, every sink       4.515         5.289         2.471         1.625         1.652
+skew, every sink            0.502         0.541         0.262         0.173         0.187
+==========================  ============  ============  ============  ============  ============
+
+Sign-off's electrical check found no slew, capacitance or fanout miss at any
+corner at either level. The register clock pins see 116 ps at tt, the lane
+routed at 48.07% with channels of at most 31.3 um, and the top draws
+60.465 mW on the workload at 12.0 ns with a clock group of 4.195 mW. The
+static drop is 0.061% at the top and 0.007% in the lane by sign-off's
+figures.
+
+18.6 Release targets
+--------------------
+
+Release 5.0's targets are release 3.1's at 12.0 ns and five corners, with
+release 3.1's power caps scaled to 12.0 ns: the memories' stated 30.0 mW
+stay, and the rest of 66.0 mW and the 4.70 mW clock network scale by 11/12
+to 63.0 mW and 4.31 mW. ``make VARIANT=wide83 release-50-targets`` compares
+a build with them after ``make VARIANT=wide83 signoff`` and ``make
+VARIANT=wide83 release-runs``, reads every figure at each corner that it
+names, and fails on a miss or on a figure that it cannot read. The targets
+and the figures of run W6's build are listed below.
+
+===========================================================  ======================  ======================
+Target                                                       Limit                   Run W6
+===========================================================  ======================  ======================
+sign-off verdict, ``vsu_lane-wide83`` and ``vsu-wide83``     PASS, five corners      PASS, 28 and 31 checks
+release runs (``--release``) of both levels                  PASS                    PASS, 29 and 32 checks
+``clk`` setup, flat, both modes, ss_100C and ss_n40C (ns)    at least 0              +0.241
+hold, flat, every clock and the ``hclk`` port (ns)           at least 0              +0.133
+slew and capacitance, Liberty and constraints, five corners  no miss                 none
+``clk`` insertion at both slow corners (ns)                  at most 6.0             5.289
+``clk`` skew at the slow and fast corners (ns)               at most 0.7             0.541
+lane skew, sign-off (ns)                                     at most 0.7             0.144
+register clock-pin slew at tt (ps)                           at most 150             116
+lane utilization                                             48% within 0.30         48.07%
+channels between lanes (um)                                  at most 40              31.3
+static drop of the top and the lane, sign-off's figures      at most 2.0% and 1.0%   0.061%, 0.007%
+``power_mw``, sign-off's figure, tt workload (mW)            at most 63.0            60.465
+``clock_power_mw``, sign-off's figure (mW)                   at most 4.31            4.195
+die area (um2)                                               at most 3,677,782.36    3,677,782.36
+top pins and outline                                         release 2.0's, 571      none off
+                                                             shapes
+period, sign-off and flat timing (ns)                        12.0                    12.0
+``bench_slot_cycles`` and ``bench_vertex_cycles``            at most 2.0 and 10      2.0, 10
+===========================================================  ======================  ======================
+
+All 25 rows were met on run W6's build. Release 5.0 is made by one ``make
+VARIANT=wide83 signoff`` from a clean checkout of the commit that holds its
+record rows, without ``--record``, with both release runs and the targets,
+while the rebuild targets of releases 1.0 to 4.1 keep passing and ``make``
+keeps building release 3.1.

@@ -308,6 +308,35 @@ time covers the change alone. ``make VARIANT=bin91 signoff`` was not run
 again, as ``bin91-rebuild`` showed release 3.0's layout equal to run B9's,
 whose sign-off passed. The power by part of P9 is ``runs/power_p9_lp91.txt``.
 
+4.1 Summary of run P9
+---------------------
+
+The sign-off runs and the project's checks of run P9 (commit 3959312),
+made under the sign-off command's earlier lock, are listed below.
+
+==============================  ==============================  ===============
+Check                           Result                          Run
+==============================  ==============================  ===============
+sign-off, lane                  SIGNOFF PASS, 28 checks         P9
+sign-off, top                   SIGNOFF PASS, 31 checks,        P9
+                                ``[frozen]`` pins and outline
+release runs, lane and top      SIGNOFF PASS, 29 and 32 checks  P9 build
+release 3.1 targets             21 of 21 met                    P9
+flat timing, both modes         setup +0.296 ns at ss, hold     P9
+                                +0.139 ns at ff
+insertion and skew              4.774 ns and 0.502 ns at ss,    P9
+                                1.734 ns and 0.189 ns at ff
+top pins against release 2.0    571 shapes of 418 pins equal    P9
+lane utilization                47.97% (48% within 0.30)        P9
+scan shift, every chain         9 chains, no wrong bit          P9
+four-state reset simulation     10 runs, no unknown control     P9
+                                output
+``user_mode`` on the routed     BENCH PASS                      P9
+netlists
+six threads                     ``slot_cycles`` 2.00            P9
+hand-off views and reports      24 views, 26 reports            P9
+==============================  ==============================  ===============
+
 5 Checks seen failing on bad inputs
 ===================================
 

@@ -30,7 +30,11 @@ derivative (its records), M1 being the clean-checkout build of release 3.1.
 Runs Q1 and later, trials B0 and T1 to T9 and layouts H1 to H3 are those of
 release 4.1 (records of the derivative signed off). Their trials were built
 in clones on release 4.0's placement flow, and their rows give the flat
-timing check's figures of the routed layout.
+timing check's figures of the routed layout. Runs W0 and later and trials W1 to W5 are
+those of release 5.0, the -40 to 100 °C grade (its records). Their setup is
+the worst of ss_100C_1v60 and ss_n40C_1v60 and their hold the worst of
+ff_n40C_1v95 and ff_100C_1v95, which is ss_n40C_1v60 for setup in every
+row. Run W0 timed release 3.1's layout at 12.0 ns without a change.
 
 .. list-table::
    :header-rows: 1
@@ -1216,3 +1220,103 @@ timing check's figures of the routed layout.
      - 0
      - 247,858
      - derivative signed off
+   * - W0
+     - lane
+     - sign-off timing, release 3.1 at 12.0 ns
+     - -0.302
+     - -2.691
+     - +0.141
+     -
+     -
+     - 52,909
+     - -40 to 100 °C grade
+   * - W0
+     - top
+     - flat, release 3.1 at 12.0 ns
+     - -0.392
+     - -18.655
+     - +0.104
+     -
+     -
+     -
+     - -40 to 100 °C grade
+   * - W1
+     - lane
+     - routing, default effort
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     - -40 to 100 °C grade
+   * - W2
+     - lane
+     - finish, 1,114 sites, 48.31%
+     - +0.354
+     - 0
+     - +0.154
+     - 0
+     -
+     - 53,289
+     - -40 to 100 °C grade
+   * - W3
+     - lane
+     - finish, 1,116 sites, 48.07%
+     - +0.194
+     - 0
+     - +0.133
+     - 0
+     -
+     - 53,123
+     - -40 to 100 °C grade
+   * - W3
+     - top
+     - flat, finish
+     - +0.208
+     - 0
+     - +0.140
+     - 0
+     -
+     -
+     - -40 to 100 °C grade
+   * - W4
+     - top
+     - sign-off FAIL (clock power), --record
+     - +0.205
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 257,112
+     - -40 to 100 °C grade
+   * - W5
+     - top
+     - flat, ECO delay cells at roots
+     - +0.241
+     - 0
+     - +0.133
+     - 0
+     -
+     -
+     - -40 to 100 °C grade
+   * - W6
+     - lane
+     - sign-off PASS, --record
+     - +0.273
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 51,277
+     - -40 to 100 °C grade
+   * - W6
+     - top
+     - sign-off PASS, --record
+     - +0.237
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 254,684
+     - -40 to 100 °C grade

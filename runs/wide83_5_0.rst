@@ -95,3 +95,163 @@ nets are short, has none. Release 3.1's layout therefore fails the lane's
 setup, the top's setup and capacitance and the cold skew at 12.0 ns. The
 lane cannot be mended by an ECO on the top alone, so the grade is a new
 implementation of both levels.
+
+2 Trials W1 to W3: both levels at 12.0 ns and four scenes
+=========================================================
+
+The grade maps both levels against ss_n40C_1v60 at 12.0 ns, and placement,
+the clock tree, routing and the ECO stage load four scenes (slow, cold,
+fast and hot) with the cells and macro views of each corner, the cold and
+hot scenes on the slow and fast extraction. Each trial was built through
+the finish stage.
+
+Trial W1 mapped the lane at the default effort: 5,404 cells and 43,943 um2,
+against 4,724 cells and 41,937 um2 for release 3.1's lane at 11.0 ns. It
+placed at 48%, reached 50% after the tree and 49.6% after the routing
+stage's repair, and global routing ended one edge over, so the stage
+stopped. Trial W2 mapped at high effort, as release 3.1 does: 4,616 cells
+and 41,972 um2. The lane routed with 0.354 ns of setup in hand at the cold
+scene and no violation left for the ECO stage, but at 48.31% of release 3.1's
+1,114 sites by 80 rows, 0.01 points over the band. Trial W3 widened the lane
+by two sites, which leaves the rows at 80 and the channels between lanes
+1.2 um narrower, and the lane routed at 48.07%. The top, laid out against
+W3's lane views, kept a cold setup of +0.046 ns in its own session and met
+every flat check. The figures of W3 are listed below, in ns.
+
+============================  ============  ============  ============  ============
+Figure                        ss_100C_1v60  ss_n40C_1v60  ff_n40C_1v95  ff_100C_1v95
+============================  ============  ============  ============  ============
+lane setup, flow's session    +0.702        +0.194        +1.692        +1.685
+lane hold, flow's session     +0.469        +0.270        +0.133        +0.143
+flat ``clk`` setup            +1.114        +0.208        +3.998        +3.972
+flat hold                     +0.420        +0.409        +0.133        +0.142
+insertion                     4.570         5.289         1.656         1.691
+skew                          0.503         0.554         0.177         0.202
+============================  ============  ============  ============  ============
+
+3 Run W4: sign-off of trial W3
+==============================
+
+Run W4 was ``make VARIANT=wide83 signoff`` with ``--record`` on W3's build
+(29 min 31 s), with the prerequisite build of release 2.0's top left out,
+as its folder was in use and already held release 2.0's routed DEF. The lane
+passed at the five corners, and the top passed every check but one goal:
+
+::
+
+    SIGNOFF PASS vsu_lane-wide83: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail clock_power_mw: 4.6381 (at most 4.31)
+    SIGNOFF FAIL vsu-wide83 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+
+The top drew 60.907 mW in all, under the 63.0 mW cap, with cold setup of
++0.205 ns, hold of +0.133 ns and no slew or capacitance miss at any corner.
+Every project check passed, the floorplan checks after the lane's target
+outline was set to 1,116 sites (CI22 had failed them on release 3.1's).
+``make clock-parts`` broke the clock group down (section 4).
+
+4 Attempt 1: the skew step at the cold corner
+=============================================
+
+The ECO stage's skew step reads the latest arrival over the scenes, which is
+now the cold one. The tree spread from 3.961 to 5.288 ns there, so 68 leaf
+nets came before its threshold, and the step put 278 cells on them, against
+204 in release 3.1. The clock group by level is listed below (run W4, tt,
+workload activity).
+
+=================  ======  ==========  ==========
+Level              Cells   Power, mW   Wire, um
+=================  ======  ==========  ==========
+trunk              1       0.073       965
+upper branches     94      1.321       39,230
+clock gates        46      0.179       956
+leaf drivers       252     1.655       29,031
+skew step          278     1.184       34,084
+``hclk`` network   15      0.226       3,037
+clock group        686     4.638       107,304
+=================  ======  ==========  ==========
+
+The skew step's cells were 0.33 mW over what the cap leaves, so the step
+was aimed at. Release 4.1's ECO options delay a whole early branch with one
+delay cell at its root, where its latest sink has 0.25 ns at the slow scene
+and 0.10 ns at the fast one before the latest of all, and give a clock
+gate's slow net a buffer of its own. Trial W5 took them on W3's routed top:
+eight branches took a delay cell, one gate's net a ``clkbuf_8``, and the
+skew step wrote 100 lines in place of 267. Sign-off's power step
+(``--only power``, which leaves out the lanes' own runs) read a clock group
+of 4.195 mW. The flat checks on W5 gave setup of +1.147 and
++0.241 ns at the slow and cold corners, skew of 0.502 and 0.541 ns there and
+0.173 and 0.187 ns at the fast corners, and cold insertion of 5.289 ns. The
+second and third attempts were not needed.
+
+5 Run W6: sign-off of trial W5
+==============================
+
+The ECO settings of W5 were committed, the top was built again in the
+grade's own folder (equal to W5's by its routed DEF) and run W6 was ``make
+VARIANT=wide83 signoff`` with ``--record`` on it (34 min 55 s), with release
+2.0's top built again as its prerequisite. Every check passed at both
+levels:
+
+::
+
+    SIGNOFF PASS vsu_lane-wide83: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS vsu-wide83: 31 passed; not applicable: rebuilt, faults, record
+
+The record gained the rows of ``vsu_lane-wide83`` and ``vsu-wide83``. The
+figures before and after attempt 1 are listed below.
+
+===============================  ================  ================
+Figure                           Run W4 (W3)       Run W6 (W5)
+===============================  ================  ================
+``power_mw`` (mW)                60.907            60.465
+``clock_power_mw`` (mW)          4.638             4.195
+top setup, ss_n40C_1v60 (ns)     +0.205            +0.237
+top hold, every corner (ns)      +0.133            +0.133
+flat ``clk`` setup, ss / cold    +1.114 / +0.208   +1.147 / +0.241
+flat ``clk`` hold, ff / hot      +0.140 / +0.153   +0.133 / +0.152
+insertion, ss / cold (ns)        4.570 / 5.289     4.515 / 5.289
+skew, ss / cold (ns)             0.503 / 0.554     0.502 / 0.541
+skew, ff / hot (ns)              0.177 / 0.202     0.173 / 0.187
+register clock-pin slew, tt      116 ps            116 ps
+static drop, top / lane          0.061% / 0.007%   0.061% / 0.007%
+===============================  ================  ================
+
+Every project check passed on W6's build: flat timing at the four slow and
+fast corners in both modes, the clock tree check at the five corners, the
+reset simulation, scan shift through every chain, lane utilization
+(48.07%), six threads, the top's pins against release 2.0's record (none of
+571 shapes off), ``user_mode`` on the routed netlists at 12.00 ns, and the
+floorplan checks of both levels (channels of at most 31.3 um). The hand-off
+check passed with 32 views and 42 reports.
+
+6 Checks seen failing on bad inputs
+===================================
+
+Each check or report written for this release was seen to fail once, as
+listed below.
+
+==================================  ===============================================================
+Check                               Bad input and result
+==================================  ===============================================================
+``make im512b-rebuild``             a copy of run Q3's build with the top's die edge moved by
+                                    10 nm: ``final.def`` FAILED and GDS layer 235/4 differs
+floorplan check, scan chains        a copy of release 4.1's placed top with the clock pin of chain
+                                    6's first flip-flop cut: ``chain 6 has no clock that the
+                                    check can name``
+floorplan check, lane outline       CI22 on the grade's 1,116-site lane, with release 3.1's
+                                    target: ``die 513.36 x 223.04 um, wanted 512.44``
+``make clock-parts``                trial W3 timed at two scenes: ``arrivals 3.499 to 4.402 ns
+                                    differ from reports/eco.rpt's 3.961 to 5.288 ns``
+``make range-report``               a copy of release 3.1's top without its ff SPEF: ``no such
+                                    file``, and a truncated SPEF: every ff session failed
+``scripts/limit_pins.py``           a missing report folder, and a report line whose figure was
+                                    not a number: ``unparsed line``
+``make liberty-corners``            a truncated copy of the ss_n40C_1v60 Liberty: ``file ends
+                                    inside library``
+``make release-50-targets``         an empty folder (25 of 25 missed), and copies of real reports
+                                    with one corner's log or item removed, one failed
+                                    capacitance item, a cold log at 11.0 ns, a cold skew of
+                                    0.750 ns, a FAIL verdict and a release run without
+                                    ``--release``, each of which missed its row
+==================================  ===============================================================
