@@ -118,6 +118,23 @@ vsu-lp91,setup_slack_ns,0.581629
 vsu-lp91,synth_cells,14885
 vsu-lp91,timed_endpoints,19211
 vsu-lp91,wire_length_um,3.26719e+06
+vsu-wide83,bench_slot_cycles,2
+vsu-wide83,bench_steady_end_ns,143322
+vsu-wide83,bench_steady_start_ns,33498.2
+vsu-wide83,bench_vertex_cycles,10
+vsu-wide83,cell_area_um2,254684
+vsu-wide83,core_area_um2,3.59747e+06
+vsu-wide83,die_area_um2,3.67778e+06
+vsu-wide83,excepted_endpoints,339
+vsu-wide83,exceptions,13
+vsu-wide83,hold_slack_ns,0.133084
+vsu-wide83,max_delays_ns,57
+vsu-wide83,period_ns,12
+vsu-wide83,power_mw,60.4651
+vsu-wide83,setup_slack_ns,0.237174
+vsu-wide83,synth_cells,15155
+vsu-wide83,timed_endpoints,19211
+vsu-wide83,wire_length_um,3.34335e+06
 vsu_lane,bench_slot_cycles,2
 vsu_lane,bench_steady_end_ns,143322
 vsu_lane,bench_steady_start_ns,33498.2
@@ -214,3 +231,19 @@ vsu_lane-lp91,setup_slack_ns,0.113721
 vsu_lane-lp91,synth_cells,4724
 vsu_lane-lp91,timed_endpoints,2374
 vsu_lane-lp91,wire_length_um,180272
+vsu_lane-wide83,bench_slot_cycles,2
+vsu_lane-wide83,bench_steady_end_ns,143322
+vsu_lane-wide83,bench_steady_start_ns,33498.2
+vsu_lane-wide83,bench_vertex_cycles,10
+vsu_lane-wide83,cell_area_um2,51276.7
+vsu_lane-wide83,core_area_um2,110506
+vsu_lane-wide83,die_area_um2,114500
+vsu_lane-wide83,excepted_endpoints,0
+vsu_lane-wide83,exceptions,4
+vsu_lane-wide83,hold_slack_ns,0.136694
+vsu_lane-wide83,period_ns,12
+vsu_lane-wide83,power_mw,1.87822
+vsu_lane-wide83,setup_slack_ns,0.273264
+vsu_lane-wide83,synth_cells,4616
+vsu_lane-wide83,timed_endpoints,2374
+vsu_lane-wide83,wire_length_um,174241
