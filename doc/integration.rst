@@ -1408,7 +1408,8 @@ pin shapes are release 3.1's, and both levels are laid out again at
 12.0 ns. The top's port budgets are those of the shared constraints at the
 core period of 12.0 ns, and the lane's are release 2.0's at 12.0 ns. The
 lane is two sites wider, 513.36 x 223.04 um, which the SoC does not see.
-Run W7 signs off the release commit from a clean checkout. ``make VARIANT=wide83 views`` writes the views into
+Release 5.0 is commit ff0a5c3, signed off by run W7 from a clean checkout of
+that commit. ``make VARIANT=wide83 views`` writes the views into
 ``build/wide83/views/``.
 
 17.1 Temperature range of each release
@@ -1467,8 +1468,8 @@ temperatures.
 ------------
 
 The figures of release 5.0 that the SoC sees are listed below, flat across
-the top and the lanes, from run W6, the sign-off with ``--record`` of the layout that the
-release run rebuilt.
+the top and the lanes, from run W7. Run W6, the sign-off with ``--record``,
+gave the same figures on the same layout.
 
 ===========================================  ================  ================  ================
 Figure                                       Target            ss_100C_1v60      ss_n40C_1v60
@@ -1510,6 +1511,10 @@ Command                                     Result
                                             targets
 ``make range-report``                       the range of releases 2.1, 3.1 and 4.1
 ==========================================  ==============================================
+
+Run W7 gave SIGNOFF PASS for ``vsu_lane-wide83`` (29 checks) and
+``vsu-wide83`` (32), both ``--release`` runs passed, and ``make
+VARIANT=wide83 release-50-targets`` met all 25 of its targets.
 
 18 Known limits
 ===============

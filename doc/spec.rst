@@ -2535,7 +2535,8 @@ with the sign-off names ``vsu_lane-wide83`` and ``vsu-wide83``. Release
 again. Every earlier release was signed off at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold alone, and at 1.60 V the kit's cells are slower cold
 than hot, so none of them was timed at its slowest temperature. The runs are
-named W0 and later in the record "The -40 to 100 °C grade at 83.3 MHz".
+named W0 and later in the record "The -40 to 100 °C grade at 83.3 MHz", and
+run W7 signs off the release commit from a clean checkout.
 
 18.1 Corners
 ------------
@@ -2693,10 +2694,13 @@ flat ``clk`` hold           +0.549        +0.514        n/a           +0.133    
 flat ``hclk`` port hold     +0.613        +0.683        n/a           +0.133        +0.142
 insertion, every sink       4.515         5.289         2.471         1.625         1.652
 skew, every sink            0.502         0.541         0.262         0.173         0.187
+half-cycle read (``dout``)  +1.463        +0.770        n/a           +4.039        +4.010
 ==========================  ============  ============  ============  ============  ============
 
-Sign-off's electrical check found no slew, capacitance or fanout miss at any
-corner at either level. The register clock pins see 116 ps at tt, the lane
+The half-cycle read is ``make gate-hazards`` on the same build, whose worst
+is ``u_imem_lo``'s port 0 at both slow corners, as in release 3.1 (section
+15). Sign-off's electrical check found no slew, capacitance or fanout miss at
+any corner at either level. The register clock pins see 116 ps at tt, the lane
 routed at 48.07% with channels of at most 31.3 um, and the top draws
 60.465 mW on the workload at 12.0 ns with a clock group of 4.195 mW. The
 static drop is 0.061% at the top and 0.007% in the lane by sign-off's
@@ -2712,12 +2716,13 @@ to 63.0 mW and 4.31 mW. ``make VARIANT=wide83 release-50-targets`` compares
 a build with them after ``make VARIANT=wide83 signoff`` and ``make
 VARIANT=wide83 release-runs``, reads every figure at each corner that it
 names, and fails on a miss or on a figure that it cannot read. The targets
-and the figures of run W6's build are listed below.
+and the figures of run W7, the sign-off of a clean checkout of the release
+commit, are listed below.
 
 ===========================================================  ======================  ======================
-Target                                                       Limit                   Run W6
+Target                                                       Limit                   Run W7
 ===========================================================  ======================  ======================
-sign-off verdict, ``vsu_lane-wide83`` and ``vsu-wide83``     PASS, five corners      PASS, 28 and 31 checks
+sign-off verdict, ``vsu_lane-wide83`` and ``vsu-wide83``     PASS, five corners      PASS, 29 and 32 checks
 release runs (``--release``) of both levels                  PASS                    PASS, 29 and 32 checks
 ``clk`` setup, flat, both modes, ss_100C and ss_n40C (ns)    at least 0              +0.241
 hold, flat, every clock and the ``hclk`` port (ns)           at least 0              +0.133
@@ -2738,8 +2743,9 @@ period, sign-off and flat timing (ns)                        12.0               
 ``bench_slot_cycles`` and ``bench_vertex_cycles``            at most 2.0 and 10      2.0, 10
 ===========================================================  ======================  ======================
 
-All 25 rows were met on run W6's build. Release 5.0 is made by one ``make
-VARIANT=wide83 signoff`` from a clean checkout of the commit that holds its
-record rows, without ``--record``, with both release runs and the targets,
-while the rebuild targets of releases 1.0 to 4.1 keep passing and ``make``
-keeps building release 3.1.
+All 25 rows were met on run W7's build (``runs/release_targets_5_0_w7.txt``),
+as on run W6's, whose layout W7 rebuilt byte for byte. Release 5.0 is commit
+ff0a5c3, which holds the record rows of run W6, and run W7 was one ``make
+VARIANT=wide83 signoff`` from a clean checkout of it, without ``--record``,
+with both release runs and the targets. The rebuild targets of releases 1.0
+to 4.1 passed on the same commit, and ``make`` builds release 3.1.

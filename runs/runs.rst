@@ -1320,3 +1320,23 @@ row. Run W0 timed release 3.1's layout at 12.0 ns without a change.
      - 0
      - 254,684
      - -40 to 100 °C grade
+   * - W7
+     - lane
+     - sign-off and release run, release commit
+     - +0.273
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 51,277
+     - -40 to 100 °C grade
+   * - W7
+     - top
+     - sign-off and release run, release commit
+     - +0.237
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 254,684
+     - -40 to 100 °C grade

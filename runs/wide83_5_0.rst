@@ -255,3 +255,99 @@ floorplan check, lane outline       CI22 on the grade's 1,116-site lane, with re
                                     0.750 ns, a FAIL verdict and a release run without
                                     ``--release``, each of which missed its row
 ==================================  ===============================================================
+
+7 The range of the releases of record
+=====================================
+
+``make range-report`` timed releases 2.1, 3.1 and 4.1 on their builds,
+which matched their records, at their own periods and at the cold and hot
+corners, and swept the period at ss_n40C_1v60 until ``clk`` setup was met
+in both modes (30 timer sessions in 306 s, two at a time). Its table is
+listed below, in ns.
+
+=======  =======  ======  =============  =============  =============  =============  ==========
+Release  Variant  Period  Setup ss_100C  Hold ff_n40C   Setup ss_n40C  Hold ff_100C   Closes at
+=======  =======  ======  =============  =============  =============  =============  ==========
+2.1      cr1      12.0    +0.406         +0.082         -2.395         +0.066         14.4
+3.1      lp91     11.0    +0.296         +0.104         -1.392         +0.115         12.4
+4.1      im512b   11.0    +0.231         +0.094         -1.429         +0.117         12.5
+=======  =======  ======  =============  =============  =============  =============  ==========
+
+Each release closed at the first period of its sweep, with +0.005, +0.008
+and +0.071 ns. Release 2.1 misses most, by 2.395 ns at its own 12.0 ns,
+though release 3.1 misses by only 0.392 ns at that period (run W0). Release
+2.1 was mapped at the default effort against the hot corner, and its paths
+were not traced further here. Hold is met at the hot fast corner by every
+release, with at least +0.066 ns.
+
+8 Continuous integration
+========================
+
+CI places three layout variants, ``lp91``, ``im512b`` and ``wide83``, and
+``compact``'s placement moved to ``make test-compact``. The grade's CI step
+writes the placed lane's views at the five corners and runs both levels'
+early sign-off on them (``SIGNOFF PARTIAL vsu-wide83``). CI22 on commit
+2c3d476 took 18 min 12 s and failed the grade's floorplan checks on the
+lane's target outline (section 6). CI23, on the release commit ff0a5c3
+with an empty ``HOME``, passed its 11 steps in 17 min 47 s beside run W7,
+the grade's CI step taking 129 s.
+
+9 Run W7: the release run
+=========================
+
+Release 5.0 is commit ff0a5c3, which holds run W6's record rows. Run W7 was
+``make VARIANT=wide83 signoff`` from a clean checkout of that commit,
+without ``--record`` (40 min 49 s), followed by ``make VARIANT=wide83
+release-runs`` (18 min 5 s) and ``make VARIANT=wide83 release-50-targets``:
+
+::
+
+    SIGNOFF PASS vsu_lane-wide83: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS vsu-wide83: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS vsu_lane-wide83: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS vsu-wide83: 32 passed; not applicable: rebuilt, faults                                (--release)
+    release targets: pass, all 25 met
+
+The record check compared every figure with the rows of the release commit.
+W7's synthesized and routed netlists and routed DEFs of both levels equal
+W6's byte for byte, and the target comparison read the same figures
+(``runs/release_targets_5_0_w7.txt``). Every project check passed. On
+another clean checkout of the same commit the rebuild targets of releases
+1.0 to 4.1 passed, as listed below, so the flow's changed corner handling
+leaves every earlier layout as recorded.
+
+=========================  ========  ==================================================
+Target                     Time      Result
+=========================  ========  ==================================================
+``make base-rebuild``      172 s     layout R9 (release 1.0)
+``make compact-rebuild``   363 s     release 2.0's layout, as run RS6 built it
+``make cr1-rebuild``       99 s      release 2.1
+``make bin91-rebuild``     244 s     release 3.0's layout, as run B9 built it
+``make lp91-rebuild``      245 s     release 3.1's layout, as run M1 built it
+``make im512-rebuild``     406 s     release 4.0's layout, as run M8 built it
+``make im512b-rebuild``    350 s     release 4.1's layout, as run Q3 built it
+=========================  ========  ==================================================
+
+10 Not checked
+==============
+
+The following were not run or remain thin:
+
+* The memories have a typical view alone, derated by 10% at every corner,
+  so the half-cycle read (+0.770 ns at ss_n40C_1v60) and every other figure
+  at a memory pin are estimates at both temperatures.
+* The cold corner takes the maximum RC, which is pessimistic at -40 °C, and
+  the hand-off SPEF of the cold and hot corners equal those of the slow and
+  fast corners.
+* The clock cap is met by 0.115 mW on one layout of the tree. No second
+  layout of the same settings was made, and attempts 2 and 3 were not made
+  once attempt 1 met the cap.
+* Release 2.1's miss of 2.395 ns at -40 °C, four times release 3.1's at the
+  same period, was not traced to its paths.
+* Releases 1.0, 2.0, 3.0 and 4.0 were not timed at the cold and hot corners.
+  Release 2.0's layout is release 2.1's but for the metal-only change, 3.0's
+  differs from 3.1's by its port gates, and 4.0's lane is 3.1's.
+* The top's own drop analysis reads 1.211% at its strap ends, against
+  sign-off's 0.061%, and both are under the 2.0% limit.
+* Earlier weaknesses stand: the mutant survivors listed in the README and
+  release 2.1's gaps.
