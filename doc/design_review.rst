@@ -861,14 +861,19 @@ runs named are those of the record "The -40 to 100 °C grade at 83.3 MHz".
      - The placed lane's views are written at five corners, the grade's
        placement and early sign-off run in CI, and ``compact``'s placement
        moved to ``make test-compact``, so CI keeps three layout variants.
-     - CI22 ran the grade's placement, early sign-off and checks
-       within 18 min 12 s, and failed its floorplan checks on the
-       lane's target outline, which was then set.
+     - CI23 on the release commit passed its 11 steps in 17 min 47 s,
+       the grade's placement and early sign-off on the placed lane's
+       five views taking 129 s. CI22 had failed the grade's floorplan
+       checks on the lane's target outline, which was then set.
    * - 11.55
      - Five corners in the shared corner lists would fail earlier releases.
      - minor
      - The cold and hot corners are settings of ``wide83`` and of the range
        report alone, and the other variants keep three.
-     - The rebuild targets of releases 1.0 to 4.1 passed on commit
-       6debee5, with the flow's changed corner handling, so releases 3.1
-       and 4.1 build to their records.
+     - The rebuild targets of releases 1.0 to 4.1 passed on commits
+       6debee5 and ff0a5c3, with the flow's changed corner handling. From
+       main after the change, ``make signoff`` gave SIGNOFF PASS for
+       ``vsu_lane-lp91`` and ``vsu-lp91`` (run W8) and ``make
+       VARIANT=im512b signoff`` for ``vsu_lane-im512b`` and
+       ``vsu-im512b`` (run W9), 29 and 32 checks each, with every project
+       check at three corners.

@@ -1340,3 +1340,43 @@ row. Run W0 timed release 3.1's layout at 12.0 ns without a change.
      - 0
      - 254,684
      - -40 to 100 °C grade
+   * - W8
+     - lane
+     - sign-off PASS from main, release 3.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - -40 to 100 °C grade
+   * - W8
+     - top
+     - sign-off PASS from main, release 3.1
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - -40 to 100 °C grade
+   * - W9
+     - lane
+     - sign-off PASS from main, release 4.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - -40 to 100 °C grade
+   * - W9
+     - top
+     - sign-off PASS from main, release 4.1
+     - +0.222
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 247,858
+     - -40 to 100 °C grade

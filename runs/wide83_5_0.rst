@@ -328,7 +328,29 @@ Target                     Time      Result
 ``make im512b-rebuild``    350 s     release 4.1's layout, as run Q3 built it
 =========================  ========  ==================================================
 
-10 Not checked
+10 Runs W8 and W9: releases 3.1 and 4.1 from main
+=================================================
+
+The cold and hot corners are settings of ``wide83`` and of the range report
+alone, so the sign-off of the other variants from main keeps its three
+corners. After the change, run W8 was ``make signoff`` (20 min 27 s) and run
+W9 ``make VARIANT=im512b signoff`` (30 min 5 s) from main, each on a build
+made again under the changed flow scripts:
+
+::
+
+    SIGNOFF PASS vsu_lane-lp91: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS vsu-lp91: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS vsu_lane-im512b: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS vsu-im512b: 32 passed; not applicable: rebuilt, faults
+
+Every project check passed in both, the power sum of ``im512b`` included,
+and the record check compared their figures with the rows of releases 3.1
+and 4.1. Release 3.1 is thereby signed off in full under the current lock
+for the first time. CI24 on commit b938bd0 passed its 11 steps in
+17 min 29 s beside run W9.
+
+11 Not checked
 ==============
 
 The following were not run or remain thin:
@@ -344,7 +366,9 @@ The following were not run or remain thin:
   once attempt 1 met the cap.
 * Release 2.1's miss of 2.395 ns at -40 °C, four times release 3.1's at the
   same period, was not traced to its paths.
-* Releases 1.0, 2.0, 3.0 and 4.0 were not timed at the cold and hot corners.
+* Releases 1.0, 2.0, 3.0 and 4.0 were not timed at the cold and hot corners,
+  and releases 1.0 to 3.0 were not signed off again in full under the
+  current lock (only their rebuild targets and the lock check ran).
   Release 2.0's layout is release 2.1's but for the metal-only change, 3.0's
   differs from 3.1's by its port gates, and 4.0's lane is 3.1's.
 * The top's own drop analysis reads 1.211% at its strap ends, against
