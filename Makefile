@@ -605,7 +605,7 @@ all: lane-place lane-abstract top-place picture
 # are made on the compact variant. The function checks of the 512-instruction
 # store run once, on im512's tree.
 CI_VARIANTS  := $(filter-out base compact bin91 im512,$(VARIANTS))
-TEST_STEPS ?= function-check $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
+TEST_STEPS ?= function-check check-collision $(foreach variant,$(CI_VARIANTS),ci-$(variant) place-checks-$(variant)) \
               lp91-function lp91-mutants im512-function im512-mutants
 
 test:
@@ -969,6 +969,37 @@ check-threads6: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 	    $(filter-out $(RTL_DIR)/vsu.v,$(TOP_RTL)) $(THREADS6_DIR)/vsu.v $(TB_DIR)/vsu_tb.sv > $(THREADS6_DIR)/files.f
 	$(call threads6_run,threads,3)
 	$(call threads6_run,workload,1)
+
+# ------------------------------------------------------------------------------
+# Memory collision stop
+# ------------------------------------------------------------------------------
+
+# The memory models stop a run at a write and a read of one address at one
+# edge once the core reset has acted. A copy of the RTL whose threads issue
+# every four slots instead of five must stop there: in the latency run one
+# thread's dependent instructions then read a register at the edge of its
+# write. The check passes only when the run fails with the models' message.
+COLLISION_DIR := $(CHECK_DIR)/collision
+COLLISION_RUN := +test=latency
+
+check-collision: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
+	@rm -rf $(COLLISION_DIR) && mkdir -p $(COLLISION_DIR)/rtl $(CHECK_LOGS)
+	@cp $(TOP_RTL) $(COLLISION_DIR)/rtl/
+	@sed -i -E "s/^(\s*spacing <= 3')d4;/\1d3;/" $(COLLISION_DIR)/rtl/vsu_sequencer_thread.v
+	@[ "$$(grep -c "spacing <= 3'd3;" $(COLLISION_DIR)/rtl/vsu_sequencer_thread.v)" = 1 ] \
+	    || { echo "check-collision: FAIL no five-slot spacing in $(RTL_DIR)/vsu_sequencer_thread.v"; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
+	    $(patsubst $(RTL_DIR)/%,$(COLLISION_DIR)/rtl/%,$(TOP_RTL)) $(TB_DIR)/vsu_tb.sv > $(COLLISION_DIR)/files.f
+	@printf '%s\n' "-f $(COLLISION_DIR)/files.f" $(COLLISION_RUN) "+period_ns=$(CORE_PERIOD)" > $(COLLISION_DIR)/run.f
+	@if ( $(call simulate,$(COLLISION_DIR)/run.f,vsu_tb,1,$(CHECK_LOGS)/collision.log) ) > /dev/null 2>&1; then \
+	    echo "check-collision: FAIL the four-slot copy's run was not stopped"; exit 1; fi
+	@grep -q '^BENCH PASS' $(CHECK_LOGS)/collision.log \
+	    && { echo "check-collision: FAIL the four-slot copy printed BENCH PASS"; exit 1; } || true
+	@grep -m 1 -oE 'u_(rf[0-3]|imem_lo|imem_hi)\.u_macro: write and read of address [0-9]+ at one edge at [0-9.]+ ns' \
+	    $(CHECK_LOGS)/collision.log | sed 's/^/check-collision: stopped at /' | grep . \
+	    || { tail -5 $(CHECK_LOGS)/collision.log; echo "check-collision: FAIL the four-slot copy's run stopped without the models' message"; exit 1; }
+
+.PHONY: check-collision
 
 # ------------------------------------------------------------------------------
 # All checks

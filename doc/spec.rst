@@ -149,7 +149,10 @@ and four DP4 takes five slots, ten cycles.
 
 The six macros are sky130_sram_macros 1rw1r parts behind wrapper modules,
 clocked by ``clk``. Port 0 reads or writes, port 1 only reads, and read data
-appears after the falling edge. The macros are listed below.
+appears after the falling edge. A write and a read of one address at one edge
+are undefined; in simulation the memory models stop the run at such an access
+once the core reset has acted, and ``make check-collision`` shows that stop on
+a copy of the RTL with a four-slot thread spacing. The macros are listed below.
 
 ==============================  ==================================  ============
 Instance                        Macro                               Size (um)
