@@ -61,7 +61,8 @@ Port               Width  Dir   Meaning
 
 Both handshakes on ``in_*`` and ``out_*`` are valid/ready handshakes sampled at
 the rising edge of ``clk``. A transfer happens at an edge where valid and ready
-are both 1. ``in_ready`` is a flop output and never depends on ``in_valid`` or
+are both 1. ``in_valid`` may fall again before a transfer; nothing is then
+taken. ``in_ready`` is a flop output and never depends on ``in_valid`` or
 ``in_thread`` in the same cycle. ``out_valid`` is a flop output, and the
 ``out_*`` payload is stable while ``out_valid`` is 1 and ``out_ready`` is 0.
 Bits of a component whose ``out_mask`` bit is 0 are 0.
@@ -108,7 +109,8 @@ The lane's timing is given in section 11.
 
 ``clk`` runs at 83.3 MHz (12.0 ns) and ``hclk`` at 50 MHz (20.0 ns). They are
 asynchronous. Every register of the core, the six memories and the lanes is on
-``clk``, and the AHB-Lite slave is on ``hclk``. In scan shift both clocks run at
+``clk``, and the AHB-Lite slave is on ``hclk``. ``hclk`` may stop between
+AHB transfers outside a reset; the core runs on. In scan shift both clocks run at
 20 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 Release 3.0 is a speed bin of release 2.1 with ``clk`` at 90.9 MHz (11.0 ns).
@@ -226,7 +228,7 @@ as ``op = 5 * V + S - 1``. The pair V = 0, S = 0 has no code.
 =====  ===========  ==========================================================
 V      Vector op    Result of each component
 =====  ===========  ==========================================================
-0      NOP          none
+0      NOP          none; writes no component, whatever ``wmask`` holds
 1      MOV          a
 2      ADD          a + b
 3      MUL          a * b
@@ -399,7 +401,9 @@ core copies them when it accepts the request. The outcomes are listed below.
 =========================================  ====================================
 Case                                       Outcome
 =========================================  ====================================
-core reset seen while a transfer waits     ERROR response, request withdrawn
+core reset seen while a transfer waits     ERROR response, request withdrawn;
+                                           a write may already have taken
+                                           effect
 fabric reset during a transfer             no response; the core completes a
                                            write whose slot it has taken, drops
                                            one it has not, and discards a read
@@ -428,11 +432,22 @@ constant write and an instruction reading it     The write of constant c in the
                                                  later slot.
 constant read and write over AHB                 in AHB order, one at a time
 instruction write and a fetch of that address    the fetch sees either the old
-                                                 or the new word, never a mix;
-                                                 the order is free
-change of program, bounds or constants           defined only while STATUS.IDLE
-                                                 is 1; the host stops the fetch
-                                                 unit and waits for IDLE first
+                                                 or the new 32-bit word, never
+                                                 a mix; the order is free
+change of program, bounds or constants           A change that a running vertex
+                                                 must see whole (both words of
+                                                 an instruction, a program,
+                                                 ``PROG_START`` with
+                                                 ``PROG_END``, the constants
+                                                 that one vertex reads
+                                                 together) is defined only
+                                                 while STATUS.IDLE is 1; the
+                                                 host stops the fetch unit and
+                                                 waits for IDLE first. Single
+                                                 words may be written at any
+                                                 time, with the outcomes above
+                                                 where a running vertex reads
+                                                 them.
 results of different threads at the east port    order is free
 results of one thread at the east port           program order
 attributes of one vertex                         load in arrival order
@@ -621,14 +636,16 @@ RUNNING    runs its program, from ``PROG_START`` to ``PROG_END``
 =========  ====================================================================
 
 The fetch unit names the thread of each attribute with ``in_thread`` and uses
-the IDs 0 to ``THREADS`` - 1 in rotation. Attributes wait in an input buffer of
+the IDs 0 to ``THREADS`` - 1 in rotation; any order is served by the rules
+below. Attributes wait in an input buffer of
 4 entries, in arrival order. ``in_ready`` is 1 when the core is out of reset
 and the buffer has room.
 
 The attribute at the head of the buffer is handled as follows:
 
-* ``in_thread`` >= ``THREADS``: the attribute is dropped with no write and no
-  state change, and STATUS.BAD_THREAD is set.
+* ``in_thread`` >= ``THREADS``: the attribute is dropped at a choice edge,
+  which then chooses no load but may choose an instruction, with no write and
+  no state change, and STATUS.BAD_THREAD is set.
 * Its thread is FREE or LOADING: its load is issued. The thread becomes
   LOADING, or LOADED if ``in_last`` is 1.
 * Its thread is LOADED or RUNNING: the attribute waits at the head.
@@ -636,7 +653,9 @@ The attribute at the head of the buffer is handled as follows:
 A load writes the attribute's 128 bits unchanged into input register
 ``in_index`` of the thread. A LOADED thread becomes RUNNING once its last load
 has been written, and starts at ``PROG_START``. A thread becomes FREE when its
-instruction at ``PROG_END`` issues.
+instruction at ``PROG_END`` issues, at the start of that instruction's slot,
+so the load of its next vertex is chosen at the following choice edge at the
+earliest.
 
 9.2 Issue slots
 ---------------
