@@ -142,7 +142,7 @@ SDC_LIBRARY_DIR ?= /opt/signoff
 # A variant with patches builds a patched copy of the RTL and testbench, in
 # its build folder.
 TREE_RTL     := $(sort $(wildcard rtl/*.v))
-TREE_TB      := $(sort $(wildcard tb/*.sv))
+TREE_TB      := $(sort $(wildcard tb/*.sv tb/models/*.v))
 ifeq ($(TREE_PATCHES),)
 RTL_DIR      := rtl
 TB_DIR       := tb
@@ -674,6 +674,11 @@ CHECK_LOGS   := $(CHECK_DIR)/logs
 STA_EXE      ?= sta
 
 KIT_VERILOG  := $(CELLS)/verilog/primitives.v $(CELLS)/verilog/sky130_fd_sc_hd.v
+
+# Every simulation takes the kit's cell models in zero delay, and the memory
+# models arm their collision stop on the core reset of the enclosing vsu, as
+# the testbench's defines in the design files say too.
+SIM_DEFINES  := -DFUNCTIONAL -DUNIT_DELAY= -DVSU_CORE_RESET
 MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
 
 ifeq ($(CHECK_STAGE),place)
@@ -719,7 +724,7 @@ PRINTED_PERIOD := $(shell printf '%.2f' $(CORE_PERIOD))
 # $(call reset_files,NAME,SOURCES)
 define reset_files
 @mkdir -p $(CHECK_DIR)/reset $(CHECK_LOGS)
-@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG) $(MACRO_MODELS) $(2) $(TB_DIR)/vsu_reset_tb.sv \
+@printf '%s\n' $(SIM_DEFINES) $(KIT_VERILOG) $(MACRO_MODELS) $(2) $(TB_DIR)/vsu_reset_tb.sv \
     > $(CHECK_DIR)/reset/$(1).f
 endef
 
@@ -759,7 +764,7 @@ define scan_run
 @mkdir -p $(CHECK_DIR)/scan $(CHECK_LOGS)
 @for file in $(2) $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt; do \
     [ -f $$file ] || { echo "check-scan: FAIL $$file: no such file"; exit 1; }; done
-@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(3) $(KIT_VERILOG) $(2) $(TB_DIR)/vsu_scan_tb.sv \
+@printf '%s\n' $(SIM_DEFINES) $(3) $(KIT_VERILOG) $(2) $(TB_DIR)/vsu_scan_tb.sv \
     > $(CHECK_DIR)/scan/$(1).f
 tclsh scripts/scan_plusargs.tcl $(CHECK_BUILD)/$(1)/reports/scan_chains.rpt >> $(CHECK_DIR)/scan/$(1).f
 $(call simulate_cells,$(CHECK_DIR)/scan/$(1).f,vsu_scan_tb,1,$(CHECK_LOGS)/scan_$(1).log)
@@ -965,7 +970,7 @@ check-threads6: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 	sed -E 's/^(\s*parameter\s+THREADS\s*=\s*)8\b/\16/' $(RTL_DIR)/vsu.v > $(THREADS6_DIR)/vsu.v
 	@grep -Eq '^\s*parameter\s+THREADS\s*=\s*6\b' $(THREADS6_DIR)/vsu.v \
 	    || { echo "check-threads6: FAIL no THREADS default of 8 in $(RTL_DIR)/vsu.v"; exit 1; }
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
+	printf '%s\n' $(SIM_DEFINES) +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
 	    $(filter-out $(RTL_DIR)/vsu.v,$(TOP_RTL)) $(THREADS6_DIR)/vsu.v $(TB_DIR)/vsu_tb.sv > $(THREADS6_DIR)/files.f
 	$(call threads6_run,threads,3)
 	$(call threads6_run,workload,1)
@@ -975,20 +980,46 @@ check-threads6: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 # ------------------------------------------------------------------------------
 
 # The memory models stop a run at a write and a read of one address at one
-# edge once the core reset has acted. A copy of the RTL whose threads issue
-# every four slots instead of five must stop there: in the latency run one
-# thread's dependent instructions then read a register at the edge of its
-# write. The check passes only when the run fails with the models' message.
+# edge once the core reset has acted. The check bench drives each model
+# alone: the access before rst_n falls and at the first two edges of the
+# reset must not stop its run, the same access after the reset must stop it
+# in either model, and without VSU_CORE_RESET the models stop at the first
+# such edge. Then a copy of the RTL whose threads issue every four slots
+# instead of five must stop in the latency run, where one thread's dependent
+# instructions read a register at the edge of its write. A stop passes only
+# with the models' message and the simulator's failed exit.
 COLLISION_DIR := $(CHECK_DIR)/collision
 COLLISION_RUN := +test=latency
 
-check-collision: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
+# $(call collision_unit,NAME,DEFINES,PLUSARGS,EXPECTED): EXPECTED is pass, or
+# the instance whose stop is required
+define collision_unit
+@printf '%s\n' $(2) $(MACRO_MODELS) $(TB_DIR)/memory_collision_tb.sv $(3) > $(COLLISION_DIR)/$(1).f
+@if ( $(call simulate,$(COLLISION_DIR)/$(1).f,memory_collision_tb,1,$(CHECK_LOGS)/collision_$(1).log) ) \
+    > /dev/null 2>&1; then status=0; else status=1; fi; \
+if [ "$(4)" = pass ]; then \
+    [ $$status = 0 ] && grep -q '^COLLISION PASS' $(CHECK_LOGS)/collision_$(1).log \
+        || { tail -5 $(CHECK_LOGS)/collision_$(1).log; echo "check-collision: FAIL $(1) was stopped"; exit 1; }; \
+    echo "check-collision: $(1): not stopped"; \
+else \
+    [ $$status = 1 ] || { echo "check-collision: FAIL $(1) was not stopped"; exit 1; }; \
+    grep -m 1 -oE '$(4): write and read of address [0-9]+ at one edge at [0-9.]+ ns' \
+        $(CHECK_LOGS)/collision_$(1).log | sed 's/^/check-collision: $(1): stopped at /' | grep . \
+        || { tail -5 $(CHECK_LOGS)/collision_$(1).log; echo "check-collision: FAIL $(1) stopped without the message of $(4)"; exit 1; }; \
+fi
+endef
+
+check-collision: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(TB_DIR)/memory_collision_tb.sv $(MACRO_MODELS)
 	@rm -rf $(COLLISION_DIR) && mkdir -p $(COLLISION_DIR)/rtl $(CHECK_LOGS)
+	$(call collision_unit,before_reset,$(SIM_DEFINES),+case=before,pass)
+	$(call collision_unit,after_reset_rf,$(SIM_DEFINES),+case=after +macro=rf,u_rf)
+	$(call collision_unit,after_reset_imem,$(SIM_DEFINES),+case=after +macro=imem,u_imem)
+	$(call collision_unit,no_define,-DFUNCTIONAL,+case=before,u_rf)
 	@cp $(TOP_RTL) $(COLLISION_DIR)/rtl/
 	@sed -i -E "s/^(\s*spacing <= 3')d4;/\1d3;/" $(COLLISION_DIR)/rtl/vsu_sequencer_thread.v
 	@[ "$$(grep -c "spacing <= 3'd3;" $(COLLISION_DIR)/rtl/vsu_sequencer_thread.v)" = 1 ] \
 	    || { echo "check-collision: FAIL no five-slot spacing in $(RTL_DIR)/vsu_sequencer_thread.v"; exit 1; }
-	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
+	@printf '%s\n' $(SIM_DEFINES) +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
 	    $(patsubst $(RTL_DIR)/%,$(COLLISION_DIR)/rtl/%,$(TOP_RTL)) $(TB_DIR)/vsu_tb.sv > $(COLLISION_DIR)/files.f
 	@printf '%s\n' "-f $(COLLISION_DIR)/files.f" $(COLLISION_RUN) "+period_ns=$(CORE_PERIOD)" > $(COLLISION_DIR)/run.f
 	@if ( $(call simulate,$(COLLISION_DIR)/run.f,vsu_tb,1,$(CHECK_LOGS)/collision.log) ) > /dev/null 2>&1; then \
@@ -996,7 +1027,7 @@ check-collision: $(TOP_RTL) $(TB_DIR)/vsu_tb.sv $(MACRO_MODELS)
 	@grep -q '^BENCH PASS' $(CHECK_LOGS)/collision.log \
 	    && { echo "check-collision: FAIL the four-slot copy printed BENCH PASS"; exit 1; } || true
 	@grep -m 1 -oE 'u_(rf[0-3]|imem_lo|imem_hi)\.u_macro: write and read of address [0-9]+ at one edge at [0-9.]+ ns' \
-	    $(CHECK_LOGS)/collision.log | sed 's/^/check-collision: stopped at /' | grep . \
+	    $(CHECK_LOGS)/collision.log | sed 's/^/check-collision: four-slot copy: stopped at /' | grep . \
 	    || { tail -5 $(CHECK_LOGS)/collision.log; echo "check-collision: FAIL the four-slot copy's run stopped without the models' message"; exit 1; }
 
 .PHONY: check-collision

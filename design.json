@@ -61,6 +61,7 @@
   ],
   "bench": {
     "top": "vsu_tb",
+    "defines": ["VSU_CORE_RESET"],
     "files": [
       "tb/vsu_tb.sv"
     ],

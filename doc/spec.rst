@@ -151,8 +151,9 @@ The six macros are sky130_sram_macros 1rw1r parts behind wrapper modules,
 clocked by ``clk``. Port 0 reads or writes, port 1 only reads, and read data
 appears after the falling edge. A write and a read of one address at one edge
 are undefined; in simulation the memory models stop the run at such an access
-once the core reset has acted, and ``make check-collision`` shows that stop on
-a copy of the RTL with a four-slot thread spacing. The macros are listed below.
+once the core reset has acted, and ``make check-collision`` shows that stop in
+each model, none before the reset, and on a copy of the RTL with a four-slot
+thread spacing. The macros are listed below.
 
 ==============================  ==================================  ============
 Instance                        Macro                               Size (um)

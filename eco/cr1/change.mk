@@ -14,7 +14,7 @@ CR1_PATCHES := $(CR1_DIR)/rtl.patch $(wildcard $(CR1_DIR)/tb.patch)
 # Patched tree
 # ------------------------------------------------------------------------------
 
-$(CR1_TREE)/patched: $(CR1_PATCHES) $(TREE_RTL) tb/vsu_tb.sv
+$(CR1_TREE)/patched: $(CR1_PATCHES) $(TREE_RTL) $(TREE_TB)
 	rm -rf $(CR1_TREE) && mkdir -p $(CR1_TREE)
 	cp -r rtl tb $(CR1_TREE)/
 	for patch in $(CR1_PATCHES); do \
@@ -186,7 +186,7 @@ cr1-user-mode: $(CR1_TREE)/patched $(MACRO_MODELS)
 	@mkdir -p $(CR1_USER_MODE)
 	@for file in $(CR1_TOP_DIR)/final.v $(CR1_LANE)/final.v; do \
 	    [ -f $$file ] || { echo "cr1-user-mode: FAIL $$file: no such file"; exit 1; }; done
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
+	printf '%s\n' $(SIM_DEFINES) +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
 	    $(CR1_LANE)/final.v $(CR1_TOP_DIR)/final.v $(CR1_TREE)/tb/vsu_tb.sv +test=user_mode +seed=9 \
 	    > $(CR1_USER_MODE)/files.f
 	$(call simulate_cells,$(CR1_USER_MODE)/files.f,vsu_tb,9,$(CR1_USER_MODE)/user_mode.log)
@@ -200,7 +200,7 @@ CR1_MUTANTS := $(CR1_BUILD)/checks/mutants
 
 # $(call cr1_rtl_run,DIR,SLAVE): the user-mode run on the patched RTL with SLAVE
 define cr1_rtl_run
-printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
+printf '%s\n' $(SIM_DEFINES) +incdir+$(CR1_TREE)/tb $(KIT_VERILOG) $(MACRO_MODELS) \
     $(filter-out %/vsu_ahb_slave.v,$(CR1_RTL)) $(2) $(CR1_TREE)/tb/vsu_tb.sv +test=user_mode +seed=9 > $(1)/files.f; \
 ( $(call simulate,$(1)/files.f,vsu_tb,9,$(1)/run.log) ) > /dev/null 2>&1 && grep -q '^BENCH PASS' $(1)/run.log
 endef

@@ -43,7 +43,7 @@ bin91-user-mode: tree $(MACRO_MODELS)
 	@mkdir -p $(BIN91_USER_MODE)
 	@for file in $(call check_netlist,$(TOP)) $(call check_netlist,$(LANE)); do \
 	    [ -f $$file ] || { echo "bin91-user-mode: FAIL $$file: no such file"; exit 1; }; done
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
+	printf '%s\n' $(SIM_DEFINES) +incdir+$(TB_DIR) $(KIT_VERILOG) $(MACRO_MODELS) \
 	    $(call check_netlist,$(LANE)) $(call check_netlist,$(TOP)) $(TB_DIR)/vsu_tb.sv \
 	    +test=user_mode +seed=9 +period_ns=$(CORE_PERIOD) > $(BIN91_USER_MODE)/files.f
 	$(call simulate_cells,$(BIN91_USER_MODE)/files.f,vsu_tb,9,$(BIN91_USER_MODE)/user_mode.log)

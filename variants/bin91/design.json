@@ -61,6 +61,7 @@
   ],
   "bench": {
     "top": "vsu_tb",
+    "defines": ["VSU_CORE_RESET"],
     "files": [
       "build/bin91/tree/tb/vsu_tb.sv"
     ],

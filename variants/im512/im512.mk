@@ -23,7 +23,7 @@ IM512_MUTANT_RUNS := store:1 ahb:4
 
 # $(call im512_files,FILELIST,SOURCES)
 define im512_files
-printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(IM512_TREE)/tb $(KIT_VERILOG) $(IM512_MODELS) $(2) \
+printf '%s\n' $(SIM_DEFINES) +incdir+$(IM512_TREE)/tb $(KIT_VERILOG) $(IM512_MODELS) $(2) \
     $(IM512_TREE)/tb/vsu_tb.sv > $(1)
 endef
 

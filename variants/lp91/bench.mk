@@ -16,7 +16,7 @@ LP91_RTL    := $(patsubst rtl/%,$(LP91_TREE)/rtl/%,$(TREE_RTL))
 
 # $(call port_files,FILELIST,SOURCES,TB_DIR)
 define port_files
-printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(3) $(KIT_VERILOG) $(LP91_MODELS) $(2) $(3)/vsu_tb.sv > $(1)
+printf '%s\n' $(SIM_DEFINES) +incdir+$(3) $(KIT_VERILOG) $(LP91_MODELS) $(2) $(3)/vsu_tb.sv > $(1)
 endef
 
 # A run passes with BENCH PASS, no failed clock pin and the simulator's exit 0.
