@@ -27,6 +27,7 @@
   },
   "bench": {
     "top": "vsu_tb",
+    "defines": ["VSU_CORE_RESET"],
     "files": [
       "rtl/vsu.v",
       "rtl/vsu_ahb_core.v",
