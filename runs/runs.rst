@@ -34,7 +34,11 @@ timing check's figures of the routed layout. Runs W0 and later and trials W1 to 
 those of release 5.0, the -40 to 100 °C grade (its records). Their setup is
 the worst of ss_100C_1v60 and ss_n40C_1v60 and their hold the worst of
 ff_n40C_1v95 and ff_100C_1v95, which is ss_n40C_1v60 for setup in every
-row. Run W0 timed release 3.1's layout at 12.0 ns without a change.
+row. Run W0 timed release 3.1's layout at 12.0 ns without a change. Runs K3
+and later signed off unchanged layouts after the memory models' collision
+stop was restored (record "Memory collision stop"); K3 to K5 share one
+clean-checkout build of release 3.1, and rows K6 and K7 take setup and hold
+as the W rows do.
 
 .. list-table::
    :header-rows: 1
@@ -1380,3 +1384,103 @@ row. Run W0 timed release 3.1's layout at 12.0 ns without a change.
      - 0
      - 247,858
      - -40 to 100 °C grade
+   * - K3
+     - lane
+     - sign-off PASS, release 3.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - memory collision stop
+   * - K3
+     - top
+     - sign-off FAIL (macros: model read alone)
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - memory collision stop
+   * - K4
+     - lane
+     - sign-off FAIL (gate-level runs from all ones)
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - memory collision stop
+   * - K4
+     - top
+     - sign-off FAIL (levels, on the lane)
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - memory collision stop
+   * - K5
+     - lane
+     - sign-off PASS, release 3.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - memory collision stop
+   * - K5
+     - top
+     - sign-off PASS, release 3.1
+     - +0.582
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 245,352
+     - memory collision stop
+   * - K6
+     - lane
+     - sign-off PASS, release 5.0
+     - +0.273
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 51,277
+     - memory collision stop
+   * - K6
+     - top
+     - sign-off PASS, release 5.0
+     - +0.237
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 254,684
+     - memory collision stop
+   * - K7
+     - lane
+     - sign-off PASS, release 4.1
+     - +0.114
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 51,063
+     - memory collision stop
+   * - K7
+     - top
+     - sign-off PASS, release 4.1
+     - +0.222
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 247,858
+     - memory collision stop
