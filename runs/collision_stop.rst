@@ -118,7 +118,8 @@ With the models changed, the following ran on release 3.1's RTL or layout
   every project check passed, the power sum included; power 70.326 mW and
   clock 4.661 mW, as run Q3.
 * CI25 on commit 4ad8713 passed its 12 steps in 21 min 40 s beside run K3,
-  and CI26 on commit d34bf8f in 22 min 49 s, with an empty HOME.
+  CI26 on commit d34bf8f in 22 min 49 s, and CI27 on commit cea39b5 in
+  17 min 20 s, each with an empty HOME.
 
 4 Not checked
 =============
